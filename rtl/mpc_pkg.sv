@@ -13,10 +13,10 @@ package mpc_pkg;
   localparam int RESULT_DEADLINE = 235;
 
   // ARITHMETIC
-  localparam int LAMBDA_SHIFT = 5;
+  localparam int LAMBDA_SHIFT = 8;
   localparam logic [31:0] ENERGY_FLOOR = 32'h0000_1000;
   localparam logic [31:0] ENERGY_INIT = 32'h0000_1000;
-  localparam int LADDER_SHIFT = 20;
+  localparam int LADDER_SHIFT = 16;
   localparam logic signed [15:0] CM_R2 = 16'sh2000;
   localparam int QUALITY_SHIFT = 4;
   localparam logic signed [15:0] W0_INIT = 16'sh4000;

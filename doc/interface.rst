@@ -1,0 +1,296 @@
+Parnaiba-MPC interface
+======================
+
+This note specifies what the board sees at the pads of Parnaiba-MPC and at its ring registers. It is written so
+that the chip can be verified from it alone. The timing budgets behind the pads are in the constraints section of
+the specification; the arithmetic behind the output words is in its datapath section.
+
+Pads
+----
+
+The chip has 65 pads. Every signal pad is a kit I/O cell, inputs ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. All outputs are specified into 10 pF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - Pad
+     - Side
+     - Direction
+     - Function
+   * - ``iq_clk``
+     - west
+     - in
+     - IQ clock from the tuner, 9.216 MHz, frequency-locked to ``clk`` (240 core cycles = 16 ``iq_clk`` cycles)
+   * - ``iq_frame``
+     - west
+     - in
+     - high during slot 0 of an input frame, captured with I
+   * - ``iq_valid``
+     - west
+     - in
+     - high during slots 0 to 7, captured with I
+   * - ``iq_d[15:0]``
+     - west
+     - in
+     - DDR sample bus, I after the rising edge and Q after the falling edge; scan-in of chain c on ``iq_d[c]``
+   * - ``out_clk``
+     - east
+     - out
+     - forwarded output clock, ``clk``/8 (17.28 MHz), four core cycles high and four low
+   * - ``out_frame``
+     - east
+     - out
+     - high during output slot 0
+   * - ``out_valid``
+     - east
+     - out
+     - high during output slots 0 to 15 of a frame that carries results
+   * - ``out_d[15:0]``
+     - east
+     - out
+     - result word of the slot; scan-out of chain c on ``out_d[c]``
+   * - ``clk``
+     - north
+     - in
+     - core clock, 138.24 MHz; test clock at 25 MHz in the scan modes
+   * - ``rst_n``
+     - north
+     - in
+     - chip reset, active low, asynchronous assertion
+   * - ``ring_clk``
+     - north
+     - in
+     - register ring clock, 10 MHz, asynchronous to every other clock
+   * - ``ring_sel``
+     - north
+     - in
+     - ring transaction select
+   * - ``ring_di``
+     - north
+     - in
+     - ring serial data in
+   * - ``ring_do``
+     - north
+     - out
+     - ring serial data out
+   * - ``stat_lock``
+     - north
+     - out
+     - high while the sequencer is locked to the input frame
+   * - ``stat_alarm``
+     - north
+     - out
+     - sticky frame alarm, cleared through the ring or by reset
+   * - ``test_mode``
+     - south
+     - in
+     - selects the scan modes; low in use
+   * - ``test_se``
+     - south
+     - in
+     - scan shift enable; low in use
+   * - ``test_mbist``
+     - south
+     - in
+     - a rising edge requests a memory BIST run
+   * - ``test_done``
+     - south
+     - out
+     - high once a BIST run has finished, until the next run starts or a reset
+   * - ``test_fail``
+     - south
+     - out
+     - result of the last BIST run, valid while ``test_done`` is high
+
+Core supply enters through five ``VDD`` and five ``VSS`` pads (one pair on west, east and south, two pairs on
+north). The pad ring has its own ``IOVDD`` and ``IOVSS`` pair on north and on south.
+
+Input frame
+-----------
+
+An input frame is 16 ``iq_clk`` cycles, one sample period of 1.736 us. Slot t is the t-th ``iq_clk`` cycle of the
+frame. Slots 0 to 7 carry streams 0 to 7. In each slot the tuner drives I (16-bit two's complement, Q1.15) after
+the rising edge of ``iq_clk`` and Q after the falling edge, each 2 to 24 ns after its edge. ``iq_frame`` and
+``iq_valid`` change with I. Slots 8 to 15 are idle, with ``iq_valid`` low, and their data are ignored.
+
+The chip captures I on the falling edge that follows its launch and Q on the next rising edge. The word
+``{I, Q}`` of a slot is complete at that rising edge. Slots with ``iq_valid`` low are not stored.
+
+The chip does not need ``iq_frame`` in every frame to keep its frame, since the clocks are frequency-locked, but
+it checks every frame marker against the locked frame.
+
+Frame lock
+----------
+
+After a reset the chip waits for input frames. It locks to the first frame marker that it sees once its reset and
+clear pass are over, and raises ``stat_lock``. That frame is the lock frame. Results start with the lock frame:
+output frame k carries the results of input frame k, counted from the lock frame as 0.
+
+Once locked, a frame marker that arrives within one core cycle of its expected time is accepted without any change
+of timing. Two frame markers in a row outside that window, or no frame marker for two sample periods (a stopped
+``iq_clk``), raise ``stat_alarm``, clear ``stat_lock`` and start a relock. The relock takes the next frame marker
+as its lock frame, and the rules above apply to it. The chip keeps its adaptive state across a relock, but no
+result is marked valid until the results of the new lock frame are output, and the latency after a relock equals
+the latency before it.
+
+Output frame
+------------
+
+An output frame is 30 ``out_clk`` cycles, one sample period. Data change after the rising edge of ``out_clk`` and
+are valid at least 26 ns before the next rising edge, where the DSP captures them. ``out_frame`` is high in slot 0.
+``out_valid`` is high in slots 0 to 15 of a frame that carries results and low in every other slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Slot
+     - ``out_d[15:0]``
+   * - 2s (s = 0 to 7)
+     - MPX word of stream s, 16-bit two's complement
+   * - 2s + 1
+     - multipath quality word of stream s, unsigned, lower is better
+   * - 16 to 29
+     - 0
+
+To limit simultaneous switching, the output bits change in three groups on three successive core cycles after the
+core edge that raises ``out_clk``: ``out_frame``, ``out_valid`` and ``out_d[5:0]`` first, then ``out_d[11:6]``,
+then ``out_d[15:12]``.
+
+``out_clk`` never has a high or low phase shorter than four core cycles. At each lock the chip aligns ``out_clk``
+to the new output frame by stretching one low phase by up to seven core cycles while ``out_valid`` is low.
+
+Latency from the ``iq_clk`` rising edge that launches slot 0 of an input frame at the west pads to the ``out_clk``
+rising edge that ends output slot 0 of its results at the east pads is constant for a given lock. Its value in
+core cycles is given in the sequencer section of the specification and is at most 960.
+
+Register ring
+-------------
+
+The ring is a serial port clocked by ``ring_clk``. A transaction is 24 bits, sent MSB first on ``ring_di`` while
+``ring_sel`` is high, each bit sampled on a rising edge of ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Meaning
+   * - 23
+     - 1 for a write, 0 for a read
+   * - 22 to 16
+     - register address
+   * - 15 to 0
+     - write data; ignored in a read
+
+In a read, the chip drives the register's value on ``ring_do``, MSB first, from the rising edge that samples
+address bit 16 to the last rising edge of the transaction. ``ring_do`` is low at all other times. A write takes
+effect at the 24th rising edge. A transaction starts at the first rising edge at which ``ring_sel`` is high after
+it was low. If ``ring_sel`` falls before the 24th bit, the transaction is dropped and nothing is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Address
+     - Register
+     - Access
+     - Contents
+   * - 0x00
+     - ``ID``
+     - ro
+     - 0x4D50
+   * - 0x01
+     - ``CONTROL``
+     - rw
+     - bit 0 core soft reset, bit 1 IQ soft reset, bit 2 BIST start (write 1, reads 0), bit 3 alarm clear
+       (write 1, reads 0)
+   * - 0x02
+     - ``STATUS``
+     - ro
+     - bit 0 lock, bit 1 alarm, bit 2 BIST busy, bit 3 BIST done, bit 4 BIST fail, bit 5 BIST ran without the
+       input buffer because ``iq_clk`` was stopped
+   * - 0x03
+     - ``FRAME_CYCLES``
+     - ro
+     - bits 7 to 0, the latest core cycle of a sample period in which a result was written, highest since reset
+   * - 0x04
+     - ``BIST_MAP``
+     - ro
+     - one bit per failing memory: lane k's R, E and L banks at bits 3k, 3k+1 and 3k+2, then the input buffer
+       and the output buffer
+   * - 0x05
+     - ``RELOCK_COUNT``
+     - ro
+     - number of relocks since reset, saturating at 0xFFFF
+
+Reads of unmapped addresses return 0 and writes to them are ignored. Unused bits read 0.
+
+Read-only registers are a snapshot of the core's state, which the ring refreshes about every eight ``ring_clk``
+cycles. A read returns one whole snapshot, never a mix of two.
+
+Memory BIST
+-----------
+
+A BIST run is requested by writing 1 to ``CONTROL`` bit 2 or by a rising edge on ``test_mbist``. While locked the
+chip starts the run at the next sample-period boundary. While not locked it starts at once. During the run
+``out_valid`` is low, input frames are not stored, ``STATUS`` bit 2 is high and ``test_done`` is low. At the end
+``test_done`` rises, ``test_fail`` and ``STATUS`` bit 4 give the result, and ``BIST_MAP`` names the failing
+memories. The chip then clears its adaptive state, as after a reset, and relocks. If ``iq_clk`` is stopped the
+input buffer cannot be handed over. The run then tests the other memories and ends with ``test_fail`` high and
+``STATUS`` bit 5 set.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n`` low
+     - everything, the ring included
+     - 500 ns
+   * - ``CONTROL`` bit 0
+     - the datapath, the sequencer and the output port; the adaptive state is cleared again when it ends
+     - one ring write to set it and one to clear it, so at least 24 ``ring_clk`` cycles
+   * - ``CONTROL`` bit 1
+     - the IQ port; the sequencer sees frame markers stop and relocks afterwards
+     - as for bit 0
+
+While a reset is active the logic behind it takes no transfer. The IQ port stores no sample while it is in reset,
+the output port holds ``out_valid`` low while the core is in reset, and the ring ignores ``ring_sel`` while
+``rst_n`` is low. The first ring transaction may start at the first ``ring_clk`` rising edge after ``rst_n`` rises.
+After the core leaves reset it runs one clear sample period, so the first lock can only come after it.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A ring read of a status register while the core updates it
+     - The read returns the snapshot taken before or after the update, whole.
+   * - Two writes of ``CONTROL`` within one ring refresh
+     - Both reach the core in order of writing if the refresh separates them, otherwise the core sees the last
+       value. A BIST start or an alarm clear is never lost; two of them before the core acts are one action.
+   * - A BIST request from the ring and from ``test_mbist`` together
+     - One BIST run.
+   * - A BIST request while a run is in progress
+     - Ignored.
+   * - A BIST request in mid-traffic
+     - Taken at the next sample-period boundary. The frame in progress gives no valid result.
+   * - A core soft reset during a ring transaction
+     - The transaction completes, because the ring is reset only by ``rst_n``. Status reads then show the
+       core's reset state.
+   * - ``rst_n`` during a ring transaction
+     - The transaction is dropped. A new one starts after ``ring_sel`` has been low.
+   * - An alarm and an alarm clear in the same refresh
+     - The alarm wins and stays set.

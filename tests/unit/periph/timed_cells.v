@@ -1,0 +1,14 @@
+// Delay-annotated stand-ins for the kit cells in the clock path, for the stagger test.
+`timescale 1ns/1ps
+module sg13g2_dlygate4sd3_1 (X, A);
+  output X;
+  input A;
+  assign #0.66 X = A;
+endmodule
+
+`timescale 1ns/1ps
+module sg13g2_mux2_2 (X, A0, A1, S);
+  output X;
+  input A0, A1, S;
+  assign #0.2 X = S ? A1 : A0;
+endmodule

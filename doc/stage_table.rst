@@ -3,9 +3,9 @@ Stage operation table
 
 A lane issues one stage update every four cycles. All of its work on one stage is fixed relative to the issue
 cycle, which we call cycle 0 below. The sequencer raises ``fetch_valid`` with the slot and stage in cycle -3, and
-the lane carries them down a tag pipeline to cycle 21, the last write of the stage. Every multiplier issue, bank
-access and register load below is enabled by the tag of its own cycle, so a slot without a stream leaves its
-cycles idle and changes nothing.
+the lane carries them down a tag pipeline to cycle 22, which loads the last write register of the stage. Every
+multiplier issue, bank access and register load below is enabled by the tag of its own cycle, so a slot without
+a stream leaves its cycles idle and changes nothing.
 
 Resources
 ~~~~~~~~~
@@ -19,9 +19,10 @@ Resources
      - Use
    * - accumulating complex multiplier
      - ``mpc_cmac``
-     - four 16x16 products of ``a * b`` in two stages, then in the third cycle the real and imaginary sums
-       with rounding, an accumulator term and saturation; the modes add ``rnd(a * b, 15)`` or
-       ``rnd(a * b, 14)`` to the accumulator, or subtract ``rnd(a * conj(b), LADDER_SHIFT)`` from it
+     - four 16x16 products of ``a * b`` in two stages, in the third cycle the real and imaginary sums with the
+       rounding constant and an accumulator term, in the fourth the scaling and saturation; the modes add
+       ``rnd(a * b, 15)`` or ``rnd(a * b, 14)`` to the accumulator, or subtract ``rnd(a * conj(b), LADDER_SHIFT)``
+       from it
    * - product multiplier
      - four ``mpc_pipe_mul``
      - four independent 16x17 products in two stages; the lane forms energy sums, rounded correlations or
@@ -34,16 +35,20 @@ Resources
      - port A reads, port B writes; read data arrive two cycles after the address, a write takes effect in
        the cycle after its write register is loaded
 
-Operands come from the lane's registers or straight from a bank's read data register, which sits beside the
-macro pins. Values of the loop state are read from their slot registers one cycle ahead into holding registers
-(f and b for cycles 0 and 11, e for 6, f for 3 and b for 8, the accumulator f for 7 and y for 10, g for 5, 11
-and 12), so that every multiply and accumulate cycle starts from a register and at most a two-level select.
+Each ``mpc_pipe_mul`` reduces its partial products to a sum row and a carry row in the first stage and adds the
+two rows in the second. Every multiplier starts from registers: the operands of an issue are loaded into the
+multiplier's own operand registers in the cycle before the issue, and the accumulator of ``mpc_cmac`` in the
+cycle after it. The accumulating multiplier has two copies of each operand register, each feeding two of its
+four products. The operand selects are one-hot registers, one set per multiplier and operand, loaded from the
+tags a cycle earlier, so no tag register drives a whole operand bus. Operands come from the slot registers, from
+the lane's holding registers or from a bank's read data register, which sits beside the macro pins.
 
 Cycle by cycle
 ~~~~~~~~~~~~~~
 
 A bank read is listed in the cycle its address is at the macro, with the cycle its data are used. Products are
-listed in their issue cycle, and their results two cycles later.
+listed in their issue cycle; results of the product and real multipliers come two cycles later, those of the
+accumulating multiplier three cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +65,7 @@ listed in their issue cycle, and their results two cycles later.
    * - -1
      - E reads B (data in 1)
      -
-     -
+     - ``b`` and ``f`` into the product operand registers
    * - 0
      - E reads F (data in 2)
      - product: ``b.re^2``, ``b.im^2``, ``f.re^2``, ``f.im^2``
@@ -70,83 +75,101 @@ listed in their issue cycle, and their results two cycles later.
      -
      - ``B - (B >> LAMBDA_SHIFT)``
    * - 2
-     -
+     - R reads kf (data in 4), L reads bd (data in 4)
      - product result: ``pb``, ``pf``
      - ``F - (F >> LAMBDA_SHIFT)``
    * - 3
-     - R reads kf (data in 5), L reads bd (data in 5)
-     - accumulating: ``kb * f``
-     - ``Bn`` and ``Fn`` into the reciprocal operand registers and the E write register; ``b`` into the
-       L write register
+     -
+     -
+     - ``Bn`` and ``Fn`` into the reciprocal operand registers; ``b`` into the L write register
    * - 4
-     - E writes Bn, L writes b
-     -
+     - L writes b, L reads w (data in 6)
+     - accumulating: ``kb * f``
      - operands travel to the reciprocal unit; ``hb`` from ``pb`` and the lane's own leading-zero count of
-       ``Bn``; ``Fn`` into the E write register
+       ``Bn`` into the real operand register; ``Bn`` into the E write register, ``Fn`` into its holding
+       register; ``bd`` held for cycles 5 to 8
    * - 5
-     - E writes Fn
-     - accumulating: ``kf * bd``, result ``b1 = bd + rnd(kb * f, 15)``; real: ``g * hb``
-     - ``bd`` held for cycles 6 to 9
+     - E writes Bn
+     - accumulating: ``kf * bd``; real: ``g * hb``
+     - ``Fn`` into the E write register
    * - 6
-     - L reads w (data in 8)
+     - E writes Fn
      - accumulating: ``e * conj(bd)``
-     -
+     - sum of ``kb * f`` with ``bd``
    * - 7
      -
-     - accumulating result: ``f1 = f + rnd(kf * bd, 15)``; real result: ``gh``
-     -
+     - accumulating: ``w * b``, result ``b1 = bd + rnd(kb * f, 15)``; real result: ``gh``
+     - sum of ``kf * bd`` with ``f``
    * - 8
      -
-     - accumulating: ``w * b``, result ``w' = w - rnd(e * conj(bd), LADDER_SHIFT)``
-     - ``w'`` into the L write register; ``b1`` into the slot
+     - accumulating result: ``f1 = f + rnd(kf * bd, 15)``
+     - ``f1`` into the product operand registers; ``b1`` into the slot; sum of ``e * conj(bd)`` with ``w``
    * - 9
-     - L writes w'
-     - product: ``f1 * conj(bd)``
-     - reciprocal results captured: ``mB``, ``zB``, ``mF``, ``zF``
-   * - 10
      -
-     - accumulating result: ``y1 = y + rnd(w * b, 14)``; real: ``gh * mB``
+     - product: ``f1 * conj(bd)``; accumulating result: ``w' = w - rnd(e * conj(bd), LADDER_SHIFT)``
+     - ``w'`` into the L write register; reciprocal results captured: ``mB`` into the real operand
+       register, ``mF``, ``zB``, ``zF``; sum of ``w * b`` with ``y``
+   * - 10
+     - L writes w'
+     - product: ``b1 * conj(f)``; accumulating result: ``y1 = y + rnd(w * b, 14)``; real: ``gh * mB``
      - ``y1`` into the slot and, at stage 11, into the result register
    * - 11
      -
-     - product: ``b1 * conj(f)``, result ``Pf``; real: ``g * mB``
+     - product result: ``Pf``; real: ``g * mB``
      - ``f1`` into the slot
    * - 12
      -
-     - real: ``g * mF``, result ``gh * mB``
+     - product result: ``Pb``; real: ``g * mF``, result ``gh * mB``
      - ``g1 = max(0, g - ((gh * mB) >> 16))`` into the slot
    * - 13
      -
-     - product result: ``Pb``; real result: ``sB``
-     - ``zB`` and ``zF`` held for cycle 16; loop state complete
+     - real result: ``sB``
+     - ``21 - zB`` and ``21 - zF`` into the shift registers; loop state complete
    * - 14
      -
-     - product: ``Pf.re * sB``, ``Pf.im * sB``, ``Pb.re * sF``, ``Pb.im * sF`` (``sF`` from the real result)
+     - real result: ``sF``
+     - ``Pf``, ``Pb``, ``sB`` and ``sF`` into the product operand registers
+   * - 15
+     -
+     - product: ``Pf.re * sB``, ``Pf.im * sB``, ``Pb.re * sF``, ``Pb.im * sF``
      -
    * - 16
      - R reads kf (data in 18)
-     - product result: four quotients ``p >>> (21 - z)``
      -
+     -
+   * - 17
+     -
+     - product result: four quotients ``p >>> (21 - z)``
+     - quotients into their registers
    * - 18
-     - R reads kb (data in 20)
+     -
+     -
+     - ``2 kf - q`` into the difference registers
+   * - 19
+     - R reads kb (data in 21)
      -
      - ``kf'`` into the R write register
-   * - 19
+   * - 20
      - R writes kf'
      -
      -
-   * - 20
+   * - 21
+     -
+     -
+     - ``2 kb - q`` into the difference registers
+   * - 22
      -
      -
      - ``kb'`` into the R write register
-   * - 21
+   * - 23
      - R writes kb'
      -
      -
 
 The reflection update uses ``k - rnd(p, s) = (2k - (p >>> (s - 1))) >>> 1``, so the variable shift runs in
-cycle 16 and the subtraction in cycles 18 and 20, with kf and kb read from bank R a second time. Reading them
-again costs two free read slots of port A and saves holding both coefficients for 15 cycles.
+cycle 17, the subtraction in cycles 18 and 21 and the saturation in the cycle after each, with kf and kb read
+from bank R a second time. Reading them again costs two free read slots of port A and saves holding both
+coefficients for 15 cycles.
 
 Fit at every lane count
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,32 +187,32 @@ residue, and each bank port at most once.
      - Cycles
      - Residues modulo 4
    * - accumulating multiplier
-     - 3, 5, 6, 8
-     - 3, 1, 2, 0
+     - 4, 5, 6, 7
+     - 0, 1, 2, 3
    * - product multiplier
-     - 0, 9, 11, 14
-     - 0, 1, 3, 2
+     - 0, 9, 10, 15
+     - 0, 1, 2, 3
    * - real multiply-add
      - 5, 10, 11, 12
      - 1, 2, 3, 0
    * - R port A (reads)
-     - 1, 3, 16, 18
-     - 1, 3, 0, 2
+     - 1, 2, 16, 19
+     - 1, 2, 0, 3
    * - R port B (writes)
-     - 19, 21
-     - 3, 1
+     - 20, 23
+     - 0, 3
    * - E port A
      - -1, 0
      - 3, 0
    * - E port B
-     - 4, 5
-     - 0, 1
+     - 5, 6
+     - 1, 2
    * - L port A
-     - 3, 6
-     - 3, 2
+     - 2, 4
+     - 2, 0
    * - L port B
-     - 4, 9
-     - 0, 1
+     - 4, 10
+     - 0, 2
    * - reciprocal channels L and S
      - operands in 4, results captured in 9
      - 0 relative to the issue, which is k modulo 4 in the period for lane k
@@ -203,9 +226,12 @@ and the table holds without borrowing an idle one. The reciprocal channels see l
 modulo 4, so up to four lanes share them.
 
 Each register that holds a value between cycles is loaded at one relative cycle and read within the next four,
-before the following issue reloads it. A holding register shared by several cycles of a stage is loaded in
-cycles of different residues and read in the cycle after each load. The reciprocal results are captured in 9 and read up to 13, and the
-shifts are copied in 13 for their use in 16. The quotients are loaded in 16 and read in 18 and 20.
+before the following issue reloads it. An operand, accumulator or sum register shared by the four issues of a
+multiplier is loaded in cycles of four different residues and read in the cycle after each load. The real
+operand register for ``mB`` is loaded in 9 and kept through 10, because no stage loads it in cycles of that
+residue. The reciprocal results are captured in 9 and read up to 13, and the shift amounts are loaded in 13
+for their use in 17. The quotients are loaded in 17 and read in 18 and 21, and the difference registers are
+read in the cycle after each load.
 
 Recurrence
 ~~~~~~~~~~
@@ -228,7 +254,7 @@ recurrence closes through the conversion factor, which passes the reciprocal:
    * - 5 to 8
      - reciprocal stages; ``g * hb`` and ``gh`` in 5 to 7
    * - 9
-     - wire back, ``mB`` captured
+     - wire back, ``mB`` captured in the real operand register
    * - 10 and 11
      - ``gh * mB``
    * - 12
@@ -241,10 +267,10 @@ loop therefore closes in 14 cycles, within the specification's bound, and the sc
 16. The lane counts the leading zeros of ``Bn`` itself in cycle 4, because ``hb`` needs ``zB`` before the
 reciprocal returns.
 
-The slot registers hold the stage's input values until their last use. Old f is read in -1, 2, 6 and 10 and
-replaced by f1 at the end of 11. Old b is read in -1, 3 and 7 and replaced at the end of 8, after which b1 is
-read in 10. y is read in 9 and g in 4, 10 and 11, before they are replaced at the end of 10 and 12. The next
-stage of the slot reads its first values in cycle 15.
+The slot registers hold the stage's input values until their last use. Old f is read in -1, 3, 6 and 9 and
+replaced by f1 at the end of 11. Old b is read in -1, 3 and 6 and replaced at the end of 8, and ``b1 * conj(f)``
+takes b1 from its holding register. y is read in 8 and g in 4, 10 and 11, before they are replaced at the end of
+10 and 12. The next stage of the slot reads its first values in cycle 15.
 
 Bank order
 ~~~~~~~~~~
@@ -252,8 +278,8 @@ Bank order
 The address of a context word is ``{0, slot, stage, word}``, so within a sample period one address belongs to
 one issue, and the issues of one slot and stage in successive periods are 240 cycles apart. A read and a write
 of the same address in one cycle would therefore need one issue to read and write the word at the same
-relative cycle. The read and write cycles of each bank above are disjoint, and the last write is in 21, so
-this never happens. Each word is read before it is written:
+relative cycle. The table below gives the read and write cycles of every word. They are disjoint, and the
+last write is in 23, so this never happens. Each word is read before it is written:
 
 .. list-table::
    :header-rows: 1
@@ -263,25 +289,25 @@ this never happens. Each word is read before it is written:
      - Read in
      - Written in
    * - R0 kf
-     - 3, 16
-     - 19
+     - 2, 16
+     - 20
    * - R1 kb
-     - 1, 18
-     - 21
+     - 1, 19
+     - 23
    * - E0 F
      - 0
-     - 5
+     - 6
    * - E1 B
      - -1
-     - 4
+     - 5
    * - L0 w
-     - 6
-     - 9
+     - 4
+     - 10
    * - L1 bd
-     - 3
+     - 2
      - 4
 
-The last stage of a period issues in cycle 203 and writes in 224 at the latest, before the first read of the
+The last stage of a period issues in cycle 203 and writes in 226 at the latest, before the first read of the
 next period in cycle 11.
 
 Clear pass and BIST

@@ -53,28 +53,31 @@ module mpc_lane
 );
 
   localparam int SLOTS = (STREAMS - LANE + LANES - 1) / LANES;
-  localparam int SLOT_BITS = (SLOTS > 2) ? 2 : 1;
-  localparam int LAST = 20;             // last position of an issue in the pipeline
+  localparam int LAST = 22;             // last position of an issue in the pipeline
   localparam int CLEAR_WORDS = 128;
 
+  // The range test needs no comparator: a value fits 16 bits when its bits from 15 up are all equal.
   function automatic logic [15:0] saturate(logic signed [35:0] value);
-    if (value > 36'sd32767) begin
-      return 16'h7FFF;
+    if (value[35:15] == '0 || value[35:15] == '1) begin
+      return value[15:0];
     end
-    if (value < -36'sd32768) begin
-      return 16'h8000;
-    end
-    return value[15:0];
+    return value[35] ? 16'h8000 : 16'h7FFF;
   endfunction
 
   function automatic logic [31:0] saturate_unsigned(logic [32:0] value);
     return value[32] ? 32'hFFFF_FFFF : value[31:0];
   endfunction
 
+  function automatic logic [15:0] half(logic [31:0] word, bit imaginary);
+    return imaginary ? word[15:0] : word[31:16];
+  endfunction
+
   // ISSUE PIPELINE
   // Position p holds the issue whose relative cycle is p. Issues of one lane are four cycles apart, so two
   // positions can hold issues at once only when they are equal modulo 4. Every shared register and port
   // below is used at positions that differ modulo 4.
+  // Select and load flops of wide operand groups are copied per group. Their blocks carry keep attributes,
+  // because synthesis otherwise merges flops with equal inputs back into one net of a few hundred loads.
   logic [LAST:-2] valid_at;
   logic [1:0]     slot_at [-2:LAST];
   logic [3:0]     stage_at [-2:LAST];
@@ -100,6 +103,13 @@ module mpc_lane
     return {1'b0, slot_at[position], stage_at[position], word};
   endfunction
 
+  // One-hot slot of the issue at a position, zero when the position is empty.
+  function automatic logic [SLOTS-1:0] slot_select(int position);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_select[slot] = valid_at[position] && slot_at[position] == 2'(slot);
+    end
+  endfunction
+
   // BANK PORTS
   logic        reflection_read;
   logic [7:0]  reflection_read_address;
@@ -122,28 +132,28 @@ module mpc_lane
 
   // CONTEXT READS
   // A read address is registered one cycle before the read, and the data arrive two cycles after it.
-  // R: kb at 1 and 18, kf at 3 and 16. E: B at -1, F at 0. L: bd at 3, w at 6.
+  // R: kb at 1 and 19, kf at 2 and 16. E: B at -1, F at 0. L: bd at 2, w at 4.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reflection_read <= 1'b0;
       energy_read <= 1'b0;
       ladder_read <= 1'b0;
     end else begin
-      reflection_read <= valid_at[0] | valid_at[2] | valid_at[15] | valid_at[17];
+      reflection_read <= valid_at[0] | valid_at[1] | valid_at[15] | valid_at[18];
       energy_read <= valid_at[-2] | valid_at[-1];
-      ladder_read <= valid_at[2] | valid_at[5];
+      ladder_read <= valid_at[1] | valid_at[3];
     end
   end
 
   always_ff @(posedge clk) begin
     if (valid_at[0]) begin
       reflection_read_address <= context_address(0, 1'b1);
-    end else if (valid_at[2]) begin
-      reflection_read_address <= context_address(2, 1'b0);
+    end else if (valid_at[1]) begin
+      reflection_read_address <= context_address(1, 1'b0);
     end else if (valid_at[15]) begin
       reflection_read_address <= context_address(15, 1'b0);
-    end else if (valid_at[17]) begin
-      reflection_read_address <= context_address(17, 1'b1);
+    end else if (valid_at[18]) begin
+      reflection_read_address <= context_address(18, 1'b1);
     end
 
     if (valid_at[-2]) begin
@@ -152,10 +162,10 @@ module mpc_lane
       energy_read_address <= context_address(-1, 1'b0);
     end
 
-    if (valid_at[2]) begin
-      ladder_read_address <= context_address(2, 1'b1);
-    end else if (valid_at[5]) begin
-      ladder_read_address <= context_address(5, 1'b0);
+    if (valid_at[1]) begin
+      ladder_read_address <= context_address(1, 1'b1);
+    end else if (valid_at[3]) begin
+      ladder_read_address <= context_address(3, 1'b0);
     end
   end
 
@@ -196,56 +206,16 @@ module mpc_lane
     end
   end
 
-  // Loop state reads. Operands and accumulators are taken from the slots into registers a cycle before
-  // their use, so that the multiply and accumulate cycles start from registers. Old f and b stay in the slot
-  // until 11 and 8, after their last use.
-  logic [31:0] held_f;                  // f for 0 and 11
-  logic [31:0] held_b;                  // b for 0, b1 for 11
-  logic [31:0] held_cmac_a;             // e for 6
-  logic [31:0] held_cmac_b;             // f for 3, b for 8
-  logic [31:0] held_accumulator;        // f for 7, y for 10
-  logic [15:0] held_conversion;         // g for 5, 11 and 12
   logic [31:0] write_b;                 // b at 3
 
-  function automatic logic [SLOT_BITS-1:0] slot_at_position(int position);
-    return slot_at[position][SLOT_BITS-1:0];
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (valid_at[-1]) begin
-      held_f <= slot_f[slot_at_position(-1)];
-      held_b <= slot_b[slot_at_position(-1)];
-    end else if (valid_at[10]) begin
-      held_f <= slot_f[slot_at_position(10)];
-      held_b <= slot_b[slot_at_position(10)];
-    end
-
-    if (valid_at[5]) begin
-      held_cmac_a <= slot_e[slot_at_position(5)];
-    end
-
-    if (valid_at[2]) begin
-      held_cmac_b <= slot_f[slot_at_position(2)];
-    end else if (valid_at[7]) begin
-      held_cmac_b <= slot_b[slot_at_position(7)];
-    end
-
-    if (valid_at[6]) begin
-      held_accumulator <= slot_f[slot_at_position(6)];
-    end else if (valid_at[9]) begin
-      held_accumulator <= slot_y[slot_at_position(9)];
-    end
-
-    if (valid_at[4]) begin
-      held_conversion <= slot_g[slot_at_position(4)];
-    end else if (valid_at[10]) begin
-      held_conversion <= slot_g[slot_at_position(10)];
-    end else if (valid_at[11]) begin
-      held_conversion <= slot_g[slot_at_position(11)];
+  always_comb begin
+    write_b = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_at[3] == 2'(slot)) begin
+        write_b = slot_b[slot];
+      end
     end
   end
-
-  assign write_b = slot_b[slot_at_position(3)];
 
   // ENERGY UPDATE
   logic [31:0] backward_decay;
@@ -255,11 +225,21 @@ module mpc_lane
   logic [31:0] backward_energy;         // Bn
   logic [31:0] forward_energy;          // Fn
 
+  logic forward_decay_load;
+  logic backward_power_load;
+  logic forward_power_load;
+
+  (* keep *) always_ff @(posedge clk) begin
+    forward_decay_load <= valid_at[1];
+    backward_power_load <= valid_at[1];
+    forward_power_load <= valid_at[1];
+  end
+
   always_ff @(posedge clk) begin
     if (valid_at[1]) begin
       backward_decay <= energy_data - (energy_data >> LAMBDA_SHIFT);
     end
-    if (valid_at[2]) begin
+    if (forward_decay_load) begin
       forward_decay <= energy_data - (energy_data >> LAMBDA_SHIFT);
     end
   end
@@ -269,19 +249,37 @@ module mpc_lane
 
   // RECIPROCAL OPERANDS
   // Operands are zero outside their cycle because the unit ORs the requests of all lanes.
-  always_ff @(posedge clk) begin
+  logic recip_load;
+
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       recip_l_valid <= 1'b0;
       recip_s_valid <= 1'b0;
+      recip_load <= 1'b0;
     end else begin
       recip_l_valid <= valid_at[3];
       recip_s_valid <= valid_at[3];
+      recip_load <= valid_at[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    recip_l_operand <= valid_at[3] ? backward_energy : '0;
-    recip_s_operand <= valid_at[3] ? forward_energy : '0;
+    recip_l_operand <= recip_load ? backward_energy : '0;
+    recip_s_operand <= recip_load ? forward_energy : '0;
+  end
+
+  // The E writes take Bn and Fn from these registers, so that the energy sums drive nothing else.
+  logic [31:0] forward_energy_held;
+  logic        forward_energy_load;
+
+  (* keep *) always_ff @(posedge clk) begin
+    forward_energy_load <= valid_at[3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward_energy_load) begin
+      forward_energy_held <= recip_s_operand;
+    end
   end
 
   // BACKWARD ENERGY RATIO
@@ -294,48 +292,64 @@ module mpc_lane
     .shift(backward_zeros)
   );
 
-  always_ff @(posedge clk) begin
-    backward_ratio <= 16'(((backward_power >> 6) << backward_zeros) >> 16);
-  end
+  assign backward_ratio = 16'(((backward_power >> 6) << backward_zeros) >> 16);
 
   // RECIPROCAL RESULTS
-  logic [15:0] backward_mant;           // mB
   logic [15:0] forward_mant;            // mF
   logic [4:0]  backward_shift;          // zB
   logic [4:0]  forward_shift;           // zF
-  logic [4:0]  backward_shift_held;
-  logic [4:0]  forward_shift_held;
 
   always_ff @(posedge clk) begin
     if (valid_at[9]) begin
-      backward_mant <= recip_l_mant;
-      backward_shift <= recip_l_shift;
       forward_mant <= recip_s_mant;
+      backward_shift <= recip_l_shift;
       forward_shift <= recip_s_shift;
-    end
-    if (valid_at[13]) begin
-      backward_shift_held <= backward_shift;
-      forward_shift_held <= forward_shift;
     end
   end
 
   // REAL MULTIPLY-ADD
-  // g * hb at 5, gh * mB at 10, g * mB at 11, g * mF at 12.
-  logic [15:0]        conversion_drop;  // gh
-  logic [15:0]        backward_step;    // sB
+  // g * hb at 5, gh * mB at 10, g * mB at 11, g * mF at 12. Every operand is loaded into a register in the
+  // cycle before its issue, by select flops of its own. mB goes straight from the unit's broadcast into the
+  // operand register and stays there for 11.
+  logic [SLOTS-1:0]   real_select_conversion;
+  logic               real_select_drop;
+  logic               real_select_ratio;
+  logic               real_select_recip;
+  logic               real_select_forward;
   logic [15:0]        real_a;
   logic [15:0]        real_b;
+  logic [15:0]        real_conversion;
+  logic [15:0]        conversion_drop;  // gh
+  logic [15:0]        backward_step;    // sB
   logic signed [33:0] real_product;
   logic [15:0]        real_high;
 
+  (* keep *) always_ff @(posedge clk) begin
+    real_select_conversion <= slot_select(3) | slot_select(9) | slot_select(10);
+    real_select_drop <= valid_at[8];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    real_select_ratio <= valid_at[3];
+    real_select_recip <= valid_at[8];
+    real_select_forward <= valid_at[10];
+  end
+
   always_comb begin
-    real_a = valid_at[10] ? conversion_drop : held_conversion;
-    if (valid_at[5]) begin
-      real_b = backward_ratio;
-    end else if (valid_at[12]) begin
-      real_b = forward_mant;
-    end else begin
-      real_b = backward_mant;
+    real_conversion = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      real_conversion |= real_select_conversion[slot] ? slot_g[slot] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    real_a <= real_conversion | (real_select_drop ? conversion_drop : '0);
+    if (real_select_ratio) begin
+      real_b <= backward_ratio;
+    end else if (real_select_recip) begin
+      real_b <= recip_l_mant;
+    end else if (real_select_forward) begin
+      real_b <= forward_mant;
     end
   end
 
@@ -351,7 +365,8 @@ module mpc_lane
   logic unused_real_bits;
   assign unused_real_bits = ^{real_product[33:32], real_product[14:0]};
 
-  // gh and the product under g1 never exceed 16 bits because g never exceeds 0x8000.
+  // gh and the product under g1 never exceed 16 bits because g never exceeds 0x8000. The operand register
+  // still holds g in 12, when gh * mB returns.
   always_ff @(posedge clk) begin
     if (valid_at[7]) begin
       conversion_drop <= real_product[30:15];
@@ -361,166 +376,293 @@ module mpc_lane
     end
   end
 
-  assign conversion_next = (real_high > held_conversion) ? 16'd0 : held_conversion - real_high;
+  assign conversion_next = (real_high > real_a) ? 16'd0 : real_a - real_high;
 
   // ACCUMULATING COMPLEX MULTIPLIER
-  // kb * f at 3, kf * bd at 5, e * conj(bd) at 6, w * b at 8; results two cycles later.
-  logic [31:0] delayed_backward;        // bd, held from 5 to 9
-  logic [31:0] ladder_cmac_a;
-  logic [31:0] ladder_cmac_b;
-  logic [31:0] ladder_cmac_accumulator;
+  // kb * f at 4, kf * bd at 5, e * conj(bd) at 6, w * b at 7; results three cycles later. Operands are
+  // loaded into registers in the cycle before the issue, the accumulator in the cycle after it.
+  logic [31:0]      delayed_backward;   // bd, held from 5 to 8
+  logic             cmac_select_reflection;
+  logic [SLOTS-1:0] cmac_select_error;
+  logic             cmac_select_ladder;
+  logic [SLOTS-1:0] cmac_select_forward;
+  logic             cmac_select_delayed;
+  logic [SLOTS-1:0] cmac_select_backward;
+  logic             cmac_select_bd;
+  logic             accumulator_select_delayed;
+  logic             accumulator_select_ladder;
+  logic [SLOTS-1:0] accumulator_select_forward;
+  logic [SLOTS-1:0] accumulator_select_output;
+  logic [31:0]      cmac_error;
+  logic [31:0]      cmac_forward;
+  logic [31:0]      cmac_backward;
+  logic [31:0]      accumulator_forward;
+  logic [31:0]      accumulator_output;
+  logic [31:0]      ladder_cmac_a;
+  logic [31:0]      ladder_cmac_b;
+  logic [31:0]      ladder_cmac_a_copy;
+  logic [31:0]      ladder_cmac_b_copy;
+  logic [31:0]      ladder_cmac_accumulator;
+
+  (* keep *) always_ff @(posedge clk) begin
+    cmac_select_reflection <= valid_at[2] | valid_at[3];
+    cmac_select_error <= slot_select(4);
+    cmac_select_ladder <= valid_at[5];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    cmac_select_forward <= slot_select(2);
+    cmac_select_bd <= valid_at[3];
+    cmac_select_delayed <= valid_at[4];
+    cmac_select_backward <= slot_select(5);
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    accumulator_select_delayed <= valid_at[4];
+    accumulator_select_forward <= slot_select(5);
+    accumulator_select_ladder <= valid_at[6];
+    accumulator_select_output <= slot_select(7);
+  end
 
   always_comb begin
-    if (valid_at[6]) begin
-      ladder_cmac_a = held_cmac_a;
-      ladder_cmac_b = delayed_backward;
-    end else if (valid_at[8]) begin
-      ladder_cmac_a = ladder_data;
-      ladder_cmac_b = held_cmac_b;
-    end else if (valid_at[3]) begin
-      ladder_cmac_a = reflection_data;
-      ladder_cmac_b = held_cmac_b;
-    end else begin
-      ladder_cmac_a = reflection_data;
-      ladder_cmac_b = ladder_data;
+    cmac_error = '0;
+    cmac_forward = '0;
+    cmac_backward = '0;
+    accumulator_forward = '0;
+    accumulator_output = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      cmac_error |= cmac_select_error[slot] ? slot_e[slot] : '0;
+      cmac_forward |= cmac_select_forward[slot] ? slot_f[slot] : '0;
+      cmac_backward |= cmac_select_backward[slot] ? slot_b[slot] : '0;
+      accumulator_forward |= accumulator_select_forward[slot] ? slot_f[slot] : '0;
+      accumulator_output |= accumulator_select_output[slot] ? slot_y[slot] : '0;
     end
+  end
 
-    ladder_cmac_accumulator = (valid_at[7] | valid_at[10]) ? held_accumulator : ladder_data;
+  // Two copies of each operand register, so that every operand bit drives the partial products of one
+  // multiplier only.
+  (* keep *) always_ff @(posedge clk) begin
+    ladder_cmac_a <= (cmac_select_reflection ? reflection_data : '0) | cmac_error
+                     | (cmac_select_ladder ? ladder_data : '0);
+    ladder_cmac_b <= cmac_forward | (cmac_select_bd ? ladder_data : '0)
+                     | (cmac_select_delayed ? delayed_backward : '0) | cmac_backward;
+    ladder_cmac_a_copy <= (cmac_select_reflection ? reflection_data : '0) | cmac_error
+                          | (cmac_select_ladder ? ladder_data : '0);
+    ladder_cmac_b_copy <= cmac_forward | (cmac_select_bd ? ladder_data : '0)
+                          | (cmac_select_delayed ? delayed_backward : '0) | cmac_backward;
+  end
+
+  always_ff @(posedge clk) begin
+    ladder_cmac_accumulator <= (accumulator_select_delayed ? delayed_backward : '0) | accumulator_forward
+                               | (accumulator_select_ladder ? ladder_cmac_a : '0) | accumulator_output;
   end
 
   mpc_cmac ladder_cmac (
     .clk(clk),
     .a(ladder_cmac_a),
     .b(ladder_cmac_b),
-    .ladder_output(valid_at[10]),
-    .ladder_update(valid_at[8]),
+    .a_copy(ladder_cmac_a_copy),
+    .b_copy(ladder_cmac_b_copy),
+    .ladder_output(valid_at[7]),
+    .ladder_update(valid_at[6]),
     .accumulator(ladder_cmac_accumulator),
     .result(ladder_cmac_result)
   );
 
+  logic delayed_load;
+  logic backward_load;
+  logic forward_load;
+
+  (* keep *) always_ff @(posedge clk) begin
+    delayed_load <= valid_at[3];
+    backward_load <= valid_at[6];
+    forward_load <= valid_at[7];
+  end
+
   always_ff @(posedge clk) begin
-    if (valid_at[5]) begin
-      backward_next <= ladder_cmac_result;
+    if (delayed_load) begin
       delayed_backward <= ladder_data;
     end
-    if (valid_at[7]) begin
+    if (backward_load) begin
+      backward_next <= ladder_cmac_result;
+    end
+    if (forward_load) begin
       forward_next <= ladder_cmac_result;
     end
   end
 
   // PRODUCT MULTIPLIER
-  // mag2(b) and mag2(f) at 0, f1 * conj(bd) at 9, b1 * conj(f) at 11, Pf * sB and Pb * sF at 14.
+  // mag2(b) and mag2(f) at 0, f1 * conj(bd) at 9, b1 * conj(f) at 10, Pf * sB and Pb * sF at 15.
+  // Products 0 and 1 form the real part, 2 and 3 the imaginary part. Each multiplier has its own operand
+  // registers and select flops.
   logic [31:0]        forward_correlation;    // Pf
   logic [31:0]        backward_correlation;   // Pb
-  logic [15:0]        product_a [4];
-  logic [16:0]        product_b_operand [4];
   logic signed [32:0] product [4];
 
-  always_comb begin
-    if (valid_at[0]) begin
-      product_a = '{held_b[31:16], held_b[15:0], held_f[31:16], held_f[15:0]};
-      product_b_operand = '{17'(signed'(held_b[31:16])), 17'(signed'(held_b[15:0])),
-                            17'(signed'(held_f[31:16])), 17'(signed'(held_f[15:0]))};
-    end else if (valid_at[9]) begin
-      product_a = '{forward_next[31:16], forward_next[15:0], forward_next[31:16], forward_next[15:0]};
-      product_b_operand = '{17'(signed'(delayed_backward[31:16])), 17'(signed'(delayed_backward[15:0])),
-                            17'(signed'(delayed_backward[15:0])), 17'(signed'(delayed_backward[31:16]))};
-    end else if (valid_at[11]) begin
-      product_a = '{held_b[31:16], held_b[15:0], held_b[31:16], held_b[15:0]};
-      product_b_operand = '{17'(signed'(held_f[31:16])), 17'(signed'(held_f[15:0])),
-                            17'(signed'(held_f[15:0])), 17'(signed'(held_f[31:16]))};
-    end else begin
-      product_a = '{forward_correlation[31:16], forward_correlation[15:0],
-                    backward_correlation[31:16], backward_correlation[15:0]};
-      product_b_operand = '{{1'b0, backward_step}, {1'b0, backward_step},
-                            {1'b0, real_high}, {1'b0, real_high}};
-    end
-  end
-
   for (genvar index = 0; index < 4; index++) begin : product_multiply
+    localparam bit A_IMAGINARY = index % 2 == 1;
+    localparam bit B_IMAGINARY = index == 1 || index == 2;
+    localparam bit FORWARD_SQUARE = index >= 2;
+
+    logic [SLOTS-1:0] select_square;
+    logic             select_forward;
+    logic             select_backward;
+    logic [SLOTS-1:0] select_old_forward;
+    logic             select_step;
+    logic [31:0]      square;
+    logic [31:0]      old_forward;
+    logic [15:0]      step;
+    logic [15:0]      operand_a;
+    logic [16:0]      operand_b;
+
+    (* keep *) always_ff @(posedge clk) begin
+      select_square <= slot_select(-2);
+      select_forward <= valid_at[7];
+      select_backward <= valid_at[8];
+      select_old_forward <= slot_select(8);
+      select_step <= valid_at[13];
+    end
+
+    always_comb begin
+      square = '0;
+      old_forward = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        square |= select_square[slot] ? (FORWARD_SQUARE ? slot_f[slot] : slot_b[slot]) : '0;
+        old_forward |= select_old_forward[slot] ? slot_f[slot] : '0;
+      end
+      step = (index < 2) ? backward_step : real_high;
+    end
+
+    always_ff @(posedge clk) begin
+      operand_a <= half(square, A_IMAGINARY)
+                   | (select_forward ? half(ladder_cmac_result, A_IMAGINARY) : '0)
+                   | (select_backward ? half(backward_next, A_IMAGINARY) : '0)
+                   | (select_step ? half((index < 2) ? forward_correlation : backward_correlation,
+                                         A_IMAGINARY) : '0);
+      operand_b <= 17'(signed'(half(square, A_IMAGINARY)))
+                   | (select_forward ? 17'(signed'(half(delayed_backward, B_IMAGINARY))) : '0)
+                   | 17'(signed'(half(old_forward, B_IMAGINARY)))
+                   | (select_step ? {1'b0, step} : '0);
+    end
+
     mpc_pipe_mul #(.A_WIDTH(16), .B_WIDTH(17)) multiply (
       .clk(clk),
-      .a(product_a[index]),
-      .b(product_b_operand[index]),
+      .a(operand_a),
+      .b(operand_b),
       .product(product[index])
     );
   end
 
-  // Products 0 and 1 form the real part, 2 and 3 the imaginary part. The energies at 2 are plain sums,
-  // the correlations at 11 and 13 are rnd(p0 + p1, 15) and rnd(p3 - p2, 15).
-  logic               energy_sums;
-  logic signed [34:0] product_sum_re;
-  logic signed [34:0] product_sum_im;
+  // PRODUCT SUMS
+  // The energies at 2 are plain sums, the correlations at 11 and 12 are rnd(p0 + p1, 15) and
+  // rnd(p3 - p2, 15). Separate adders keep the mode out of the sums.
+  logic [31:0]        energy_sum_re;
+  logic [31:0]        energy_sum_im;
+  logic signed [34:0] correlation_sum_re;
+  logic signed [34:0] correlation_sum_im;
   logic [31:0]        correlation;
 
   always_comb begin
-    energy_sums = valid_at[2];
-    product_sum_re = 35'(product[0]) + 35'(product[1]) + (energy_sums ? 35'sd0 : 35'sd16384);
-    if (energy_sums) begin
-      product_sum_im = 35'(product[2]) + 35'(product[3]);
-    end else begin
-      product_sum_im = 35'(product[3]) + ~35'(product[2]) + 35'sd16385;
-    end
-    correlation = {saturate(36'(product_sum_re >>> 15)), saturate(36'(product_sum_im >>> 15))};
+    energy_sum_re = 32'(product[0]) + 32'(product[1]);
+    energy_sum_im = 32'(product[2]) + 32'(product[3]);
+    correlation_sum_re = 35'(product[0]) + 35'(product[1]) + 35'sd16384;
+    correlation_sum_im = 35'(product[3]) + ~35'(product[2]) + 35'sd16385;
+    correlation = {saturate(36'(correlation_sum_re >>> 15)), saturate(36'(correlation_sum_im >>> 15))};
   end
 
   always_ff @(posedge clk) begin
-    if (valid_at[2]) begin
-      backward_power <= product_sum_re[31:0];
-      forward_power <= product_sum_im[31:0];
+    if (backward_power_load) begin
+      backward_power <= energy_sum_re;
+    end
+    if (forward_power_load) begin
+      forward_power <= energy_sum_im;
     end
     if (valid_at[11]) begin
       forward_correlation <= correlation;
     end
-    if (valid_at[13]) begin
+    if (valid_at[12]) begin
       backward_correlation <= correlation;
     end
   end
 
   // REFLECTION UPDATE
-  // k - rnd(p, s) = (2k - (p >>> (s - 1))) >>> 1, with s - 1 = 21 - z. The shifts run at 16, the
-  // subtractions at 18 (kf) and 20 (kb) with the coefficient read again from bank R.
-  logic signed [30:0] forward_quotient [2];
-  logic signed [30:0] backward_quotient [2];
-  logic [4:0]         forward_step_shift;
-  logic [4:0]         backward_step_shift;
+  // k - rnd(p, s) = (2k - (p >>> (s - 1))) >>> 1, with s - 1 = 21 - z. The shifts run at 17, the
+  // subtractions at 18 (kf) and 21 (kb) with the coefficient read again from bank R, and the saturation of
+  // each difference in the cycle after it.
+  logic signed [30:0] quotient [4];
+  logic               select_forward_re;
+  logic               select_forward_im;
   logic [31:0]        reflection_next;
   logic signed [30:0] reflection_quotient [2];
+  logic signed [31:0] reflection_difference [2];
 
-  assign backward_step_shift = 5'd21 - backward_shift_held;
-  assign forward_step_shift = 5'd21 - forward_shift_held;
+  for (genvar index = 0; index < 4; index++) begin : quotient_shift
+    logic       load_shift;
+    logic       load_quotient;
+    logic [4:0] step_shift;
 
-  always_ff @(posedge clk) begin
-    if (valid_at[16]) begin
-      forward_quotient[0] <= 31'(product[0] >>> backward_step_shift);
-      forward_quotient[1] <= 31'(product[1] >>> backward_step_shift);
-      backward_quotient[0] <= 31'(product[2] >>> forward_step_shift);
-      backward_quotient[1] <= 31'(product[3] >>> forward_step_shift);
+    (* keep *) always_ff @(posedge clk) begin
+      load_shift <= valid_at[12];
+      load_quotient <= valid_at[16];
+      if (load_shift) begin
+        step_shift <= 5'd21 - ((index < 2) ? backward_shift : forward_shift);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_quotient) begin
+        quotient[index] <= 31'(product[index] >>> step_shift);
+      end
     end
   end
 
-  always_comb begin
-    reflection_quotient = valid_at[18] ? forward_quotient : backward_quotient;
-    reflection_next = {
-      saturate((36'(signed'(reflection_data[31:16])) * 2 - 36'(reflection_quotient[0])) >>> 1),
-      saturate((36'(signed'(reflection_data[15:0])) * 2 - 36'(reflection_quotient[1])) >>> 1)
-    };
+  (* keep *) always_ff @(posedge clk) begin
+    select_forward_re <= valid_at[17];
+    select_forward_im <= valid_at[17];
   end
+
+  always_comb begin
+    reflection_quotient[0] = select_forward_re ? quotient[0] : quotient[2];
+    reflection_quotient[1] = select_forward_im ? quotient[1] : quotient[3];
+  end
+
+  always_ff @(posedge clk) begin
+    reflection_difference[0] <= 32'(signed'(reflection_data[31:16])) * 2 - 32'(reflection_quotient[0]);
+    reflection_difference[1] <= 32'(signed'(reflection_data[15:0])) * 2 - 32'(reflection_quotient[1]);
+  end
+
+  assign reflection_next = {
+    saturate(36'(reflection_difference[0] >>> 1)),
+    saturate(36'(reflection_difference[1] >>> 1))
+  };
 
   // CONTEXT WRITES
   // The clear pass writes every address of the three banks, including the unused stages 12 to 15.
   logic                         clear_active;
+  logic                         clear_reflection;
+  logic                         clear_energy;
+  logic                         clear_ladder;
   logic [$clog2(CLEAR_WORDS)-1:0] clear_count;
   logic                         clear_word;
   logic [3:0]                   clear_stage;
 
-  always_ff @(posedge clk) begin
+  // One copy of the clear state per bank.
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_active <= 1'b0;
+      clear_reflection <= 1'b0;
+      clear_energy <= 1'b0;
+      clear_ladder <= 1'b0;
     end else if (clear_start) begin
       clear_active <= 1'b1;
+      clear_reflection <= 1'b1;
+      clear_energy <= 1'b1;
+      clear_ladder <= 1'b1;
     end else if (clear_count == '1) begin
       clear_active <= 1'b0;
+      clear_reflection <= 1'b0;
+      clear_energy <= 1'b0;
+      clear_ladder <= 1'b0;
     end
   end
 
@@ -541,43 +683,43 @@ module mpc_lane
       energy_write <= 1'b0;
       ladder_write <= 1'b0;
     end else begin
-      reflection_write <= clear_active | valid_at[18] | valid_at[20];
-      energy_write <= clear_active | valid_at[3] | valid_at[4];
-      ladder_write <= clear_active | valid_at[3] | valid_at[8];
+      reflection_write <= clear_reflection | valid_at[19] | valid_at[22];
+      energy_write <= clear_energy | valid_at[4] | valid_at[5];
+      ladder_write <= clear_ladder | valid_at[3] | valid_at[9];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (clear_active) begin
+    if (clear_reflection) begin
       reflection_write_address <= {1'b0, clear_count};
       reflection_write_data <= '0;
-    end else if (valid_at[18]) begin
-      reflection_write_address <= context_address(18, 1'b0);
+    end else if (valid_at[19]) begin
+      reflection_write_address <= context_address(19, 1'b0);
       reflection_write_data <= reflection_next;
     end else begin
-      reflection_write_address <= context_address(20, 1'b1);
+      reflection_write_address <= context_address(22, 1'b1);
       reflection_write_data <= reflection_next;
     end
 
-    if (clear_active) begin
+    if (clear_energy) begin
       energy_write_address <= {1'b0, clear_count};
       energy_write_data <= ENERGY_INIT;
-    end else if (valid_at[3]) begin
-      energy_write_address <= context_address(3, 1'b1);
-      energy_write_data <= backward_energy;
+    end else if (valid_at[4]) begin
+      energy_write_address <= context_address(4, 1'b1);
+      energy_write_data <= recip_l_operand;
     end else begin
-      energy_write_address <= context_address(4, 1'b0);
-      energy_write_data <= recip_s_operand;
+      energy_write_address <= context_address(5, 1'b0);
+      energy_write_data <= forward_energy_held;
     end
 
-    if (clear_active) begin
+    if (clear_ladder) begin
       ladder_write_address <= {1'b0, clear_count};
       ladder_write_data <= (clear_stage == 4'd0 && !clear_word) ? {W0_INIT, 16'h0000} : '0;
     end else if (valid_at[3]) begin
       ladder_write_address <= context_address(3, 1'b1);
       ladder_write_data <= write_b;
     end else begin
-      ladder_write_address <= context_address(8, 1'b0);
+      ladder_write_address <= context_address(9, 1'b0);
       ladder_write_data <= ladder_cmac_result;
     end
   end

@@ -1,0 +1,228 @@
+Timing constraints
+------------------
+
+The chip is timed flat, from its pads, in four modes. Every port budget applies at the top ports of
+``mpc_chip``, so the pad cells lie inside every timed path. The constraints are arranged by clock and by
+interface under ``constraints/``, and one entry file per mode sources the parts it needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``clocks.sdc``
+     - functional clocks, with their uncertainty
+   * - ``common.sdc``
+     - on-chip variation derates, board drive and board load, the same in every mode
+   * - ``iq.sdc``
+     - DDR input budgets of the IQ port
+   * - ``out.sdc``
+     - output budgets against the forwarded ``out_clk``
+   * - ``ring.sdc``
+     - register ring budgets
+   * - ``async.sdc``
+     - asynchronous inputs and the status levels
+   * - ``crossings.sdc``
+     - bounds on the paths between asynchronous clocks
+   * - ``test.sdc``
+     - test clock and tester budgets for shift and capture
+   * - ``func.sdc``, ``bist.sdc``, ``shift.sdc``, ``capture.sdc``
+     - the modes, as sign-off reads them
+   * - ``flow.sdc``
+     - the functional constraints as the physical flow reads them, with ``test_se`` free
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 14 34
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Modes
+     - Note
+   * - ``core_clk``
+     - port ``clk``
+     - 7.2338
+     - func, bist
+     - 138.24 MHz
+   * - ``iq_clk``
+     - port ``iq_clk``
+     - 108.507
+     - func, bist
+     - core/15, unknown phase, treated as asynchronous
+   * - ``ring_clk``
+     - port ``ring_clk``
+     - 100.0
+     - func, bist
+     - asynchronous
+   * - ``out_clk``
+     - port ``out_clk``, generated
+     - 57.8704
+     - func, bist
+     - ``core_clk`` divided by 8, forwarded
+   * - ``test_clk``
+     - port ``clk``
+     - 40.0
+     - shift, capture
+     - 25 MHz tester clock
+   * - ``test_clk_g0`` to ``test_clk_g3``
+     - stagger multiplexer outputs
+     - 40.0
+     - shift
+     - group g delayed by g steps of the delay line, one clock for each group in use
+
+Every clock carries a setup uncertainty of 3% of its period and a hold uncertainty of 50 ps. The derates are
+5% early and late on cells and nets, for clock and data paths alike.
+
+``out_clk`` is created on the output port, so the clock that the receiver sees includes the divider register,
+the pad and the 10 pF load, exactly as the data does. In test modes the port is an ordinary output.
+
+Port budgets
+~~~~~~~~~~~~
+
+All ports are pads, so every budget counts from the clock edge at its pin (pin timing). The board drives
+every input with a 1 ns transition and loads every output with 10 pF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Ports
+     - Reference
+     - Delay min / max (ns)
+     - Note
+   * - ``iq_d[15:0]``
+     - ``iq_clk`` both edges
+     - 2.0 / 24.0
+     - I after the rising edge, Q after the falling edge
+   * - ``iq_frame``, ``iq_valid``
+     - ``iq_clk`` rising
+     - 2.0 / 24.0
+     - captured with I on the falling edge
+   * - ``out_d[15:0]``, ``out_frame``, ``out_valid``
+     - ``out_clk`` rising
+     - 0.0 / 26.0
+     - output delay before the receiving edge
+   * - ``ring_sel``, ``ring_di``
+     - ``ring_clk`` rising
+     - 0.0 / 45.0
+     -
+   * - ``ring_do``
+     - ``ring_clk`` rising
+     - 0.0 / 45.0
+     - output delay
+   * - ``rst_n``, ``test_mbist``
+     - none
+     - at most 7.2338
+     - asynchronous, synchronized inside
+   * - ``stat_lock``, ``stat_alarm``, ``test_done``, ``test_fail``
+     - none
+     - at most 20.0
+     - asynchronous levels
+   * - every port but ``clk`` and ``test_mode``
+     - ``test_clk`` rising
+     - 0.0 / 16.0
+     - shift and capture only
+
+The IQ inputs are double data rate, so each ``iq_d`` bit has input delays against both edges of ``iq_clk``.
+Both pairs of edges are real checks. The falling-edge register must hold I against the Q that is launched on
+the same falling edge, and the rising-edge register must hold Q against the next I.
+
+The output registers run on ``core_clk``. ``out_d[5:0]``, ``out_frame`` and ``out_valid`` change on the core
+edge that raises ``out_clk``, ``out_d[11:6]`` one core cycle later and ``out_d[15:12]`` two cycles later. Every
+bit therefore has at least six core cycles (43.4 ns) to the next ``out_clk`` rising edge, and 26 ns of it are the
+receiver's. The setup check is moved to six core cycles for all three groups, which is exact for the last
+group and pessimistic for the other two. The hold check of each group is moved back to the ``out_clk`` rising
+edge that precedes its launch by zero, one or two core cycles. The first group changes together with
+``out_clk``, so its hold check is a race between two equal pad paths, and it is met by delay on the data side.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mode
+     - Case analysis
+     - Timed
+   * - func
+     - ``test_mode`` = 0, ``test_se`` = 0, stagger selects = 0
+     - functional clocks and budgets, crossings bounded
+   * - bist
+     - as func, and ``test_mbist`` = 1
+     - as func, for a memory test started from the pad
+   * - shift
+     - ``test_mode`` = 1, ``test_se`` = 1, stagger selects = 1
+     - scan paths within each staggered group clock
+   * - capture
+     - ``test_mode`` = 1, stagger selects = 0
+     - every path on the undelayed ``test_clk``, ``test_se`` free
+
+The stagger select register is cleared by ``test_mode`` and takes ``test_se`` on a falling edge. The timer
+follows neither through a register, so each mode holds the select pins of the group multiplexers
+directly. Without that, both multiplexer inputs would carry the clock and every group would see the whole
+stagger as skew.
+
+The memory BIST ports of the macros run on ``core_clk`` and are timed in func and bist alike, since the
+macros' Liberty has arcs for both port sets. The two modes differ only in the request pad.
+
+``test_se`` is not held in capture mode. The stagger select register samples it there, and its output reaches
+every scan enable, so that network is timed against the test clock. In the flow's constraints ``test_se`` is
+free as well, against ``core_clk``, so that placement and repair see the network.
+
+In shift mode each group clock is created at its multiplexer output, and the test clock is stopped there, so
+that ``test_clk`` itself clocks only the IQ, ring and reset synchronizer registers (through the IQ and ring
+clock multiplexers) and the stagger select register.
+
+Exceptions
+~~~~~~~~~~
+
+Crossings between ``iq_clk``, ``ring_clk`` and ``core_clk`` are bounded to one core period with
+``set_max_delay -ignore_clock_latency`` and have no hold check. The paths that these bounds cover are the
+only register paths between the clocks:
+
+* the frame toggle and the hold acknowledge from ``iq_clk`` into synchronizers on ``core_clk``,
+* the hold request from ``core_clk`` into a synchronizer on ``iq_clk``,
+* the ring request toggle into a synchronizer on ``core_clk``, with the control pulse bits that change with it
+  and are taken at least two core cycles later,
+* the acknowledge toggle into a synchronizer on ``ring_clk``, with the status word that is loaded with it and
+  copied at least two ring cycles later,
+* the two soft reset levels from ring registers into synchronizers of the core and IQ reset logic,
+* the input buffer's port A read data into the BIST comparator's register on ``core_clk``, through the macro's
+  arc from the port's functional clock on ``iq_clk``. Port A is only written on ``iq_clk``, and BIST reads it on
+  its BIST clock, so this arc never carries data.
+
+One core period keeps every held word in step with its toggle, because no word is taken earlier than two
+cycles of the receiving clock after its toggle has reached the synchronizer. Sample data crosses inside the
+input buffer, where the lock fixes the read window more than 100 core cycles after the write.
+
+The pad reset and ``test_mbist`` enter through synchronizers, so they carry a bound and no hold check. The
+status and BIST result levels are read by the board at leisure and carry a bound to the pads only.
+
+In shift mode the group clocks are staggered by about 2 ns a group, so a functional path from group 0 to
+group 3 would need about 6 ns of hold. The kit's scan flops check D whatever their scan enable. The shift
+constraints therefore cut every path from another group into the functional D pin of a flop, because the scan
+enable selects the scan input throughout a shift. Paths within a group stay timed, so the scan paths and the
+functional paths inside each group keep both checks.
+
+Two further kinds of input need no exception:
+
+* every SRAM input, because the macros' Liberty conditions each check on the port's enable, and ``test_mode``
+  holds every enable low,
+* clock-gate enables, because the design has no clock gate.
+
+The scan flush simulation drives random functional data during shift and shows that none of it reaches a chain.
+
+Flow constraints
+~~~~~~~~~~~~~~~~
+
+The physical flow reads ``flow.sdc``, which holds the functional constraints with ``test_mode`` low and
+``test_se`` free, timed against ``core_clk`` with no input delay. ORFS copies the file into its results folder,
+so it finds its parts beside the file that the flow names in ``FLOW_SDC``. After the clock tree the flow reads
+the same file again, so the port budgets and bounds then see the built tree. The shift and capture modes are
+judged at sign-off only, on the scanned netlist.

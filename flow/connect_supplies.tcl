@@ -1,0 +1,2 @@
+# Cells added by repair and buffering join the supply nets here.
+global_connect

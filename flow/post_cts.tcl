@@ -1,0 +1,9 @@
+# Port budgets count from the clock tree's mean arrival, so the constraints
+# are read again once the tree is built, before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+global_connect
+check_placement -verbose

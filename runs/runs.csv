@@ -1,0 +1,11 @@
+run,date,commit,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+synth-lanes2,2026-12-22,uncommitted,2,synth,,,,,,1042661,79898
+synth-lanes3,2026-12-22,uncommitted,3,synth,,,,,,1349439,104718
+synth-lanes4,2026-12-22,uncommitted,4,synth,,,,,,1635975,127669
+place-lanes3-gpl-abort,2026-12-22,uncommitted,3,global place (aborted),,,,,,,
+place-lanes3,2026-12-22,uncommitted,3,detailed place,-12.78,-15013,-0.77,,,1433060,118598
+synth-lanes2b,2026-12-22,uncommitted,2,synth,,,,,,1021639,77393
+place-lanes2,2026-12-22,uncommitted,2,detailed place,-8.40,-7926,-0.78,,,1127600,91770
+place-lanes2-repair,2026-12-22,uncommitted,2,detailed place + repair_timing (stopped),-2.17,-2554,,,,,
+place-lanes2-grt,2026-12-22,uncommitted,2,global route of the placement (no clock tree),,,,0,,,
+cts-lanes2-trial,2026-12-22,uncommitted,2,cts (before repair),-8.54,-8556,-1.21,,,,

@@ -1,0 +1,18 @@
+read_db $::env(CHECK_ODB)
+
+# The picture is drawn inside the viewer, which runs the script below.
+set script [file join [file dirname $::env(IMAGE)] .placed_image_view.tcl]
+set view [open $script w]
+puts $view {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Layers/TopMetal1" visible true
+  gui::set_display_controls "Layers/TopMetal2" visible true
+  gui::set_display_controls "Layers/Metal5" visible true
+  gui::set_display_controls "Misc/Instances/*" visible true
+  save_image -resolution 3.5 $::env(IMAGE)
+}
+close $view
+gui::show "source $script" false
+file delete $script

@@ -1,0 +1,97 @@
+include = "signoff/mpc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/mpc_chip/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/mpc_chip/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mpc_chip/base/6_final.gds"
+
+# CORNERS
+# The pad ring is timed with the kit's pad Liberty at the matching core supply.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# OUTPUT PADS
+[[timing.macro_pin]]
+name = ["u_pad_out_*/pad", "u_pad_ring_do/pad", "u_pad_stat_*/pad", "u_pad_test_done/pad", "u_pad_test_fail/pad"]
+reason = "every output pad drives the board's 10 pF, beyond the pad's own capacitance limit but inside its delay tables"
+
+# SCAN
+[[inserted]]
+hold = { test_mode = 0, test_se = 0 }
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow; with both test pads low the stagger select register holds every scan enable low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the pad reset asserts at once and is released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_mbist"]
+modes = ["func", "bist"]
+reason = "the BIST request pad is an asynchronous level, synchronized in the sequencer before its edge is taken"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_iq_port.toggle*"]
+reason = "the frame toggle changes once per input frame and is synchronized into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sequencer.hold_req*", "u_core.u_iq_port.ack_iq*"]
+reason = "the BIST hold request and its acknowledge are levels, each synchronized into the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.request*", "u_core.u_ring.acknowledge*"]
+reason = "the ring handshake toggles, each synchronized into the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.pulse_sent*", "u_core.u_ring.status_core*"]
+reason = "held with the handshake: each word is stable from its toggle until the acknowledge returns, and is taken only when the synchronized toggle differs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.control*"]
+reason = "the soft reset levels are synchronized by the core and IQ reset logic"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_iq_port.u_buffer.u_sram"]
+reason = "the input buffer's port A read data is taken only by the BIST comparator on the core clock, and only while the macro runs on its BIST clock; port A is never read on iq_clk"

@@ -106,6 +106,7 @@ module mpc_sram_2p #(
   logic        compare_b_early;
   logic        compare_b_late;
   logic [31:0] bist_a_data;
+  logic [31:0] difference;
   logic        mismatch;
 
   always_ff @(posedge bist_clk) begin
@@ -127,15 +128,14 @@ module mpc_sram_2p #(
     assign bist_a_data = a_capture;
   end
 
-  always_comb begin
-    mismatch = 1'b0;
-    if (compare_a_late && bist_a_data != bist_expect) begin
-      mismatch = 1'b1;
-    end
-    if (compare_b_late && b_dout != bist_expect) begin
-      mismatch = 1'b1;
-    end
+  // The expected word is broadcast across the die to every macro, so the bitwise
+  // difference is registered here and reduced in the next cycle.
+  always_ff @(posedge bist_clk) begin
+    difference <= ({32{compare_a_late}} & (bist_a_data ^ bist_expect))
+                | ({32{compare_b_late}} & (b_dout ^ bist_expect));
   end
+
+  assign mismatch = |difference;
 
   always_ff @(posedge bist_clk) begin
     if (bist_clear) begin

@@ -25,21 +25,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.2338, "target_ns": 7.2338},
-    {"port": "iq_clk", "period_ns": 108.507, "target_ns": 108.507},
-    {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 7.2338,
+      "target_ns": 7.2338
+    },
+    {
+      "port": "iq_clk",
+      "period_ns": 108.507,
+      "target_ns": 108.507
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "mpc_tb",
-    "files": ["tb/mpc_tb_model.sv", "tb/mpc_tb.sv"],
+    "files": [
+      "tb/mpc_tb_model.sv",
+      "tb/mpc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=edges",
       "+test=phase",
+      "+test=edges +iq_delay_ns=2",
+      "+test=edges +iq_delay_ns=24",
       "+test=resets",
       "+test=bist",
       "+test=iqstop",
@@ -49,9 +71,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/mpc_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -390,7 +390,7 @@ module mpc_core
     .stat_alarm        (stat_alarm),
     .bist_busy         (mbist_busy),
     .bist_done         (mbist_done),
-    .bist_fail         (mbist_fail),
+    .bist_fail         (test_fail),
     .bist_no_iq        (no_iq_result),
     .frame_cycles      (frame_cycles),
     .bist_map          (fail_map),

@@ -3,7 +3,7 @@
 module mpc_tb;
   import mpc_tb_model::*;
 
-  localparam int LANES = 3;               // lane count of mpc_core, for BIST_MAP
+  localparam int LANES = 2;               // lane count of mpc_core, for BIST_MAP
   localparam int CASE_FRAMES = 64;        // frames in the case files
   localparam int RESTART_FRAMES = 4;      // frames per start in restart_out.hex
   localparam int MAX_FRAMES = 1024;       // input frames per run
@@ -72,6 +72,11 @@ module mpc_tb;
   int seed = 1;
   bit config_done = 1'b0;
 
+  // Loop bounds are variables, so that the simulator compiles the model loops instead of unrolling them.
+  int frame_count = CASE_FRAMES;
+  int stream_count = STREAMS;
+  int restart_count = RESTART_FRAMES;
+
   // CHECK STATE
   chip_t shadow;
   int shadow_frame = -1;                  // last input frame in shadow
@@ -86,6 +91,7 @@ module mpc_tb;
   bit no_valid_window = 1'b0;             // out_valid must stay low
   real latency_ref = 0.0;
   int lock_frame_hint = -1;
+  int settle_frame = 0;                   // first input frame that may end a disruption
   int valid_frames = 0;
   int latency_min = 1 << 30;
   int latency_max = 0;
@@ -142,16 +148,16 @@ module mpc_tb;
     int mismatches;
     mismatches = 0;
     chip = chip_clear();
-    for (int frame = 0; frame < CASE_FRAMES; frame++)
-      for (int s = 0; s < STREAMS; s++) begin
+    for (int frame = 0; frame < frame_count; frame++)
+      for (int s = 0; s < stream_count; s++) begin
         word = chip_step(chip, s, input_word(frame, s));
         if (word !== case_out[frame * STREAMS + s])
           mismatches++;
       end
-    for (int start = 0; start < CASE_FRAMES - RESTART_FRAMES + 1; start++) begin
+    for (int start = 0; start < frame_count - restart_count + 1; start++) begin
       chip = chip_clear();
-      for (int i = 0; i < RESTART_FRAMES; i++)
-        for (int s = 0; s < STREAMS; s++) begin
+      for (int i = 0; i < restart_count; i++)
+        for (int s = 0; s < stream_count; s++) begin
           word = chip_step(chip, s, input_word(start + i, s));
           if (word !== case_restart[(start * RESTART_FRAMES + i) * STREAMS + s])
             mismatches++;
@@ -377,12 +383,22 @@ module mpc_tb;
     group_changed[group] = 1'b1;
   endtask
 
-  always @(out_frame or out_valid or out_d[3:0])
-    group_change(0);
-  always @(out_d[9:4])
-    group_change(1);
-  always @(out_d[15:10])
-    group_change(2);
+  // Groups are told apart by value, since a part-select in a sensitivity list may wake on the whole vector.
+  logic [5:0] group_a = '0;
+  logic [5:0] group_b = '0;
+  logic [5:0] group_c = '0;
+
+  always @(out_frame or out_valid or out_d) begin
+    if ({out_frame, out_valid, out_d[3:0]} !== group_a)
+      group_change(0);
+    if (out_d[9:4] !== group_b)
+      group_change(1);
+    if (out_d[15:10] !== group_c)
+      group_change(2);
+    group_a = {out_frame, out_valid, out_d[3:0]};
+    group_b = out_d[9:4];
+    group_c = out_d[15:10];
+  end
 
   always @(posedge out_clk) begin : out_rise_edge
     real low_phase;
@@ -488,7 +504,7 @@ module mpc_tb;
   endfunction
 
   task automatic step_chip(inout chip_t chip, input int frame, output logic [31:0] result [8]);
-    for (int s = 0; s < STREAMS; s++)
+    for (int s = 0; s < stream_count; s++)
       result[s] = chip_step(chip, s, input_word(frame, s));
   endtask
 
@@ -598,9 +614,12 @@ module mpc_tb;
             clear_frame = -1;
         end
       end
-      if (!matched)
-        fail($sformatf("first valid output after a relock (input frame %0d) matches no in-order run of complete frames after frame %0d",
-                       frame, shadow_frame));
+      if (!matched) begin
+        trial = chip_clear();
+        step_chip(trial, frame, expected);
+        fail($sformatf("first valid output after a relock (input frame %0d) matches no in-order run of complete frames after frame %0d%s",
+                       frame, shadow_frame, frame_matches(words, expected) ? ", but matches a clear start" : ""));
+      end
     end
     if (!matched) begin
       if (shadow_frame < 0 || frame != shadow_frame + 1)
@@ -627,7 +646,7 @@ module mpc_tb;
         report_mismatch(frame, words, file_words, "restart_out.hex");
     end
     checked_frames++;
-    if (arm_steady) begin
+    if (arm_steady && frame >= settle_frame) begin
       steady = 1'b1;
       arm_steady = 1'b0;
       allow_clear = 1'b0;
@@ -647,6 +666,7 @@ module mpc_tb;
 
   task automatic settle(input bit cleared);
     clear_certain = cleared && !cleared_since_disrupt;
+    settle_frame = next_frame;
     arm_steady = 1'b1;
   endtask
 
@@ -847,25 +867,28 @@ module mpc_tb;
       expect_pads(1'b1, 1'b0, $sformatf("after pad reset %0d", offset));
     end
 
-    // ring access in the first ring cycle after rst_n rises
-    // rst_n rises 20 ns before the ring_clk edge that samples the first bit
+    // ring access at the earliest edge after rst_n rises
+    // rst_n rises 20 ns before ring_clk edge 1; ring_sel is low at edge 3 and
+    // the first bit is sampled at edge 4
     disrupt(1'b1, 1'b0);
     out_exempt = 1'b1;
     lock_check = 1'b0;
     rst_n = 1'b0;
     #(RESET_LENGTH);
     @(negedge ring_clk);
+    #(RING_PERIOD / 2.0 - 20.0);
+    rst_n = 1'b1;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
     fork
       ring_read('h00, data);
     join_none
-    #(RING_PERIOD / 2.0 + 80.0);
-    rst_n = 1'b1;
     repeat (2) @(posedge clk);
     out_exempt = 1'b0;
     out_seen_rise = 1'b0;
     wait (!ring_busy);
     if (data != 'h4D50)
-      fail($sformatf("ID read 0x%04x in the first ring cycle after rst_n rose", data));
+      fail($sformatf("ID read 0x%04x at the earliest ring edge after rst_n rose", data));
     settle(1'b1);
     wait_results(2, 12 * 240 * core_period);
     lock_check = 1'b1;

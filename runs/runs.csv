@@ -9,3 +9,7 @@ place-lanes2,2026-12-22,uncommitted,2,detailed place,-8.40,-7926,-0.78,,,1127600
 place-lanes2-repair,2026-12-22,uncommitted,2,detailed place + repair_timing (stopped),-2.17,-2554,,,,,
 place-lanes2-grt,2026-12-22,uncommitted,2,global route of the placement (no clock tree),,,,0,,,
 cts-lanes2-trial,2026-12-22,uncommitted,2,cts (before repair),-8.54,-8556,-1.21,,,,
+place-lanes2-run3,2026-12-22,0a4777c,2,detailed place,-6.03,-639.0,-0.78,,,,
+place-repair-lanes2-run3,2026-12-22,0a4777c,2,placement repair (ideal clocks),-1.258,-7.2,-0.775,,,,
+place-lanes2-run4,2026-12-22,656ed2d,2,detailed place,-1.98,-551.4,-0.78,,,1171629,
+place-repair-lanes2-run4,2026-12-22,656ed2d,2,placement repair (ideal clocks),-1.129,-11.5,-0.775,,,,

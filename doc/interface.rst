@@ -156,8 +156,8 @@ are valid at least 26 ns before the next rising edge, where the DSP captures the
      - 0
 
 To limit simultaneous switching, the output bits change in three groups on three successive core cycles after the
-core edge that raises ``out_clk``: ``out_frame``, ``out_valid`` and ``out_d[5:0]`` first, then ``out_d[11:6]``,
-then ``out_d[15:12]``.
+core edge that raises ``out_clk``: ``out_frame``, ``out_valid`` and ``out_d[3:0]`` with ``out_clk`` itself, then
+``out_d[9:4]``, then ``out_d[15:10]``. At most seven pads switch on one core edge.
 
 ``out_clk`` never has a high or low phase shorter than four core cycles. At each lock the chip aligns ``out_clk``
 to the new output frame by stretching one low phase by up to seven core cycles while ``out_valid`` is low.
@@ -228,8 +228,10 @@ it was low. If ``ring_sel`` falls before the 24th bit, the transaction is droppe
 
 Reads of unmapped addresses return 0 and writes to them are ignored. Unused bits read 0.
 
-Read-only registers are a snapshot of the core's state, which the ring refreshes about every eight ``ring_clk``
-cycles. A read returns one whole snapshot, never a mix of two.
+Read-only registers are a snapshot of the core's state, which the ring refreshes every three ``ring_clk`` cycles,
+so a read returns core state three to six ``ring_clk`` cycles old. A read returns one whole snapshot, never a mix
+of two. A written ``CONTROL`` value reaches the core within three ``ring_clk`` cycles and three core cycles of the
+24th edge.
 
 Memory BIST
 -----------
@@ -260,11 +262,15 @@ Resets
      - one ring write to set it and one to clear it, so at least 24 ``ring_clk`` cycles
    * - ``CONTROL`` bit 1
      - the IQ port; the sequencer sees frame markers stop and relocks afterwards
-     - as for bit 0
+     - 40 ``ring_clk`` cycles (4 us), longer than two sample periods, so that the sequencer always relocks
 
-While a reset is active the logic behind it takes no transfer. The IQ port stores no sample while it is in reset,
-the output port holds ``out_valid`` low while the core is in reset, and the ring ignores ``ring_sel`` while
-``rst_n`` is low. The first ring transaction may start at the first ``ring_clk`` rising edge after ``rst_n`` rises.
+While a reset is active the logic behind it takes no transfer. The IQ port stores no sample while it is in reset.
+When the core enters reset the output slot on the pads completes, so that the DSP's 26 ns budget holds, and
+``out_valid`` is low from the next slot until results follow the next lock. ``out_clk`` keeps running through a
+core soft reset and no phase is shortened, and the ring ignores ``ring_sel`` while
+``rst_n`` is low. The ring's reset is released through a two-stage synchronizer and a transaction needs one low sample of
+``ring_sel`` first, so the first ring transaction may start at the fourth ``ring_clk`` rising edge after ``rst_n``
+rises, with ``ring_sel`` low at the third.
 After the core leaves reset it runs one clear sample period, so the first lock can only come after it.
 
 Requests that meet
@@ -280,7 +286,8 @@ Requests that meet
      - The read returns the snapshot taken before or after the update, whole.
    * - Two writes of ``CONTROL`` within one ring refresh
      - Both reach the core in order of writing if the refresh separates them, otherwise the core sees the last
-       value. A BIST start or an alarm clear is never lost; two of them before the core acts are one action.
+       value. A BIST start or an alarm clear is not lost, and two of them before the core acts are one action,
+       except while ``CONTROL`` bit 0 holds the core in reset, when both are dropped.
    * - A BIST request from the ring and from ``test_mbist`` together
      - One BIST run.
    * - A BIST request while a run is in progress

@@ -49,9 +49,12 @@ Units
 Every kit cell that the RTL instantiates sits in a wrapper: ``mpc_sram_2p``, ``mpc_clk_gate``, ``mpc_clk_mux``,
 ``mpc_clk_delay`` and ``mpc_sync``. Shared constants are in ``mpc_pkg``.
 
-Streams map onto lanes as stream s to lane ``s mod LANES``, local slot ``s div LANES``. With three lanes, lanes 0
-and 1 carry three streams and lane 2 carries two. ``LANES`` is 3, chosen at the first synthesis as the value whose
-cell count comes nearest the planned 29,000 (see the run records).
+Streams map onto lanes as stream s to lane ``s mod LANES``, local slot ``s div LANES``. ``LANES`` is 2, so each
+lane carries four streams and the chip has eight SRAMs. The value was chosen at the first synthesis as the one
+whose cell count comes nearest the planned 29,000. Without the synthesis buffers the chip came to 79,898 cells at
+two lanes, 104,718 at three and 127,669 at four (run record ``synth-lanes``). A lane is about 24,000 cells, of
+which nine 16x16 multipliers take about 16,000, so the planned figure was low by a factor of about 2.7. Two lanes
+also keep the synthesized size under 1.5 times the limit's planned 58,000 cells.
 
 Sample period and schedule
 --------------------------
@@ -81,8 +84,8 @@ Lane k's reciprocal operands go to both channels four cycles after its issue, wh
 four lanes share the reciprocal unit without arbitration. The CM unit uses the reciprocal unit from cycle 208 on,
 when no lane has an operand in flight.
 
-At two lanes every slot of every round is used. At three lanes 96 of 144 slots are used, and at four lanes 96 of
-192. The schedule takes 192 cycles at any lane count.
+At two lanes, the chosen count, every slot of every round is used. At three lanes 96 of 144 slots would be used,
+and at four lanes 96 of 192. The schedule takes 192 cycles at any lane count.
 
 The sequencer records the latest cycle of a period in which a result was written, as a high-water mark in
 ``FRAME_CYCLES``. It must stay at or below 239.
@@ -140,8 +143,8 @@ arithmetic shift, ``cmul`` for the exact complex product, ``conj`` for the compl
      - 0x00001000
      - energy after a clear
    * - ``LADDER_SHIFT``
-     - 16
-     - ladder step 1 on the Q2.30 gradient, which the shift brings to Q2.14
+     - 17
+     - ladder step 1/2 on the Q2.30 gradient, which a shift of 16 brings to Q2.14
    * - ``CM_R2``
      - 0x2000
      - CM target modulus squared, 0.25
@@ -230,7 +233,9 @@ Metal4, so only Metal5 crosses it, and its pins must face the logic that uses th
 each lane and its three banks, and between each lane and the reciprocal unit. Sample and result traffic is one
 32-bit word a few times per sample period, so the west-to-east flow is narrow.
 
-The macros stand in six tiers of two. Each tier's pins face the band of logic that uses them.
+The macros stand in tiers of two, each tier's pins facing the band of logic that uses them. The floorplan script
+holds the table for every lane count from 2 to 4 and drops the tiers and slots that have no macro. At two lanes
+four tiers remain:
 
 .. list-table::
    :header-rows: 1
@@ -264,30 +269,28 @@ The macros stand in six tiers of two. Each tier's pins face the band of logic th
      - input buffer
      - output buffer
      - MX, pins up into band 1
-   * - tier 5
-     - lane 2 R
-     - lane 2 E
-     - R0, pins down into band 2
-   * - band 2
-     - lane 2
-     -
-     -
-   * - tier 6
-     - lane 2 L
-     - empty
-     - MX, pins up into band 2
 
-Tiers 2 and 3, and tiers 4 and 5, stand back to back with a channel for supply straps. A vertical spine between
-the west and east slots holds the reciprocal unit, the CM unit and the sequencer at band 1, the ring near the north
-pads, and test control and the BIST controller near the south pads. Lane 1's L bank faces band 0 and is read
-ahead, so its distance adds latency only.
+At three lanes, tiers 5 and 6 hold lane 2's banks around band 2, as in the plan. At four lanes lane 3's L bank
+takes the empty east slot of tier 6, and a seventh tier holds its R and E banks, pins down into band 3 at the
+bottom. Tiers 2 and 3 stand back to back with a channel for supply straps. A
+vertical spine between the west and east slots holds the reciprocal unit, the CM unit and the sequencer, the ring
+near the north pads, and test control and the BIST controller near the south pads. Lane 1's L bank faces band 0 and
+is read ahead, so its distance adds latency only.
 
-The core is square. Its side follows from the area: 11 macros take 1.059 mm2, and the cells take the placed area
-of the run records. At 53% utilization the core side is ``sqrt((1.059 mm2 + cells) / 0.53)``. The floorplan script
-then derives the spine and the west and east margins from the core width less two macro widths (1405.66 um). Each
-margin must be at least the 40 um macro halo and the spine at least 100 um, and the script fails when they do not
-fit. The pad ring needs 21 pads of 80 um between corners on west and east, 1680 um, which is less than the die that
-the core sets, so the core decides the die.
+The core is square and its side follows from the area. Eight macros take 0.770 mm2. Synthesis gives about
+1.04 mm2 of cells without the synthesis buffers, and the script sizes the core for 1.25 times that, to leave room
+for scan, the clock tree and repair:
+
+.. code-block:: text
+
+   core side = sqrt((macro area + 1.25 * cell area) / 0.53)
+
+This gives a core of about 1,965 um and a die of 2,726 um. The pad ring needs 21 pads of 80 um on west and east,
+about 1,700 um, so the core decides the die. The script derives the spine and the west and east margins from the
+core width less two macro widths (1,405.66 um): each margin must be at least the 40 um macro halo and the spine at
+least 100 um, and the script fails when they do not fit. At two lanes the spine is 279 um and each margin 140 um.
+The bands share the height left by the tiers and channels, 688 um each at two lanes, and the script fails below
+100 um.
 
 Power grid
 ----------

@@ -16,7 +16,7 @@ package mpc_pkg;
   localparam int LAMBDA_SHIFT = 8;
   localparam logic [31:0] ENERGY_FLOOR = 32'h0000_1000;
   localparam logic [31:0] ENERGY_INIT = 32'h0000_1000;
-  localparam int LADDER_SHIFT = 16;
+  localparam int LADDER_SHIFT = 17;
   localparam logic signed [15:0] CM_R2 = 16'sh2000;
   localparam int QUALITY_SHIFT = 4;
   localparam logic signed [15:0] W0_INIT = 16'sh4000;

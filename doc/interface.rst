@@ -131,7 +131,11 @@ output frame k carries the results of input frame k, counted from the lock frame
 Once locked, a frame marker that arrives within one core cycle of its expected time is accepted without any change
 of timing. Two frame markers in a row outside that window, or no frame marker for two sample periods (a stopped
 ``iq_clk``), raise ``stat_alarm``, clear ``stat_lock`` and start a relock. The relock takes the next frame marker
-as its lock frame, and the rules above apply to it. The chip keeps its adaptive state across a relock, but no
+as its lock frame, and the rules above apply to it.
+
+A sample period processes an input frame only if that period's frame marker arrived on time. A missing or late
+marker discards the frame before it, which an IQ soft reset or a stopped ``iq_clk`` may have cut short, and the
+period that follows, so only complete frames reach the adaptive state and the results. The chip keeps its adaptive state across a relock, but no
 result is marked valid until the results of the new lock frame are output, and the latency after a relock equals
 the latency before it.
 

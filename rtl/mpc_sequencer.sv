@@ -123,6 +123,8 @@ module mpc_sequencer
   logic       quiet_done;
   logic       bist_seen_busy;
   logic       relock_pending;
+  logic       slip_alarm;
+  logic       miss_alarm;
   logic       frame_missing;
   logic       lock_now;
   logic       in_hand_over;
@@ -208,7 +210,7 @@ module mpc_sequencer
       wait_count <= state_next == state ? wait_count + 7'd1 : '0;
       clear_start <= state_next == CLEAR && state != CLEAR;
       hold_req <= in_hand_over && !(state == RELEASE && state_next != RELEASE);
-      stat_lock <= locked;
+      stat_lock <= locked && !relock_pending && !slip_alarm && !miss_alarm;
       mbist_start <= state == QUIET && quiet_done;
     end
   end
@@ -246,14 +248,13 @@ module mpc_sequencer
 
   // FRAME CHECK
   // A toggle seen in lead cycles 238, 239 or 0 is on time (239 exactly when the lock offset holds). A period
-  // whose window has no toggle wrote no frame, so the next period reads nothing and issues nothing.
+  // whose window has no toggle does no work, and neither does the next one. The frame the toggle still marks
+  // may have been cut short by an IQ soft reset or a stopped iq_clk, and the next frame was not begun in time.
   logic in_window;
   logic window_closed;
   logic toggle_seen;
   logic toggle_missed;
   logic toggle_outside;
-  logic slip_alarm;
-  logic miss_alarm;
   logic locked_once;
 
   assign in_window = cycle >= 8'(LAST_CYCLE - 1) || cycle == 8'd0;
@@ -315,15 +316,21 @@ module mpc_sequencer
   end
 
   // PERIOD FLAGS
+  // work_start is decided in lead cycle 0, the last cycle of the window, and working holds it for the period.
   logic input_parity;
   logic read_half;
   logic ran_before;
+  logic work_start;
+  logic working;
+
+  assign work_start = state == RUN && (toggle_seen || toggle_change);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_parity <= 1'b0;
       period_parity <= 1'b0;
       ran_before <= 1'b0;
+      working <= 1'b0;
       frame_start <= 1'b0;
       frame_valid <= 1'b0;
     end else begin
@@ -333,7 +340,8 @@ module mpc_sequencer
       frame_start <= cycle == 8'd0;
       if (cycle == 8'd0) begin
         period_parity <= !period_parity;
-        ran_before <= state == RUN;
+        ran_before <= work_start;
+        working <= work_start;
         frame_valid <= ran_before && state == RUN;
       end
     end
@@ -342,19 +350,9 @@ module mpc_sequencer
   assign read_parity = !period_parity;
 
   // INPUT BUFFER READ
-  // The half read is that of the last frame begun at least one period ago. When this boundary's toggle is
-  // late or missing, that frame is the one the toggle still marks, so the half follows the toggle, never a
-  // free-running count.
-
-  always_comb begin
-    if (cycle != 8'd0) begin
-      read_half = input_parity;
-    end else if (toggle_seen || toggle_change) begin
-      read_half = !toggle_q;
-    end else begin
-      read_half = toggle_q;
-    end
-  end
+  // The half read is that of the frame begun at the toggle before this boundary's own, so it follows the
+  // toggle, never a free-running count.
+  assign read_half = cycle == 8'd0 ? !toggle_q : input_parity;
 
   logic       read_valid_1;
   logic       read_valid_2;
@@ -368,7 +366,7 @@ module mpc_sequencer
       read_valid_2 <= 1'b0;
       load_valid <= '0;
     end else begin
-      rd_en <= state == RUN && cycle < 8'(STREAMS);
+      rd_en <= (cycle == 8'd0 ? work_start : working) && cycle < 8'(STREAMS);
       read_valid_1 <= rd_en;
       read_valid_2 <= read_valid_1;
       for (int k = 0; k < LANES; k++) begin
@@ -391,7 +389,7 @@ module mpc_sequencer
   logic       fetch_window;
 
   assign fetch_offset = cycle - 8'(FETCH_FIRST);
-  assign fetch_window = state == RUN && cycle >= 8'(FETCH_FIRST) && cycle <= 8'(FETCH_LAST);
+  assign fetch_window = working && cycle >= 8'(FETCH_FIRST) && cycle <= 8'(FETCH_LAST);
 
   for (genvar k = 0; k < LANES; k++) begin : gen_fetch
     localparam int SLOTS = (STREAMS - k + LANES - 1) / LANES;
@@ -421,8 +419,8 @@ module mpc_sequencer
       result_cycle <= 8'hff;
       frame_cycles <= '0;
     end else begin
-      sweep_start <= state == RUN && cycle == 8'(SWEEP_CYCLE);
-      if (state == RUN && cycle == 8'(SWEEP_CYCLE)) begin
+      sweep_start <= working && cycle == 8'(SWEEP_CYCLE);
+      if (working && cycle == 8'(SWEEP_CYCLE)) begin
         result_cycle <= 8'(SWEEP_CYCLE);
       end else if (result_cycle != 8'hff) begin
         result_cycle <= result_cycle + 8'd1;

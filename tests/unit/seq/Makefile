@@ -60,6 +60,7 @@ DISC_FILES := $(RTL)/mpc_pkg.sv $(RTL)/mpc_pipe_mul.sv $(RTL)/mpc_energy_shift.s
 	$(RTL)/mpc_recip.sv $(RTL)/mpc_cm_disc.sv
 
 $(BUILD)/disc/disc_vectors.hex: gen_disc_vectors.py $(ROOT)/model/mpc_model.py
+	mkdir -p $(BUILD)/disc
 	python3 gen_disc_vectors.py $(BUILD)/disc
 
 $(BUILD)/disc/obj/Vtb_cm_disc: tb_cm_disc.sv $(DISC_FILES)

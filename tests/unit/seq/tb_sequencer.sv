@@ -284,14 +284,14 @@ module tb_sequencer;
     if (relock_count != 0) fail("relock under one-cycle jitter");
     if ((frame_start_at - lock_change) % PERIOD_CYCLES != LOCK_OFFSET) fail("frame moved under jitter");
 
-    // one missing toggle: the period that would read the missing frame does no work, no alarm
+    // one missing toggle: its own period and the next do no work, no alarm
     begin
       int runs_before;
       drop_one = 1'b1;
       do @(negedge clk); while (drop_one);
       runs_before = run_periods;
       wait_cycles(4 * PERIOD_CYCLES);
-      if (run_periods != runs_before + 3) fail($sformatf("%0d working periods in the four after a missing toggle", run_periods - runs_before));
+      if (run_periods != runs_before + 2) fail($sformatf("%0d working periods in the four after a missing toggle", run_periods - runs_before));
       if (stat_alarm || !stat_lock) fail("alarm or lock lost after one missing toggle");
     end
 

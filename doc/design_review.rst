@@ -43,7 +43,8 @@ plusargs in ``design.json``.
      - I captured on the rising edge takes the previous slot's Q.
      - medium
      - I is captured on the falling edge after its launch and Q on the next rising edge.
-     - ``test=edges`` (IQ at 2 ns and 24 ns); DDR input delays on both edges in the constraints
+     - ``test=edges +iq_delay_ns=2`` and ``test=edges +iq_delay_ns=24``; DDR input delays on both edges in the
+       constraints
    * - R6
      - BIST started mid-traffic breaks the macro's enable rule and streams March data as valid output.
      - high
@@ -67,7 +68,8 @@ plusargs in ``design.json``.
      - medium
      - The stagger muxes are selected by a flop that samples ``test_se`` on the falling edge of group 3's
        delayed clock.
-     - scan flush simulation with ``test_se`` changed in the high phase
+     - test-control unit test (``test_se`` changed at every 1 ns of the 40 ns period, one edge per group); the
+       scan flush simulation on the netlist comes with scan insertion
    * - R10
      - No output pad drives 10 pF within its Liberty limit.
      - high
@@ -101,13 +103,15 @@ plusargs in ``design.json``.
      - high
      - Every scan-enable and clock-gate test enable is driven from the stagger-select flop, which changes after
        group 3's falling edge. One timing run leaves ``test_se`` free.
-     - sign-off timing of the flow constraints with ``test_se`` free; scan flush with ``test_se`` falling at the
-       last shift edge
+     - capture-mode and flow constraints leave ``test_se`` free, so its network is timed (``signoff --early``
+       passes in every mode); the scan flush with ``test_se`` falling at the last shift edge comes with scan
+       insertion and is not built yet
    * - S2
      - The first results after a relock come from an incomplete frame but are marked valid.
      - high
      - After every lock the first sample period reads nothing. Results start with the lock frame.
-     - ``test=slip`` (one-slot slip: first valid result equals the model's result for the lock frame)
+     - ``test=slip`` (one-slot slip: first valid result equals the model's result for the lock frame);
+       ``test=resets`` and ``test=ring`` (IQ soft reset cutting a frame: only complete frames reach the results)
    * - S3
      - A new lock either changes the latency or cuts an ``out_clk`` phase short.
      - high
@@ -119,4 +123,4 @@ plusargs in ``design.json``.
      - high
      - BIST is taken at once while unlocked. If the IQ port does not acknowledge within 64 cycles, the input
        buffer is left out and the run ends with ``test_fail`` and ``STATUS`` bit 5.
-     - ``test=iqstop`` (BIST with ``iq_clk`` stopped)
+     - ``test=iqstop`` (BIST with ``iq_clk`` stopped: ``test_done``, ``test_fail`` and ``STATUS`` bits 4 and 5)

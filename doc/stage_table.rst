@@ -3,7 +3,7 @@ Stage operation table
 
 A lane issues one stage update every four cycles. All of its work on one stage is fixed relative to the issue
 cycle, which we call cycle 0 below. The sequencer raises ``fetch_valid`` with the slot and stage in cycle -3, and
-the lane carries them down a tag pipeline to cycle 22, which loads the last write register of the stage. Every
+the lane carries them down a tag pipeline to cycle 23, which loads the last write register of the stage. Every
 multiplier issue, bank access and register load below is enabled by the tag of its own cycle, so a slot without
 a stream leaves its cycles idle and changes nothing.
 
@@ -144,32 +144,38 @@ accumulating multiplier three cycles later.
    * - 18
      -
      -
-     - ``2 kf - q`` into the difference registers
+     - ``kf`` and its quotients into the subtraction operand registers
    * - 19
      - R reads kb (data in 21)
      -
-     - ``kf'`` into the R write register
+     - ``2 kf - q`` into the difference registers
    * - 20
+     -
+     -
+     - ``kf'`` into the R write register
+   * - 21
      - R writes kf'
      -
-     -
-   * - 21
-     -
-     -
-     - ``2 kb - q`` into the difference registers
+     - ``kb`` and its quotients into the subtraction operand registers
    * - 22
      -
      -
-     - ``kb'`` into the R write register
+     - ``2 kb - q`` into the difference registers
    * - 23
+     -
+     -
+     - ``kb'`` into the R write register
+   * - 24
      - R writes kb'
      -
      -
 
 The reflection update uses ``k - rnd(p, s) = (2k - (p >>> (s - 1))) >>> 1``, so the variable shift runs in
-cycle 17, the subtraction in cycles 18 and 21 and the saturation in the cycle after each, with kf and kb read
-from bank R a second time. Reading them again costs two free read slots of port A and saves holding both
-coefficients for 15 cycles.
+cycle 17, with kf and kb read from bank R a second time. Reading them again costs two free read slots of port A
+and saves holding both coefficients for 15 cycles. The coefficient from the read data register and the quotient
+pair selected for it are first loaded into the subtraction operand registers, in 18 for kf and 21 for kb. The
+subtraction follows in the next cycle and the saturation in the cycle after that. The quotient select and the
+32-bit subtraction together take longer than a cycle at the slow corner, so the operands are registered first.
 
 Fit at every lane count
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,8 +205,8 @@ residue, and each bank port at most once.
      - 1, 2, 16, 19
      - 1, 2, 0, 3
    * - R port B (writes)
-     - 20, 23
-     - 0, 3
+     - 21, 24
+     - 1, 0
    * - E port A
      - -1, 0
      - 3, 0
@@ -230,8 +236,9 @@ before the following issue reloads it. An operand, accumulator or sum register s
 multiplier is loaded in cycles of four different residues and read in the cycle after each load. The real
 operand register for ``mB`` is loaded in 9 and kept through 10, because no stage loads it in cycles of that
 residue. The reciprocal results are captured in 9 and read up to 13, and the shift amounts are loaded in 13
-for their use in 17. The quotients are loaded in 17 and read in 18 and 21, and the difference registers are
-read in the cycle after each load.
+for their use in 17. The quotients are loaded in 17 and read in 18 and 21. The subtraction operand registers
+and the difference registers are loaded in every cycle and read in the cycle after each load, so no two
+issues need them in the same cycle.
 
 Recurrence
 ~~~~~~~~~~
@@ -279,7 +286,7 @@ The address of a context word is ``{0, slot, stage, word}``, so within a sample 
 one issue, and the issues of one slot and stage in successive periods are 240 cycles apart. A read and a write
 of the same address in one cycle would therefore need one issue to read and write the word at the same
 relative cycle. The table below gives the read and write cycles of every word. They are disjoint, and the
-last write is in 23, so this never happens. Each word is read before it is written:
+last write is in 24, so this never happens. Each word is read before it is written:
 
 .. list-table::
    :header-rows: 1
@@ -290,10 +297,10 @@ last write is in 23, so this never happens. Each word is read before it is writt
      - Written in
    * - R0 kf
      - 2, 16
-     - 20
+     - 21
    * - R1 kb
      - 1, 19
-     - 23
+     - 24
    * - E0 F
      - 0
      - 6
@@ -307,7 +314,7 @@ last write is in 23, so this never happens. Each word is read before it is writt
      - 2
      - 4
 
-The last stage of a period issues in cycle 203 and writes in 226 at the latest, before the first read of the
+The last stage of a period issues in cycle 203 and writes in 227 at the latest, before the first read of the
 next period in cycle 11.
 
 Clear pass and BIST

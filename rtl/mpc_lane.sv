@@ -53,7 +53,7 @@ module mpc_lane
 );
 
   localparam int SLOTS = (STREAMS - LANE + LANES - 1) / LANES;
-  localparam int LAST = 22;             // last position of an issue in the pipeline
+  localparam int LAST = 23;             // last position of an issue in the pipeline
   localparam int CLEAR_WORDS = 128;
 
   // The range test needs no comparator: a value fits 16 bits when its bits from 15 up are all equal.
@@ -586,14 +586,16 @@ module mpc_lane
   end
 
   // REFLECTION UPDATE
-  // k - rnd(p, s) = (2k - (p >>> (s - 1))) >>> 1, with s - 1 = 21 - z. The shifts run at 17, the
-  // subtractions at 18 (kf) and 21 (kb) with the coefficient read again from bank R, and the saturation of
-  // each difference in the cycle after it.
+  // k - rnd(p, s) = (2k - (p >>> (s - 1))) >>> 1, with s - 1 = 21 - z. The shifts run at 17. The quotient of
+  // kf and kf itself, read again from bank R, are registered at 18 and subtracted at 19, those of kb at 21
+  // and 22, and each difference is saturated in the cycle after it. The subtraction gets a cycle of its own,
+  // because with the quotient select in front of it the path is longer than a cycle at the slow corner.
   logic signed [30:0] quotient [4];
   logic               select_forward_re;
   logic               select_forward_im;
   logic [31:0]        reflection_next;
   logic signed [30:0] reflection_quotient [2];
+  logic [31:0]        reflection_held;
   logic signed [31:0] reflection_difference [2];
 
   for (genvar index = 0; index < 4; index++) begin : quotient_shift
@@ -621,14 +623,15 @@ module mpc_lane
     select_forward_im <= valid_at[17];
   end
 
-  always_comb begin
-    reflection_quotient[0] = select_forward_re ? quotient[0] : quotient[2];
-    reflection_quotient[1] = select_forward_im ? quotient[1] : quotient[3];
+  always_ff @(posedge clk) begin
+    reflection_quotient[0] <= select_forward_re ? quotient[0] : quotient[2];
+    reflection_quotient[1] <= select_forward_im ? quotient[1] : quotient[3];
+    reflection_held <= reflection_data;
   end
 
   always_ff @(posedge clk) begin
-    reflection_difference[0] <= 32'(signed'(reflection_data[31:16])) * 2 - 32'(reflection_quotient[0]);
-    reflection_difference[1] <= 32'(signed'(reflection_data[15:0])) * 2 - 32'(reflection_quotient[1]);
+    reflection_difference[0] <= 32'(signed'(reflection_held[31:16])) * 2 - 32'(reflection_quotient[0]);
+    reflection_difference[1] <= 32'(signed'(reflection_held[15:0])) * 2 - 32'(reflection_quotient[1]);
   end
 
   assign reflection_next = {
@@ -683,7 +686,7 @@ module mpc_lane
       energy_write <= 1'b0;
       ladder_write <= 1'b0;
     end else begin
-      reflection_write <= clear_reflection | valid_at[19] | valid_at[22];
+      reflection_write <= clear_reflection | valid_at[20] | valid_at[23];
       energy_write <= clear_energy | valid_at[4] | valid_at[5];
       ladder_write <= clear_ladder | valid_at[3] | valid_at[9];
     end
@@ -693,11 +696,11 @@ module mpc_lane
     if (clear_reflection) begin
       reflection_write_address <= {1'b0, clear_count};
       reflection_write_data <= '0;
-    end else if (valid_at[19]) begin
-      reflection_write_address <= context_address(19, 1'b0);
+    end else if (valid_at[20]) begin
+      reflection_write_address <= context_address(20, 1'b0);
       reflection_write_data <= reflection_next;
     end else begin
-      reflection_write_address <= context_address(22, 1'b1);
+      reflection_write_address <= context_address(23, 1'b1);
       reflection_write_data <= reflection_next;
     end
 

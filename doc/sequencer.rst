@@ -102,15 +102,16 @@ compares it with its previous value.
 - Two changes in a row outside that window, or two windows in a row without a change, raise ``stat_alarm``. The
   sequencer completes the current period and then searches again. The search takes the next change as the new
   lock, whatever its phase, and ``RELOCK_COUNT`` counts every lock after the first since reset.
-- A single window without a change means that no frame began. The period that would read that frame becomes a
-  skip period, and no alarm is raised.
+- A period processes a frame only if its own window saw the change. A window without a change means that the
+  frame before it may have been cut short (an IQ soft reset or a stopped ``iq_clk``), so that period reads and
+  issues nothing, and neither does the period after it, which would read the frame that never began. A single
+  missing change raises no alarm.
 - ``stat_alarm`` stays set until ring ``CONTROL`` bit 3 or a reset clears it. An alarm in the same cycle as the
   clear wins.
 
-The half of the input buffer that a period reads is taken in its cycle 0. If the toggle changed in the window just
-before, the half is the complement of the toggle, which is the frame that began one period earlier. If it did not,
-the half is the toggle itself, the last frame that began. The read half thus follows the frame markers, and a late
-or missing marker never leaves it inverted.
+The half of the input buffer that a period reads is taken in its cycle 0, as the complement of the synchronized
+toggle, which is the frame that began one period earlier. A period reads only after an on-time change, so the half
+always follows the frame markers.
 
 After every lock the first period is a skip period, and the second processes the lock frame, so input frame k
 counted from the lock frame is processed in the k-th run period. ``frame_valid`` is high at a ``frame_start`` only
@@ -248,6 +249,5 @@ An IQ soft reset stops the frame markers. After it ends, the IQ port waits for `
 frame in its old phase, since the clocks are frequency-locked. The sequencer skips the period of every missing
 frame. If two markers in a row are missing, it raises the alarm and relocks, and the latency after the relock
 equals the one before. A reset of the minimum length always removes two markers, so it always ends in a relock. A
-shorter one (the ring can give 2.4 us, 1.4 sample periods) removes one or two, depending on its phase, and after
-a single missing marker the sequencer only skips that frame. A frame that the reset cuts short
-keeps the older words of its unwritten slots and is processed with them.
+shorter one (the ring can give 2.4 us, 1.4 sample periods) removes one or two, depending on its phase. A frame
+that the reset cuts short is never processed, because the marker after it is missing.

@@ -67,7 +67,7 @@ SIGNOFF_CI = build/ci
 ci:
 	$(PYTHON_EXE) model/mpc_model.py
 	$(PYTHON_EXE) model/gen_cases.py --check
-	signoff run signoff/mpc.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_CI)/function
+	signoff run signoff/mpc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/function
 	$(MAKE) ci-place
 	signoff run signoff/mpc.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(SIGNOFF_CI)/early
 	$(MAKE) test-check-floorplan ODB=$(FLOW_RESULTS)/3_3_place_gp.odb

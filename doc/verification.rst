@@ -116,7 +116,13 @@ Not covered
   input buffer's are only checked at zero.
 - The soft resets act through the ring handshake, so the bench cannot place them in a chosen core cycle of the
   toggle synchronization. Only ``rst_n`` is swept cycle by cycle.
-- Scan, the stagger of the shift groups and the four-state check of control outputs after reset are covered by
-  their own simulations, not by this bench.
+- Scan, the stagger of the shift groups and the four-state check of control outputs after reset are not in this
+  bench. The stagger is covered by the test-control unit test with timed cells. The scan flush and the
+  four-state check run on the netlist once scan is inserted, and are not built yet.
+- Six of the fifty drawn mutants survive (``signoff run --only mutants`` at commit 7a8c570): three in the
+  shift-mode stagger (``stagger_select`` stuck or inverted, a delay output inverted), which a functional bench
+  without cell delays cannot see; bit 8 of the lower saturation bound of the discriminator's output word, which
+  no run drives below -32768 by that margin; the E-bank read enable of lane 1 stuck at 1; and the output
+  buffer's read enable stuck at 1. Each wants a better test.
 - Board timing is modelled at the extreme delays only. Output timing against the 26 ns budget is left to static
   timing.

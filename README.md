@@ -26,14 +26,16 @@ uncertainty, ideal clocks and placement parasitics, so it is an estimate until t
 |---|---|---|---|
 | core clock, slow corner | 138.24 MHz (7.2338 ns), WNS >= 0 | WNS -1.13 ns, TNS -11.5 ns at placement after repair; 26 endpoints | `place-repair-lanes2-run4`, 656ed2d |
 | hold, fast corner | >= 0 | -0.775 ns on SRAM inputs, before hold repair | `place-repair-lanes2-run4`, 656ed2d |
-| busiest sample period | <= 240 cycles | 231 cycles (`FIGURE frame_cycles`) | bench `test=workload`, afc2b83 |
-| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles (512 at some iq_clk phases), constant within each lock | bench `test=workload`, `test=phase`, afc2b83 |
+| busiest sample period | <= 240 cycles | 231 cycles (`FIGURE frame_cycles`) | bench `test=workload`, 7a8c570 |
+| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles (512 at some iq_clk phases), constant within each lock | bench `test=workload`, `test=phase`, 7a8c570 |
 | lane recurrence | <= 14 cycles | 14 cycles by construction (stage operation table) | lane unit test, 0a4777c |
 | cells | planned 29,000; synthesized at most 87,000 | 78,581 without buffers and ties at `LANES` = 2 (sign-off size check passes) | `signoff --only size` on the `place-lanes2-run4` synthesis, 656ed2d |
 | SRAMs | 8 to 14 accepted | 8 (two lanes) | floorplan check |
 | pads | 65 | 65 (west 21, east 21, north 14, south 9) | floorplan check, `place-lanes2-run4` |
 | utilization | 53% square core | 49.2% placed (cells and macros), sized for 53% after scan, tree and repair | floorplan check, `place-lanes2-run4` |
 | static IR drop | <= 1.6% per rail at simulated load | not measured on a routed design; a placement estimate gave 0.72% VDD and 1.36% VSS | `flow-ir` side run, estimate |
+| bench coverage | 90% of lines and branches | 99.4% of lines, 97.0% of branches | `signoff --only coverage`, 7a8c570 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff --only mutants`, 7a8c570 |
 | scan | 16 chains, <= 30% of flops per edge, lengths within 5% | not inserted yet | |
 | DRC and LVS | clean on the final GDS | not run, no GDS yet | |
 
@@ -44,17 +46,15 @@ Closed in this revision:
 - the specification (`doc/spec.rst`), interface note, review table and test plan
 - the bit-exact model and the vectors; the model converges by about 6 dB of MPX SNR (`doc/model.rst`)
 - the full RTL at two lanes, lint-clean, with unit tests of every unit against the model
-- the chip bench with nine runs; workload, phase, both input-delay edges, BIST and slip pass
+- the chip bench with nine runs, all passing on the RTL, with 99.4% line and 97.0% branch coverage
 - constraints of the four modes; `signoff run --early` passes on the placed database in every mode
 - pad ring, tiered floorplan, power grid and placement, with the floorplan check and its failing case
 
 Open, each listed in `signoff/pending` where sign-off reports it:
 
-- bench runs `test=resets` and `test=ring` fail after an IQ soft reset (the first result after the relock
-  matches no complete frame), and `test=iqstop` failed on STATUS bit 4 before the last change; both are
-  listed in `signoff/pending`
 - placed setup timing misses by 1.13 ns in the lane's reflection update and the discriminator output
-- mutants and coverage are not run yet
+- six mutants survive the bench (the draw's bars are met): three in the shift-mode stagger, which an RTL
+  bench without cell delays cannot see, a saturation bound of the discriminator, and two read enables
 - scan insertion, clock tree, routing, fill, seal ring, GDS, DRC, LVS, power and IR on the routed design
 - the planned cell count was low by a factor of about 2.7 (`doc/spec.rst`, section Units)
 - simultaneous switching of the east outputs is not analysed (review finding R14)
@@ -75,7 +75,7 @@ bash .ci/run
 ```
 
 It runs `make ci`: the model's self-test and a check that the committed vectors match the model, then
-`signoff run signoff/mpc.toml --only lock,design,bench`, synthesis through global placement of the whole chip
+`signoff run signoff/mpc.toml --only lock,design,bench,coverage,mutants`, synthesis through global placement of the whole chip
 (`make ci-place`), `signoff run --early` on the placed database, and the floorplan check together with its
 failing case.
 

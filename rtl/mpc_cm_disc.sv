@@ -26,7 +26,7 @@ module mpc_cm_disc
   output logic [31:0]  out_wr_data
 );
 
-  localparam int DEPTH = 12;                    // launch to output register
+  localparam int DEPTH = 13;                    // launch to output register
 
   // RESULT CAPTURE
   logic        in_valid;
@@ -293,26 +293,33 @@ module mpc_cm_disc
     shift_at[12] <= shift_at[11];
   end
 
-  // STAGE 12: SCALE, ROUND AND WRITE
-  // The shift by 23 - z is split into a floor shift by 22 - z and a final halving with rounding; z is at
-  // most 19 because the reciprocal floors its input.
+  // STAGE 12: SCALE
+  // The shift by 23 - z is split into a floor shift by 22 - z here and a final halving with rounding in stage 13;
+  // z is at most 19 because the reciprocal floors its input.
   logic signed [32:0] mpx_floor;
+  logic [15:0]        quality_out;
+
+  always_ff @(posedge clk) begin
+    mpx_floor <= product_2 >>> shift_at[12];
+    quality_out <= quality[stream_at[12]];
+  end
+
+  // STAGE 13: ROUND, SATURATE AND WRITE
   logic signed [32:0] mpx_rounded;
 
-  assign mpx_floor = product_2 >>> shift_at[12];
   assign mpx_rounded = (mpx_floor + 33'sd1) >>> 1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_wr_en <= 1'b0;
     end else begin
-      out_wr_en <= valid_at[12];
+      out_wr_en <= valid_at[13];
     end
   end
 
   always_ff @(posedge clk) begin
-    out_wr_addr <= {4'b0, period_parity, stream_at[12]};
-    out_wr_data <= {saturate16(mpx_rounded), quality[stream_at[12]]};
+    out_wr_addr <= {4'b0, period_parity, stream_at[13]};
+    out_wr_data <= {saturate16(mpx_rounded), quality_out};
   end
 
   function automatic logic signed [15:0] saturate16(input logic signed [32:0] value);

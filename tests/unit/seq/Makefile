@@ -64,6 +64,7 @@ $(BUILD)/disc/disc_vectors.hex: gen_disc_vectors.py $(ROOT)/model/mpc_model.py
 	python3 gen_disc_vectors.py $(BUILD)/disc
 
 $(BUILD)/disc/obj/Vtb_cm_disc: tb_cm_disc.sv $(DISC_FILES)
+	mkdir -p $(BUILD)/disc
 	$(SIM) --top-module tb_cm_disc -Mdir $(BUILD)/disc/obj $(DISC_FILES) tb_cm_disc.sv > $(BUILD)/disc.build.log
 
 disc: $(BUILD)/disc/obj/Vtb_cm_disc $(BUILD)/disc/disc_vectors.hex

@@ -71,14 +71,16 @@ stream then passes a fixed pipeline.
    * - 9
      - reciprocal result taken
    * - 10 to 12
-     - discriminator product, scaling and rounding
+     - discriminator product and scaling shift
    * - 13
+     - rounding and saturation of the MPX word
+   * - 14
      - output word ``{mpx, q'}`` presented to the output buffer
 
-The launches take cycles 204 to 218 when every result is there in time, so the last write falls in cycle 231 at
-every lane count, four cycles before the limit of cycle 235. With the lane pipeline of the stage operation table,
+The launches take cycles 204 to 218 when every result is there in time, so the last write falls in cycle 232 at
+every lane count, three cycles before the limit of cycle 235. With the lane pipeline of the stage operation table,
 the last lane result comes in cycle 212 at two lanes, 208 at three and 206 at four. At two lanes it could come
-four cycles later before the last launch moves, and eight cycles later before the last write passes cycle 235.
+four cycles later before the last launch moves, and six cycles later before the last write passes cycle 235.
 
 ``FRAME_CYCLES`` holds the highest period cycle in which the discriminator has presented an output buffer write
 since reset. A write after the end of a period counts on from 239 rather than wrapping, so a late write shows as

@@ -43,6 +43,13 @@ Runs
      - -1.129
      - -11.5
      - -0.775
+   * - run 5
+     - 7a8c570
+     - -3.21
+     - -624.8
+     - -0.190
+     - -3.6
+     - -0.773
 
 Run 2 was stopped, because its synthesis had read the lane halfway through
 the rework.
@@ -78,10 +85,24 @@ by the reciprocal's exponent and a 32-bit subtraction in one cycle. The second
 is the discriminator's scaled output. The placed design uses 49.2% of the core
 and ``make check-floorplan`` passes.
 
+Run 5
+-----
+
+The reflection update now registers its quotient and its old coefficient
+before the subtraction, and writes bank R one cycle later. After the repair
+24 endpoints fail, by at most 0.19 ns, nearly all on the discriminator's MPX
+word (variable shift, rounding and saturation in one cycle)::
+
+  u_core.u_cm_disc.out_wr_data[16]/D                  slack -0.19
+  u_core.gen_lane[1].u_lane.reflection_write/D        slack -0.18
+
+This meets the stage's target of WNS no worse than -0.36 ns, 5% of the
+period. We then split the MPX rounding and saturation into a cycle of its
+own (commit 7c3e24a); the last result write moves from cycle 231 to 232.
+
 Open
 ----
 
-- The target of this stage, WNS no worse than -0.36 ns, is missed by 0.77 ns.
 - Hold at the fast corner is -0.775 ns on SRAM inputs before any hold repair;
   hold is repaired after the clock tree.
 - No scan flops are in yet, and they cost each path about 0.18 ns.

@@ -13,3 +13,5 @@ place-lanes2-run3,2026-12-22,0a4777c,2,detailed place,-6.03,-639.0,-0.78,,,,
 place-repair-lanes2-run3,2026-12-22,0a4777c,2,placement repair (ideal clocks),-1.258,-7.2,-0.775,,,,
 place-lanes2-run4,2026-12-22,656ed2d,2,detailed place,-1.98,-551.4,-0.78,,,1171629,
 place-repair-lanes2-run4,2026-12-22,656ed2d,2,placement repair (ideal clocks),-1.129,-11.5,-0.775,,,,
+place-lanes2-run5,2026-12-22,7a8c570,2,detailed place,-3.21,-624.8,-0.77,,,,
+place-repair-lanes2-run5,2026-12-22,7a8c570,2,placement repair (ideal clocks),-0.190,-3.6,-0.773,,,,

@@ -26,8 +26,8 @@ uncertainty, ideal clocks and placement parasitics, so it is an estimate until t
 |---|---|---|---|
 | core clock, slow corner | 138.24 MHz (7.2338 ns), WNS >= 0 | WNS -1.13 ns, TNS -11.5 ns at placement after repair; 26 endpoints | `place-repair-lanes2-run4`, 656ed2d |
 | hold, fast corner | >= 0 | -0.775 ns on SRAM inputs, before hold repair | `place-repair-lanes2-run4`, 656ed2d |
-| busiest sample period | <= 240 cycles | 231 cycles (`FIGURE frame_cycles`) | bench `test=workload`, 7a8c570 |
-| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles (512 at some iq_clk phases), constant within each lock | bench `test=workload`, `test=phase`, 7a8c570 |
+| busiest sample period | <= 240 cycles | 232 cycles (`FIGURE frame_cycles`) | bench `test=workload`, 7c3e24a |
+| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles (512 at some iq_clk phases), constant within each lock | bench `test=workload`, `test=phase`, 7c3e24a |
 | lane recurrence | <= 14 cycles | 14 cycles by construction (stage operation table) | lane unit test, 0a4777c |
 | cells | planned 29,000; synthesized at most 87,000 | 78,581 without buffers and ties at `LANES` = 2 (sign-off size check passes) | `signoff --only size` on the `place-lanes2-run4` synthesis, 656ed2d |
 | SRAMs | 8 to 14 accepted | 8 (two lanes) | floorplan check |

@@ -119,7 +119,7 @@ Not covered
 - Scan, the stagger of the shift groups and the four-state check of control outputs after reset are not in this
   bench. The stagger is covered by the test-control unit test with timed cells. The scan flush and the
   four-state check run on the netlist once scan is inserted, and are not built yet.
-- Six of the fifty drawn mutants survive (``signoff run --only mutants`` at commit 7a8c570): three in the
+- Six of the fifty drawn mutants survive (``signoff run --only mutants`` at commits 7a8c570 and 7c3e24a, the same six): three in the
   shift-mode stagger (``stagger_select`` stuck or inverted, a delay output inverted), which a functional bench
   without cell delays cannot see; bit 8 of the lower saturation bound of the discriminator's output word, which
   no run drives below -32768 by that margin; the E-bank read enable of lane 1 stuck at 1; and the output

@@ -50,6 +50,13 @@ Runs
      - -0.190
      - -3.6
      - -0.773
+   * - run 6
+     - 7c3e24a
+     - -3.44
+     - -1,123.8
+     - -0.220
+     - -1.6
+     - -0.773
 
 Run 2 was stopped, because its synthesis had read the lane halfway through
 the rework.
@@ -99,6 +106,19 @@ word (variable shift, rounding and saturation in one cycle)::
 This meets the stage's target of WNS no worse than -0.36 ns, 5% of the
 period. We then split the MPX rounding and saturation into a cycle of its
 own (commit 7c3e24a); the last result write moves from cycle 231 to 232.
+
+Run 6
+-----
+
+The MPX word no longer fails. Nine endpoints fail after the repair, by at
+most 0.22 ns, all on the top bits of the discriminator's quality word::
+
+  u_core.u_cm_disc.quality[5][15]/D                   slack -0.22
+
+TNS fell from -3.6 ns to -1.6 ns while WNS moved by 0.03 ns, which is within
+the placement's run-to-run spread. The placed design uses 49.1% of the core
+(1,996 um square, die 2,760 um) and ``make check-floorplan`` passes. The
+layout picture ``runs/img/placed.png`` is this run's.
 
 Open
 ----

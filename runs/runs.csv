@@ -15,3 +15,5 @@ place-lanes2-run4,2026-12-22,656ed2d,2,detailed place,-1.98,-551.4,-0.78,,,11716
 place-repair-lanes2-run4,2026-12-22,656ed2d,2,placement repair (ideal clocks),-1.129,-11.5,-0.775,,,,
 place-lanes2-run5,2026-12-22,7a8c570,2,detailed place,-3.21,-624.8,-0.77,,,,
 place-repair-lanes2-run5,2026-12-22,7a8c570,2,placement repair (ideal clocks),-0.190,-3.6,-0.773,,,,
+place-lanes2-run6,2026-12-23,7c3e24a,2,detailed place,-3.44,-1123.8,-0.77,,,1190208,
+place-repair-lanes2-run6,2026-12-23,7c3e24a,2,placement repair (ideal clocks),-0.220,-1.6,-0.773,,,,

@@ -8,8 +8,8 @@ two-port 256x32 SRAMs and 65 pads.
 
 ![placed layout](runs/img/placed.png)
 
-The picture is the placed chip from the run named below, with pads, the eight SRAMs in their tiers and the
-standard cells.
+The picture is the placed chip of run `place-lanes2-run6` (commit 7c3e24a), with the pads, the eight SRAMs in
+their four tiers and the standard cells in two bands.
 
 ## Status
 
@@ -24,18 +24,18 @@ uncertainty, ideal clocks and placement parasitics, so it is an estimate until t
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 138.24 MHz (7.2338 ns), WNS >= 0 | WNS -1.13 ns, TNS -11.5 ns at placement after repair; 26 endpoints | `place-repair-lanes2-run4`, 656ed2d |
-| hold, fast corner | >= 0 | -0.775 ns on SRAM inputs, before hold repair | `place-repair-lanes2-run4`, 656ed2d |
+| core clock, slow corner | 138.24 MHz (7.2338 ns), WNS >= 0; at placement within 5% (-0.36 ns) | WNS -0.220 ns, TNS -1.6 ns at placement after repair, 9 endpoints | `place-repair-lanes2-run6`, 7c3e24a |
+| hold, fast corner | >= 0 | -0.773 ns on SRAM inputs, before hold repair | `place-repair-lanes2-run6`, 7c3e24a |
 | busiest sample period | <= 240 cycles | 232 cycles (`FIGURE frame_cycles`) | bench `test=workload`, 7c3e24a |
 | latency, west pad to east pad | constant, <= 960 cycles | 513 cycles (512 at some iq_clk phases), constant within each lock | bench `test=workload`, `test=phase`, 7c3e24a |
 | lane recurrence | <= 14 cycles | 14 cycles by construction (stage operation table) | lane unit test, 0a4777c |
 | cells | planned 29,000; synthesized at most 87,000 | 78,581 without buffers and ties at `LANES` = 2 (sign-off size check passes) | `signoff --only size` on the `place-lanes2-run4` synthesis, 656ed2d |
 | SRAMs | 8 to 14 accepted | 8 (two lanes) | floorplan check |
-| pads | 65 | 65 (west 21, east 21, north 14, south 9) | floorplan check, `place-lanes2-run4` |
-| utilization | 53% square core | 49.2% placed (cells and macros), sized for 53% after scan, tree and repair | floorplan check, `place-lanes2-run4` |
+| pads | 65 | 65 (west 21, east 21, north 14, south 9) | floorplan check, `place-lanes2-run6` |
+| utilization | 53% square core | 49.1% placed (cells and macros) in a 1,996 um core, sized for 53% after scan, tree and repair | floorplan check, `place-lanes2-run6` |
 | static IR drop | <= 1.6% per rail at simulated load | not measured on a routed design; a placement estimate gave 0.72% VDD and 1.36% VSS | `flow-ir` side run, estimate |
-| bench coverage | 90% of lines and branches | 99.4% of lines, 97.0% of branches | `signoff --only coverage`, 7a8c570 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff --only mutants`, 7a8c570 |
+| bench coverage | 90% of lines and branches | 99.4% of lines, 97.0% of branches | `make ci` (signoff --only coverage), 7c3e24a |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 18 of 20 (90%) | `make ci` (signoff --only mutants), 7c3e24a |
 | scan | 16 chains, <= 30% of flops per edge, lengths within 5% | not inserted yet | |
 | DRC and LVS | clean on the final GDS | not run, no GDS yet | |
 
@@ -52,7 +52,8 @@ Closed in this revision:
 
 Open, each listed in `signoff/pending` where sign-off reports it:
 
-- placed setup timing misses by 1.13 ns in the lane's reflection update and the discriminator output
+- setup at placement is within 5% of the period but not met (-0.220 ns on the discriminator's quality word);
+  hold (-0.773 ns at SRAM inputs) is not repaired yet
 - six mutants survive the bench (the draw's bars are met): three in the shift-mode stagger, which an RTL
   bench without cell delays cannot see, a saturation bound of the discriminator, and two read enables
 - scan insertion, clock tree, routing, fill, seal ring, GDS, DRC, LVS, power and IR on the routed design

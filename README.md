@@ -29,7 +29,7 @@ uncertainty, ideal clocks and placement parasitics, so it is an estimate until t
 | busiest sample period | <= 240 cycles | 232 cycles (`FIGURE frame_cycles`) | bench `test=workload`, 7c3e24a |
 | latency, west pad to east pad | constant, <= 960 cycles | 513 cycles (512 at some iq_clk phases), constant within each lock | bench `test=workload`, `test=phase`, 7c3e24a |
 | lane recurrence | <= 14 cycles | 14 cycles by construction (stage operation table) | lane unit test, 0a4777c |
-| cells | planned 29,000; synthesized at most 87,000 | 78,581 without buffers and ties at `LANES` = 2 (sign-off size check passes) | `signoff --only size` on the `place-lanes2-run4` synthesis, 656ed2d |
+| cells | planned 29,000; synthesized at most 87,000 | 79,345 without buffers and ties at `LANES` = 2 (sign-off size check passes) | `signoff --only size` on the `place-lanes2-run6` synthesis, 7c3e24a |
 | SRAMs | 8 to 14 accepted | 8 (two lanes) | floorplan check |
 | pads | 65 | 65 (west 21, east 21, north 14, south 9) | floorplan check, `place-lanes2-run6` |
 | utilization | 53% square core | 49.1% placed (cells and macros) in a 1,996 um core, sized for 53% after scan, tree and repair | floorplan check, `place-lanes2-run6` |

@@ -6,6 +6,7 @@
     "rtl/mpc_clk_gate.sv",
     "rtl/mpc_clk_mux.sv",
     "rtl/mpc_clk_delay.sv",
+    "rtl/mpc_scan_mux.sv",
     "rtl/mpc_sram_2p.sv",
     "rtl/mpc_pipe_mul.sv",
     "rtl/mpc_cmac.sv",

@@ -323,7 +323,14 @@ module mpc_chip #(
   );
 
   // Chain c shifts in on iq_d[c] and out on out_d[c]
-  assign out_d_pad = test_mode_in ? scan_out : out_d_core;
+  for (genvar chain = 0; chain < 16; chain++) begin : gen_scan_out
+    mpc_scan_mux u_scan_mux (
+      .func_out(out_d_core[chain]),
+      .scan_out(scan_out[chain]),
+      .test_mode(test_mode_in),
+      .pad_out(out_d_pad[chain])
+    );
+  end
 
   // CORE
   mpc_core #(

@@ -3,6 +3,7 @@ module mpc_cm_disc
   import mpc_pkg::*;
 (
   input  logic         clk,
+  input  logic         error_clk,       // the same clock as clk, through another shift group's tree
   input  logic         rst_n,
   input  logic         clear_start,
   input  logic         sweep_start,     // period cycle 203, first launch in 204
@@ -264,13 +265,15 @@ module mpc_cm_disc
   end
 
   // STAGE 8: CM ERROR
+  // The error registers run on error_clk, which the core takes from another shift group so that the four
+  // groups hold nearly equal numbers of flops.
   logic signed [15:0] error_re;
   logic signed [15:0] error_im;
 
   assign error_re = saturate16((33'(product_0) + 33'sd16384) >>> 15);
   assign error_im = saturate16((33'(product_1) + 33'sd16384) >>> 15);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge error_clk) begin
     if (clear_start) begin
       for (int s = 0; s < STREAMS; s++) begin
         error[s] <= '0;

@@ -43,6 +43,21 @@ module mpc_core
   localparam int MACROS = 3 * LANES + 2;
   localparam int DISC_GROUP = LANES < 3 ? 3 : 0;   // with two lanes no lane uses group 3
 
+  // SHIFT GROUP BALANCE
+  // Every group clock is the core clock in functional, BIST and capture modes. In shift mode each group is
+  // one stagger step later than the one before, and each group carries four chains of equal length, so the
+  // groups must hold nearly equal numbers of flops. With two lanes, each lane's multipliers and banks move
+  // to group 0 (lane 0) or group 3 (lane 1), and the discriminator's error registers to group 0, which puts
+  // the groups within 3% of each other. With more lanes the side parts stay on group 0.
+  function automatic int lane_side_group(input int lane);
+    if (LANES == 2) begin
+      return (lane == 0) ? 0 : 3;
+    end
+    return 0;
+  endfunction
+
+  localparam int ERROR_GROUP = LANES < 3 ? 0 : DISC_GROUP;
+
   logic core_clk;
   logic disc_clk;
 
@@ -199,6 +214,7 @@ module mpc_core
       .LANES (LANES)
     ) u_lane (
       .clk             (core_clk_group[1 + k % 3]),
+      .side_clk        (core_clk_group[lane_side_group(k)]),
       .rst_n           (datapath_rst_n),
       .test_mode       (test_mode),
       .load_valid      (load_valid[k]),
@@ -289,6 +305,7 @@ module mpc_core
   // CM ERROR AND DISCRIMINATOR
   mpc_cm_disc u_cm_disc (
     .clk             (disc_clk),
+    .error_clk       (core_clk_group[ERROR_GROUP]),
     .rst_n           (datapath_rst_n),
     .clear_start     (clear_start),
     .sweep_start     (sweep_start),

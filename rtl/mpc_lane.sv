@@ -6,6 +6,7 @@ module mpc_lane
   parameter int LANES = 3
 ) (
   input  logic        clk,
+  input  logic        side_clk,          // the same clock as clk, through another shift group's tree
   input  logic        rst_n,
   input  logic        test_mode,
 
@@ -354,7 +355,7 @@ module mpc_lane
   end
 
   mpc_pipe_mul #(.A_WIDTH(17), .B_WIDTH(17)) real_multiply (
-    .clk(clk),
+    .clk(side_clk),
     .a($signed({1'b0, real_a})),
     .b($signed({1'b0, real_b})),
     .product(real_product)
@@ -546,7 +547,7 @@ module mpc_lane
     end
 
     mpc_pipe_mul #(.A_WIDTH(16), .B_WIDTH(17)) multiply (
-      .clk(clk),
+      .clk(side_clk),
       .a(operand_a),
       .b(operand_b),
       .product(product[index])
@@ -747,15 +748,16 @@ module mpc_lane
   end
 
   // BANKS
-  // Port A only reads and port B only writes.
+  // Port A only reads and port B only writes. The banks and the multipliers run on side_clk, which the
+  // core takes from another shift group so that the four groups hold nearly equal numbers of flops.
   logic [31:0] unused_reflection_b_dout;
   logic [31:0] unused_energy_b_dout;
   logic [31:0] unused_ladder_b_dout;
 
   mpc_sram_2p reflection_bank (
-    .a_clk(clk), .a_men(reflection_read), .a_wen(1'b0), .a_ren(reflection_read),
+    .a_clk(side_clk), .a_men(reflection_read), .a_wen(1'b0), .a_ren(reflection_read),
     .a_addr(reflection_read_address), .a_din('0), .a_dout(reflection_data),
-    .b_clk(clk), .b_men(reflection_write), .b_wen(reflection_write), .b_ren(1'b0),
+    .b_clk(side_clk), .b_men(reflection_write), .b_wen(reflection_write), .b_ren(1'b0),
     .b_addr(reflection_write_address), .b_din(reflection_write_data), .b_dout(unused_reflection_b_dout),
     .test_mode(test_mode),
     .bist_clk(bist_clk), .bist_en(bist_en),
@@ -767,9 +769,9 @@ module mpc_lane
   );
 
   mpc_sram_2p energy_bank (
-    .a_clk(clk), .a_men(energy_read), .a_wen(1'b0), .a_ren(energy_read),
+    .a_clk(side_clk), .a_men(energy_read), .a_wen(1'b0), .a_ren(energy_read),
     .a_addr(energy_read_address), .a_din('0), .a_dout(energy_data),
-    .b_clk(clk), .b_men(energy_write), .b_wen(energy_write), .b_ren(1'b0),
+    .b_clk(side_clk), .b_men(energy_write), .b_wen(energy_write), .b_ren(1'b0),
     .b_addr(energy_write_address), .b_din(energy_write_data), .b_dout(unused_energy_b_dout),
     .test_mode(test_mode),
     .bist_clk(bist_clk), .bist_en(bist_en),
@@ -781,9 +783,9 @@ module mpc_lane
   );
 
   mpc_sram_2p ladder_bank (
-    .a_clk(clk), .a_men(ladder_read), .a_wen(1'b0), .a_ren(ladder_read),
+    .a_clk(side_clk), .a_men(ladder_read), .a_wen(1'b0), .a_ren(ladder_read),
     .a_addr(ladder_read_address), .a_din('0), .a_dout(ladder_data),
-    .b_clk(clk), .b_men(ladder_write), .b_wen(ladder_write), .b_ren(1'b0),
+    .b_clk(side_clk), .b_men(ladder_write), .b_wen(ladder_write), .b_ren(1'b0),
     .b_addr(ladder_write_address), .b_din(ladder_write_data), .b_dout(unused_ladder_b_dout),
     .test_mode(test_mode),
     .bist_clk(bist_clk), .bist_en(bist_en),

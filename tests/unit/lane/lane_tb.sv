@@ -68,7 +68,7 @@ module lane_tb;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     mpc_lane #(.LANE(lane), .LANES(LANES)) dut (
-      .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
+      .clk(clk), .side_clk(clk), .rst_n(rst_n), .test_mode(1'b0),
       .load_valid(load_valid[lane]), .load_slot(load_slot[lane]), .load_x(load_x[lane]),
       .load_e(load_e[lane]),
       .fetch_valid(fetch_valid[lane]), .fetch_slot(fetch_slot[lane]), .fetch_stage(fetch_stage[lane]),

@@ -17,6 +17,7 @@ CELLS = [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "sg13g2_slgcp_1",
     "sg13g2_mux2_2",
+    "sg13g2_mux2_1",
     "sg13g2_dlygate4sd3_1",
     "sg13g2_IOPadIn",
     "sg13g2_IOPadOut16mA",

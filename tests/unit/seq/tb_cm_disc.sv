@@ -21,7 +21,7 @@ module tb_cm_disc;
   logic [7:0] out_wr_addr;
   logic [31:0] out_wr_data;
 
-  mpc_cm_disc u_dut (.*);
+  mpc_cm_disc u_dut (.error_clk(clk), .*);
 
   /* verilator lint_off PINCONNECTEMPTY */
   mpc_recip u_recip (

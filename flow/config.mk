@@ -3,6 +3,7 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 
+export FLOW_DIR_PROJECT = $(FLOW_DIR)
 export DESIGN_NAME = mpc_chip
 export DESIGN_NICKNAME ?= mpc_chip
 export PLATFORM = ihp-sg13g2
@@ -45,6 +46,8 @@ export BAND_MIN = 100
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export MACRO_ROW_HALO = 4
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Scan flops replace plain flops before the grid is built (scan.tcl).
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export PDN_RING_WIDTH = 10.0
 export SRAM
 
@@ -55,18 +58,22 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Timing-driven placement aborts in its rebuffering (sta::RequiredCmp) on this
 # design, so repair_design after placement does the buffering.
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+# Chains are stitched by location after global placement (scan.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 0.05
 
 # ROUTING
+# Fill cells only. The kit lists decoupling cells among its fill cells; this flow leaves them out.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -132,13 +132,14 @@ The IQ inputs are double data rate, so each ``iq_d`` bit has input delays agains
 Both pairs of edges are real checks. The falling-edge register must hold I against the Q that is launched on
 the same falling edge, and the rising-edge register must hold Q against the next I.
 
-The output registers run on ``core_clk``. ``out_d[5:0]``, ``out_frame`` and ``out_valid`` change on the core
-edge that raises ``out_clk``, ``out_d[11:6]`` one core cycle later and ``out_d[15:12]`` two cycles later. Every
-bit therefore has at least six core cycles (43.4 ns) to the next ``out_clk`` rising edge, and 26 ns of it are the
-receiver's. The setup check is moved to six core cycles for all three groups, which is exact for the last
-group and pessimistic for the other two. The hold check of each group is moved back to the ``out_clk`` rising
-edge that precedes its launch by zero, one or two core cycles. The first group changes together with
-``out_clk``, so its hold check is a race between two equal pad paths, and it is met by delay on the data side.
+The output registers run on ``core_clk``. ``out_frame``, ``out_valid`` and ``out_d[3:0]`` change on the core
+edge after the one that raises ``out_clk``, ``out_d[9:4]`` one core cycle later and ``out_d[15:10]`` two cycles
+later. Every bit therefore has at least five core cycles (36.2 ns) to the next ``out_clk`` rising edge, and 26 ns
+of it are the receiver's. The setup check is moved to five core cycles for all three groups, which is exact for
+the last group and pessimistic for the other two. The hold check of each group is moved back to the ``out_clk``
+rising edge that precedes its launch by one, two or three core cycles. The first group used to change together
+with ``out_clk``. The clock-tree run showed the ``out_clk`` pad path about 2.4 ns slower than a data pad path at
+the slow corner, which made that a hold race at the receiver, so the first group now waits one core cycle.
 
 Modes
 ~~~~~

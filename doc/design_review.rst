@@ -94,8 +94,8 @@ plusargs in ``design.json``.
    * - R14
      - The east side has no pad-ring supply for 19 outputs into 10 pF.
      - medium
-     - Pad-ring supply pairs stand next to the east corners, and the east outputs change in three groups on
-       successive core cycles.
+     - Pad-ring supply pairs stand next to the east corners, and the east outputs change in three groups of six
+       on the three core cycles after the ``out_clk`` edge.
      - pinout; listed as a risk, since simultaneous switching is not analysed
    * - S1
      - ``test_se`` is held by case analysis in every timing mode, so its network is never timed, and group 3 can

@@ -159,9 +159,11 @@ are valid at least 26 ns before the next rising edge, where the DSP captures the
    * - 16 to 29
      - 0
 
-To limit simultaneous switching, the output bits change in three groups on three successive core cycles after the
-core edge that raises ``out_clk``: ``out_frame``, ``out_valid`` and ``out_d[3:0]`` with ``out_clk`` itself, then
-``out_d[9:4]``, then ``out_d[15:10]``. At most seven pads switch on one core edge.
+To limit simultaneous switching, the output bits change in three groups on the three core cycles after the
+core edge that raises ``out_clk``: ``out_frame``, ``out_valid`` and ``out_d[3:0]`` first, then ``out_d[9:4]``,
+then ``out_d[15:10]``. At most six data pads switch on one core edge, and none with ``out_clk``. Every bit is
+therefore held for at least one core cycle (7.2 ns) after the ``out_clk`` rising edge leaves the chip, and is
+valid for at least five core cycles before the next one.
 
 ``out_clk`` never has a high or low phase shorter than four core cycles. At each lock the chip aligns ``out_clk``
 to the new output frame by stretching one low phase by up to seven core cycles while ``out_valid`` is low.

@@ -87,8 +87,8 @@ divider aligned, which means phase 3 in cycle c:
   register for the MPX slot and the quality slot that follow,
 - ``out_clk`` rises for slot 0 on the core edge that ends cycle c + 4, and every following slot starts eight
   cycles after the last,
-- each slot is launched in three groups: ``out_frame``, ``out_valid`` and ``out_d[5:0]`` with the edge that raises
-  ``out_clk``, ``out_d[11:6]`` one core cycle later and ``out_d[15:12]`` two cycles later.
+- each slot is launched in three groups: ``out_frame``, ``out_valid`` and ``out_d[3:0]`` on the core edge after
+  the one that raises ``out_clk``, ``out_d[9:4]`` one core cycle later and ``out_d[15:10]`` two cycles later.
 
 When ``frame_valid`` is low the frame is sent with ``out_valid`` low and zeros in every slot, and no word is
 read. ``out_frame`` marks slot 0 of every frame, valid or not.

@@ -142,13 +142,16 @@ module mpc_out_port (
   end
 
   // PAD REGISTERS
-  // The bits change in three groups on successive core cycles to spread the
-  // switching current of the east pads.
-  logic [3:0]  first_group;
-  logic [11:0] later_groups;
+  // The bits change in three groups on the three core cycles after the edge
+  // that raises out_clk, which spreads the switching current of the east pads.
+  // The first group waits one cycle because the out_clk pad path is about
+  // 2.4 ns slower than a data pad path, so data launched with out_clk would
+  // reach the pads before the edge that should still capture the old word.
+  logic        slot_valid;
+  logic [15:0] slot_word;
 
-  assign first_group = slot_next[0] ? word[3:0] : word[19:16];
-  assign later_groups = slot[0] ? word[15:4] : word[31:20];
+  assign slot_valid = frame_ok & (slot < VALID_SLOTS);
+  assign slot_word = slot[0] ? word[15:0] : word[31:16];
 
   always_ff @(posedge core_clk or negedge pad_rst_n) begin
     if (!pad_rst_n) begin
@@ -156,16 +159,16 @@ module mpc_out_port (
       out_valid <= 1'b0;
       out_d <= 16'd0;
     end else begin
-      if (launch) begin
-        out_frame <= slot_next == 5'd0;
-        out_valid <= launch_valid;
-        out_d[3:0] <= launch_valid ? first_group : 4'd0;
-      end
       if (phase == 3'd0) begin
-        out_d[9:4] <= out_valid ? later_groups[5:0] : 6'd0;
+        out_frame <= slot == 5'd0;
+        out_valid <= slot_valid;
+        out_d[3:0] <= slot_valid ? slot_word[3:0] : 4'd0;
       end
       if (phase == 3'd1) begin
-        out_d[15:10] <= out_valid ? later_groups[11:6] : 6'd0;
+        out_d[9:4] <= out_valid ? slot_word[9:4] : 6'd0;
+      end
+      if (phase == 3'd2) begin
+        out_d[15:10] <= out_valid ? slot_word[15:10] : 6'd0;
       end
     end
   end

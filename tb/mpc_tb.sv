@@ -435,10 +435,10 @@ module mpc_tb;
       else if (!out_relaxed && high_phase > 4.0 * core_period + 0.01)
         fail($sformatf("out_clk high phase of %0.3f ns", high_phase));
       for (int g = 0; g < 3; g++)
-        if (group_changed[g] && (group_first[g] < out_rise + g * core_period - 0.01 ||
-                                 group_last[g] > out_rise + g * core_period + 0.01) && !out_relaxed)
+        if (group_changed[g] && (group_first[g] < out_rise + (g + 1) * core_period - 0.01 ||
+                                 group_last[g] > out_rise + (g + 1) * core_period + 0.01) && !out_relaxed)
           fail($sformatf("output group %0d changed at %0.3f ns, not %0d core cycles after out_clk rose at %0.3f ns",
-                         g, group_first[g], g, out_rise));
+                         g, group_first[g], g + 1, out_rise));
     end
     for (int g = 0; g < 3; g++)
       group_changed[g] = 1'b0;

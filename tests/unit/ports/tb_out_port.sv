@@ -4,7 +4,7 @@ module tb_out_port;
 
   localparam int CORE_PERIOD = 7234;
   localparam int PERIOD_CYCLES = 240;
-  localparam int START_TO_RISE = 4;      // core edges from frame_start to the slot 0 edge
+  localparam int START_TO_CAPTURE = 12;  // core edges from frame_start to the edge that captures slot 0
 
   // CLOCK AND RESETS
   logic core_clk = 1'b0;
@@ -96,15 +96,15 @@ module tb_out_port;
     since_rise = (out_clk && !out_clk_last_group) ? 0 : since_rise + 1;
     out_clk_last_group = out_clk;
     if (monitor_on) begin
-      if ((|changed[17:16] || |changed[3:0]) && since_rise != 0) begin
+      if ((|changed[17:16] || |changed[3:0]) && since_rise != 1) begin
         $display("FAIL first group changed %0d cycles after the rising edge", since_rise);
         errors++;
       end
-      if (|changed[9:4] && since_rise != 1) begin
+      if (|changed[9:4] && since_rise != 2) begin
         $display("FAIL second group changed %0d cycles after the rising edge", since_rise);
         errors++;
       end
-      if (|changed[15:10] && since_rise != 2) begin
+      if (|changed[15:10] && since_rise != 3) begin
         $display("FAIL third group changed %0d cycles after the rising edge", since_rise);
         errors++;
       end
@@ -138,7 +138,7 @@ module tb_out_port;
   always @(negedge core_clk) begin
     if (out_clk && !out_clk_last_rx) begin
       receive(before_rise);
-      if (out_frame && start_checked && edge_count - start_edge != START_TO_RISE) begin
+      if (before_rise[17] && start_checked && edge_count - start_edge != START_TO_CAPTURE) begin
         $display("FAIL slot 0 edge %0d edges after frame_start", edge_count - start_edge);
         errors++;
       end

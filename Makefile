@@ -11,6 +11,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUI
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: ci place-repair synth floorplan place cts route final gds ci-place check-floorplan test-check-floorplan \
+  check-scan test-check-scan \
   cell-counts placed-image clean-flow
 
 # FLOW STAGES
@@ -28,6 +29,7 @@ place-repair:
 ci-place:
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-scan ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 ODB ?= $(FLOW_RESULTS)/3_place.odb
 FLOW_SDC ?= $(CURDIR)/constraints/flow.sdc
@@ -47,6 +49,18 @@ test-check-floorplan:
 	env CHECK_ODB=$(ODB) SPOILED_ODB=$(FLOW_BUILD)/spoiled.odb \
 	  $(OPENROAD) $(CURDIR)/tests/flow/spoil_floorplan.tcl
 	! $(MAKE) --no-print-directory check-floorplan ODB=$(FLOW_BUILD)/spoiled.odb
+
+# SCAN CHAINS, TRACED IN THE DATABASE
+check-scan:
+	env CHECK_ODB=$(ODB) $(OPENROAD) $(CURDIR)/scripts/check_scan.tcl > $(basename $(ODB)).scan.log 2>&1; \
+	  grep -E '^(ok|FAIL|SCAN)' $(basename $(ODB)).scan.log; \
+	  grep -q '^SCAN CHECK PASS' $(basename $(ODB)).scan.log
+
+# The check must reject a database in which one chain skips a flop.
+test-check-scan:
+	env CHECK_ODB=$(ODB) SPOILED_ODB=$(FLOW_BUILD)/spoiled_scan.odb \
+	  $(OPENROAD) $(CURDIR)/tests/flow/spoil_scan.tcl
+	! $(MAKE) --no-print-directory check-scan ODB=$(FLOW_BUILD)/spoiled_scan.odb
 
 # SIZE BY LANE COUNT
 cell-counts:
@@ -71,3 +85,4 @@ ci:
 	$(MAKE) ci-place
 	signoff run signoff/mpc.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(SIGNOFF_CI)/early
 	$(MAKE) test-check-floorplan ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) test-check-scan ODB=$(FLOW_RESULTS)/3_3_place_gp.odb

@@ -12,3 +12,4 @@ set_case_analysis 0 [get_pins {u_test_ctrl.gen_group*.u_stagger_mux.u_cell/S}]
 # CLOCKS AND INTERFACES
 source $constraints/test.sdc
 source $constraints/common.sdc
+source $constraints/tester.sdc

@@ -24,5 +24,6 @@ source $constraints/async.sdc
 source $constraints/crossings.sdc
 
 # SCAN ENABLE
-set_input_delay -clock core_clk -max 0.0 [get_ports test_se]
-set_input_delay -clock core_clk -min 0.0 [get_ports test_se]
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 0.0 [get_ports test_se]
+set_input_delay {*}$core_outside -min 0.0 [get_ports test_se]

@@ -1,11 +1,12 @@
 # DOUBLE DATA RATE SAMPLES
 set iq_data [get_ports {iq_d[*]}]
-set_input_delay -clock iq_clk -max 24.0 $iq_data
-set_input_delay -clock iq_clk -min 2.0 $iq_data
-set_input_delay -clock iq_clk -clock_fall -max 24.0 -add_delay $iq_data
-set_input_delay -clock iq_clk -clock_fall -min 2.0 -add_delay $iq_data
+set iq_outside [at_mean_arrival iq_clk]
+set_input_delay {*}$iq_outside -max 24.0 $iq_data
+set_input_delay {*}$iq_outside -min 2.0 $iq_data
+set_input_delay {*}$iq_outside -clock_fall -max 24.0 -add_delay $iq_data
+set_input_delay {*}$iq_outside -clock_fall -min 2.0 -add_delay $iq_data
 
 # FRAME AND VALID
 set iq_control [get_ports {iq_frame iq_valid}]
-set_input_delay -clock iq_clk -max 24.0 $iq_control
-set_input_delay -clock iq_clk -min 2.0 $iq_control
+set_input_delay {*}$iq_outside -max 24.0 $iq_control
+set_input_delay {*}$iq_outside -min 2.0 $iq_control

@@ -29,6 +29,10 @@ foreach mux_output [get_pins {u_test_ctrl.gen_group*.u_stagger_mux.u_cell/X}] {
   lappend group_clocks $group_clock
 }
 
+# TESTER PORTS
+# The tester's budgets count from the registers that stay on test_clk itself, so they follow the group clocks.
+source $constraints/tester.sdc
+
 # EXCLUSIONS
 # Group 0 and the registers on test_clk itself see the undelayed clock alike.
 set shift_clocks [concat test_clk $group_clocks]

@@ -1,14 +1,7 @@
+# Port budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+
 # TEST CLOCK
 create_clock -name test_clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 1.2 [get_clocks test_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
-
-# TESTER INPUTS
-set test_inputs [get_ports {rst_n iq_clk iq_frame iq_valid iq_d[*] ring_clk ring_sel ring_di test_se test_mbist}]
-set_input_delay -clock test_clk -max 16.0 $test_inputs
-set_input_delay -clock test_clk -min 0.0 $test_inputs
-
-# TESTER OUTPUTS
-set test_outputs [get_ports {out_clk out_frame out_valid out_d[*] ring_do stat_lock stat_alarm test_done test_fail}]
-set_output_delay -clock test_clk -max 16.0 $test_outputs
-set_output_delay -clock test_clk -min 0.0 $test_outputs

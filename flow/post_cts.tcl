@@ -2,10 +2,16 @@
 source $::env(FLOW_DIR_PROJECT)/sram_clocks.tcl
 sram_clocks_attach
 
+# The group trees are brought to one insertion delay (clock_balance.tcl).
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR_PROJECT)/clock_balance.tcl
+clock_balance
+
 # Port budgets count from the clock tree's mean arrival, so the constraints
 # are read again once the tree is built, before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

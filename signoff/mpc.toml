@@ -53,6 +53,11 @@ hold = { test_mode = 0, test_se = 0 }
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow; with both test pads low the stagger select register holds every scan enable low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another; each is open while its launching clock is low and holds through the high phase"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

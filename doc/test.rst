@@ -33,10 +33,23 @@ Scan groups and stagger
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The core has four clock groups, ``core_clk_group[3:0]``. Core units use group 0 and lane k uses group
-``1 + (k mod 3)``; the flow may move flops between groups to balance them. The 16 scan chains are split into the
-same four groups, chains 4g to 4g+3 in group g. Chain c shifts in on ``iq_d[c]`` and out on ``out_d[c]``. While
-``test_mode`` is 1, the chip top drives each ``out_d`` pad from the core's ``scan_out`` instead of the output
-port. The IQ and ring domains shift with group 0, since their clocks in test mode come from ``clk`` without delay.
+``1 + (k mod 3)``. Every group must hold about a quarter of the flops, since each carries four chains of nearly
+equal length, so the RTL moves whole blocks between groups. At two lanes, each lane's four product multipliers
+with their operand and select registers, its real multiplier and its three banks run on ``side_clk``, which is
+group 0 for lane 0 and group 3 for lane 1, and the discriminator's error registers run on group 0. All group
+clocks are the same core clock outside shift mode, so this changes no function.
+
+The 16 scan chains are split into the same four groups, chains 4g to 4g+3 in group g. Chain c shifts in on
+``iq_d[c]`` and out on ``out_d[c]``. While ``test_mode`` is 1, a scan-out multiplexer (``mpc_scan_mux``, a kit
+cell) drives each ``out_d`` pad from the last flop of its chain instead of the output port. The IQ and ring
+domains shift with group 0, since their clocks in test mode come from ``clk`` without delay.
+
+The flow inserts scan after the floorplan (``flow/scan.tcl``). Every flop but the stagger select register becomes
+the kit's scan flop of the same drive. After global placement each group's flops are ordered by clock tree, the
+falling-edge IQ registers first, then in a serpentine over 40 um strips, and cut into four chains of equal length.
+A lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) joins two trees inside a chain, and no
+chain ends on a synchronizer's first stage. ``make check-scan`` traces the chains, the scan enables and the
+stagger delay lines in the database.
 
 Each group's clock passes a stagger mux (``gen_group[g].u_stagger_mux``). Its inputs are ``clk`` and the output of
 a delay line tapped after g steps. One step is three ``sg13g2_dlygate4sd3_1`` cells, about 2 ns at the slow corner

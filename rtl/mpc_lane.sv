@@ -495,7 +495,7 @@ module mpc_lane
   // PRODUCT MULTIPLIER
   // mag2(b) and mag2(f) at 0, f1 * conj(bd) at 9, b1 * conj(f) at 10, Pf * sB and Pb * sF at 15.
   // Products 0 and 1 form the real part, 2 and 3 the imaginary part. Each multiplier has its own operand
-  // registers and select flops.
+  // registers and select flops, which run on side_clk with it.
   logic [31:0]        forward_correlation;    // Pf
   logic [31:0]        backward_correlation;   // Pb
   logic signed [32:0] product [4];
@@ -516,7 +516,7 @@ module mpc_lane
     logic [15:0]      operand_a;
     logic [16:0]      operand_b;
 
-    (* keep *) always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge side_clk) begin
       select_square <= slot_select(-2);
       select_forward <= valid_at[7];
       select_backward <= valid_at[8];
@@ -534,7 +534,7 @@ module mpc_lane
       step = (index < 2) ? backward_step : real_high;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge side_clk) begin
       operand_a <= half(square, A_IMAGINARY)
                    | (select_forward ? half(ladder_cmac_result, A_IMAGINARY) : '0)
                    | (select_backward ? half(backward_next, A_IMAGINARY) : '0)

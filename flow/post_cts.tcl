@@ -1,3 +1,10 @@
+# The stagger delay lines must have come through the tree builder whole.
+set delay_cells [get_cells -hierarchical {u_test_ctrl.gen_delay*.u_delay.gen_cell*.u_cell}]
+if {[llength $delay_cells] != 9} {
+  utl::error FLW 121 "[llength $delay_cells] stagger delay cells after the tree, not 9."
+}
+set_dont_touch $delay_cells
+
 # The SRAM clock pins join the register tree that is now built (sram_clocks.tcl).
 source $::env(FLOW_DIR_PROJECT)/sram_clocks.tcl
 sram_clocks_attach

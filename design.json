@@ -67,7 +67,8 @@
       "+test=bist",
       "+test=iqstop",
       "+test=slip",
-      "+test=ring"
+      "+test=ring",
+      "+test=tones"
     ]
   },
   "spec": "doc/spec.rst",

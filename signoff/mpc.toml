@@ -2,6 +2,11 @@ include = "signoff/mpc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The stagger delay gates carry their slow-corner delay in simulation, so that a group clock that takes the
+# delay line outside shift mode arrives late and the functional runs fail.
+[sim]
+models = ["tb/sg13g2_dlygate4sd3_1.v"]
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/mpc_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/mpc_chip/base/6_final.odb"

@@ -137,7 +137,36 @@ module mpc_tb;
       fail($sformatf("case file %s cannot be read", name));
   endtask
 
+  // TONE INPUT
+  // Every stream carries a phasor of modulus 0.5, so the CM error stays near zero and the output follows the
+  // input. Phase steps near a quarter turn drive the MPX word onto its saturation bounds and just inside them.
+  bit tone_input = 1'b0;
+  logic [31:0] tone_in [CASE_FRAMES * STREAMS];
+  int tone_near [2] = '{0, 0};            // MPX words less than 256 inside the lower and the upper bound
+  int tone_bound [2] = '{0, 0};           // MPX words at -32768 and at 32767
+
+  task automatic make_tones();
+    real pi;
+    real angle;
+    real step;
+    logic [15:0] in_phase;
+    logic [15:0] quadrature;
+    pi = 4.0 * $atan(1.0);
+    for (int s = 0; s < STREAMS; s++) begin
+      angle = 0.7 * real'(s);
+      step = pi / 2.0 - 0.015 * real'(s);
+      for (int frame = 0; frame < CASE_FRAMES; frame++) begin
+        in_phase = 16'($rtoi($floor(16384.0 * $cos(angle) + 0.5)));
+        quadrature = 16'($rtoi($floor(16384.0 * $sin(angle) + 0.5)));
+        tone_in[frame * STREAMS + s] = {in_phase, quadrature};
+        angle = angle + ((frame % 8 < 4) ? -step : step);
+      end
+    end
+  endtask
+
   function automatic logic [31:0] input_word(int frame, int stream);
+    if (tone_input)
+      return tone_in[(frame % CASE_FRAMES) * STREAMS + stream];
     return case_in[(frame % CASE_FRAMES) * STREAMS + stream];
   endfunction
 
@@ -633,18 +662,29 @@ module mpc_tb;
     end
 
     // case files where they apply
-    if (from_start && frame < CASE_FRAMES) begin
+    if (!tone_input && from_start && frame < CASE_FRAMES) begin
       for (int s = 0; s < STREAMS; s++)
         file_words[s] = case_out[frame * STREAMS + s];
       if (!frame_matches(words, file_words))
         report_mismatch(frame, words, file_words, "workload_out.hex");
-    end else if (clear_frame >= 0 && frame - clear_frame < RESTART_FRAMES &&
+    end else if (!tone_input && clear_frame >= 0 && frame - clear_frame < RESTART_FRAMES &&
                  clear_frame % CASE_FRAMES + (frame - clear_frame) < CASE_FRAMES) begin
       for (int s = 0; s < STREAMS; s++)
         file_words[s] = case_restart[((clear_frame % CASE_FRAMES) * RESTART_FRAMES + frame - clear_frame) * STREAMS + s];
       if (!frame_matches(words, file_words))
         report_mismatch(frame, words, file_words, "restart_out.hex");
     end
+    if (tone_input)
+      for (int s = 0; s < STREAMS; s++) begin
+        if ($signed(words[2 * s]) == -32768)
+          tone_bound[0]++;
+        else if ($signed(words[2 * s]) < -32512)
+          tone_near[0]++;
+        if ($signed(words[2 * s]) == 32767)
+          tone_bound[1]++;
+        else if ($signed(words[2 * s]) >= 32512)
+          tone_near[1]++;
+      end
     checked_frames++;
     if (arm_steady && frame >= settle_frame) begin
       steady = 1'b1;
@@ -812,6 +852,20 @@ module mpc_tb;
       fail($sformatf("latency spread of %0d core cycles over one core period of iq_clk phase", highest - lowest));
     latency_min = lowest;
     latency_max = highest;
+    print_latency();
+  endtask
+
+  // TEST: TONES
+  task automatic test_tones();
+    make_tones();
+    tone_input = 1'b1;
+    first_start();
+    wait_results(10, 14 * 240 * core_period);
+    $display("MPX words less than 256 inside a bound: %0d below zero, %0d above; at a bound: %0d and %0d", tone_near[0],
+             tone_near[1], tone_bound[0], tone_bound[1]);
+    if (tone_near[0] == 0 || tone_near[1] == 0 || tone_bound[0] + tone_bound[1] == 0)
+      fail("the tones did not drive the MPX word near both saturation bounds and onto one");
+    ring_expect('h02, 'h0001, 'h003F, "after the tones");
     print_latency();
   endtask
 
@@ -1222,6 +1276,7 @@ module mpc_tb;
       "iqstop": test_iqstop();
       "slip": test_slip();
       "ring": test_ring();
+      "tones": test_tones();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -11,15 +11,58 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUI
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: ci place-repair synth floorplan place cts route final gds ci-place check-floorplan test-check-floorplan \
-  check-scan test-check-scan \
+  check-scan test-check-scan handoff signoff own-checks \
   cell-counts placed-image clean-flow
 
 # FLOW STAGES
 synth floorplan place cts route:
 	$(ORFS) $@
 
-final gds:
+final:
 	$(ORFS) finish
+
+# FINISHED GDS
+# Seal ring, metal and front-end fill, and the pad port labels on the flow's GDS.
+CHIP_GDS = $(FLOW_RESULTS)/mpc_chip.gds
+KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+gds: final
+	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd in_gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd in_def=$(FLOW_RESULTS)/6_final.def -rd out_gds=$(CHIP_GDS)
+	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd check_gds=$(CHIP_GDS) -rd in_def=$(FLOW_RESULTS)/6_final.def
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, so that no corner's delays leak into another's.
+HANDOFF = build/handoff
+handoff: gds
+	for corner in slow typ fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+	mkdir -p $(HANDOFF)
+	cp $(CHIP_GDS) $(FLOW_RESULTS)/mpc_chip.lef $(FLOW_RESULTS)/mpc_chip_slow.lib $(FLOW_RESULTS)/mpc_chip_typ.lib \
+	  $(FLOW_RESULTS)/mpc_chip_fast.lib $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
+	  $(FLOW_RESULTS)/6_final.sdc $(HANDOFF)/
+
+# SIGN-OFF AND THE PROJECT'S OWN CHECKS
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+signoff: gds
+	signoff run signoff/mpc.toml -j $(NUM_CORES) --out build/signoff/mpc
+	signoff run signoff/mpc-shift.toml --only power,ir -j $(NUM_CORES) --out build/signoff/mpc-shift
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) check-scan ODB=$(FINAL_ODB)
+	$(MAKE) test-check-scan ODB=$(FINAL_ODB)
+	$(PYTHON_EXE) scripts/scan_flush.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt
+	$(PYTHON_EXE) scripts/scan_flush.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
+	  --expect-fail
+	$(PYTHON_EXE) scripts/xcheck.py --netlist $(FLOW_RESULTS)/6_final.v
+	$(PYTHON_EXE) scripts/xcheck.py --netlist $(FLOW_RESULTS)/6_final.v --expect-fail
+	$(PYTHON_EXE) scripts/current_density.py --ir build/signoff/mpc/ir --db $(FINAL_ODB) --work build/current_density/mpc
+	$(PYTHON_EXE) scripts/current_density.py --ir build/signoff/mpc-shift/ir --db $(FINAL_ODB) \
+	  --work build/current_density/mpc-shift
+	$(PYTHON_EXE) scripts/current_density.py --self-test
+	for corner in slow fast; do \
+	  env CLOCK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    CHECK_SDC=$(CURDIR)/constraints/capture.sdc $(OPENROAD) $(CURDIR)/scripts/clock_report.tcl || exit 1; \
+	done
 
 # SETUP REPAIR OF THE PLACED DESIGN, A MEASUREMENT STAGE
 place-repair:

@@ -21,6 +21,14 @@ Stimulus
   in one access of ``test=ring``.
 - ``test_mode`` and ``test_se`` stay low. ``test_mbist`` rises only in ``test=bist``.
 
+- In ``test=tones`` the bench makes its own input instead of reading the case file. Every stream carries a phasor
+  of modulus 0.5, which holds the CM error near zero, so the output follows the input. The phase steps by 84 to
+  90 degrees a frame, four frames one way and four the other. The MPX word is then set by the phase step alone
+  and reaches both saturation bounds and the values just inside them. The bench model gives the expected words.
+- The nine gates of the stagger delay line are simulated with their slow-corner delay of 0.66 ns
+  (``tb/sg13g2_dlygate4sd3_1.v``, loaded as a simulation model). Outside shift mode no group clock passes the
+  line. A group that takes it by mistake arrives about 2 ns late for each step, and the functional runs fail.
+
 Frames are sent only after the clear pass, so the first frame the chip sees after a reset is its lock frame.
 
 Checks
@@ -35,7 +43,8 @@ Checks
    * - result words
      - every valid output frame equals the model's result for one complete input frame, in order, at the lock's
        latency; against ``workload_out.hex`` from a start at frame 0 and ``restart_out.hex`` for four frames
-       after a clear
+       after a clear; in ``test=tones`` against the bench model alone, and at least one MPX word must lie on a
+       saturation bound and others less than 256 inside each bound
    * - relock
      - the first valid frame after a relock equals the model run over some in-order subset of the skipped
        complete frames; no frame is repeated and none is taken from a partly stored frame
@@ -49,8 +58,8 @@ Checks
      - every high phase four core cycles, every low phase at least four, a stretched low phase at most eleven and
        only after a slot with ``out_valid`` low; a core reset may lengthen a phase, never shorten it
    * - output groups
-     - ``out_frame``, ``out_valid`` and ``out_d[3:0]`` change only on the core edge that raises ``out_clk``,
-       ``out_d[9:4]`` one core cycle later, ``out_d[15:10]`` two cycles later
+     - ``out_frame``, ``out_valid`` and ``out_d[3:0]`` change only on the core edge after the one that raises
+       ``out_clk``, ``out_d[9:4]`` one core cycle later, ``out_d[15:10]`` two cycles later
    * - status pads
      - ``stat_alarm`` rises only where a run expects it, ``stat_lock`` stays high in steady traffic,
        ``out_valid`` never rises while ``stat_lock`` is low
@@ -106,6 +115,176 @@ Runs
      - ID, writes to read-only and unmapped registers, unused ``CONTROL`` bits, a write cut short, the IQ soft
        reset bit read back, core soft reset against ring accesses, ``rst_n`` cutting a write
      - R8
+   * - ``+test=tones``
+     - ten frames from a clear start with phasors stepping by nearly a quarter turn, which drive the MPX word
+       onto its saturation bounds and just inside them
+     -
+
+
+Netlist simulations
+-------------------
+
+Scan flush
+~~~~~~~~~~
+
+``scripts/scan_flush.py`` simulates the netlist in shift mode with Icarus and flushes all sixteen chains. It reads
+the chain listing that the flow writes when it stitches the chains (``scan_chains.txt``). The kit's cell models
+are used with their specify blocks taken out, which Icarus cannot read. Flops and latches change their outputs
+0.1 ns after the clock, so that the zero-delay clock tree cannot race the data behind it. The cells of the stagger
+delay lines get 0.67 ns each, so a step of three cells is about 2 ns. Every other cell, the delay cells that
+balance the group trees included, has no delay.
+
+The bench drives ``clk`` at 40 ns with ``test_mode`` and ``test_se`` high. Scan-in changes 10 ns after the
+rising edge of ``clk`` and scan-out is strobed at 30 ns, inside the tester budgets of the test constraints. Every
+other input pad (``rst_n``, ``iq_clk``, ``iq_frame``, ``iq_valid``, ``ring_clk``, ``ring_sel``, ``ring_di``,
+``test_mbist``) takes a random value at a random time in every cycle. A run has:
+
+- a first load of random data, 32 shifts longer than the longest chain;
+- three captures, in each of which ``test_se`` falls and rises again one cycle later inside the high phase of
+  ``clk`` (5 and 1 ns, 1 and 5 ns, 19 and 19 ns after the rising edge), with eight shifts between them;
+- a last load as long as the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - shift depth
+     - in the first and the last load, ``out_d[c]`` shows the data driven on ``iq_d[c]`` as many cycles before
+       as chain c has flops in the listing, or one cycle fewer for a chain whose first flop takes the falling
+       edge, since that flop takes scan-in in the cycle that drives it; lockup latches add no cycle
+   * - shift edges
+     - the four group multiplexers and the clock pins of the first and last flop of every chain see exactly one
+       rising edge in every cycle, with the scan enable high at every shift edge and low at the capture edge
+   * - stagger
+     - in shift cycles each group multiplexer gives its edge at least 1 ns after the group before, and in
+       capture cycles all four give it at the same time
+
+The script prints each chain's expected and measured depth and ends with ``SCAN FLUSH PASS`` or
+``SCAN FLUSH FAIL``. It exits non-zero on a failure and on anything that cannot run. With ``--expect-fail`` it
+simulates two broken copies of the netlist side by side and passes only if each fails in its own way:
+
+- one flop of chain 9 is left out of the scan path, so chain 9 alone is one cycle short;
+- the group multiplexers are selected by the ``test_se`` pad without the stagger select register, so a rise of
+  ``test_se`` 1 ns after the clock edge gives groups 1 to 3 a second edge in that cycle (review finding R9).
+  The data check cannot see this, because the extra edge only moves captured data. The edge count sees it.
+
+Chain 0 starts with the 18 falling-edge I registers of the IQ port, so it shifts one cycle fewer than it has
+flops. Test patterns must count its depth so.
+
+Reset check
+~~~~~~~~~~~
+
+``scripts/xcheck.py`` is a four-state Icarus run of the netlist with the same cell models. ``clk`` runs at
+7.2338 ns, ``iq_clk`` at fifteen core cycles with random input frames, and ``ring_clk`` at 100 ns with
+``ring_sel`` low. The test pads are low. ``rst_n`` is held low for the minimum length in the reset table of
+the interface note, which the script reads from that table, and is then released. Every output is sampled in
+the middle of each core cycle for 1,500 cycles after the release. The control outputs (``out_clk``,
+``out_frame``, ``out_valid``, ``stat_lock``, ``stat_alarm``, ``ring_do``, ``test_done``, ``test_fail``) must be 0
+or 1 in every sample. The interface note gives ``out_d`` a value in every slot, 0 where no result is carried,
+so ``out_d`` must be known in every sample too. The run reaches lock and valid output frames, so the check
+covers real results as well as idle slots.
+
+The script ends with ``XCHECK PASS`` or ``XCHECK FAIL``. With ``--expect-fail`` it removes the reset of the
+output divider's phase register in a copy of the netlist. ``out_clk``, ``out_frame``, ``out_valid`` and ``out_d``
+then stay unknown, and the check fails.
+
+Results
+~~~~~~~
+
+The placed netlist of commit 7816ce8, written from ``3_place.odb``, with that run's chain listing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Run
+     - Result
+     - Figures
+   * - ``scan_flush.py``
+     - PASS
+     - chains of 564 to 581 flops; depths 563 (chain 0, first flop on the falling edge) to 581, equal in both
+       loads; one edge per cycle at all 36 pins; shift edges at 0, 2.01, 4.02 and 6.03 ns, capture at 0 ns;
+       1,251 cycles in 3 minutes
+   * - ``scan_flush.py --expect-fail``
+     - both fail
+     - chain 9 alone measured 580 against 581; groups 1 to 3 with two edges in capture cycle 617
+   * - ``xcheck.py``
+     - PASS
+     - no unknown output in 1,500 cycles; lock at cycle 430, first valid frame at 916; 1.5 minutes
+   * - ``xcheck.py --expect-fail``
+     - fails
+     - ``out_clk`` and ``out_frame`` unknown for 1,497 cycles, ``out_valid`` and ``out_d`` for 588
+
+Neither simulates clock tree, wire or gate delays. Hold between groups, at the lockup latches and at the scan-out
+pads is left to static timing in the shift mode. Shift edges are counted at 36 clock pins, not at every flop, and
+captured values are not compared with a reference. The reset check is one run from an unknown start at one
+``iq_clk`` phase.
+
+Shift workload
+~~~~~~~~~~~~~~
+
+The shift bench ``mpc_shift_tb`` gives the activity of a random-fill scan shift, from which sign-off takes
+power and IR in shift mode. It belongs to the second sign-off configuration ``mpc-shift``, whose design file
+``design-shift.json`` states ``clk`` at the 40 ns of the test clock and has one run, ``+test=shift``.
+
+- ``rst_n`` is held low for 500 ns in functional mode. Then ``test_mode`` rises, and ``test_se`` two cycles
+  later. Both stay high to the end of the run.
+- 10 ns after every rising ``clk`` edge, ``iq_d[15:0]`` takes a fresh random bit for each of the 16 chains, and
+  ``iq_frame``, ``iq_valid``, ``ring_sel``, ``ring_di`` and ``test_mbist`` take random values.
+- Four loads of 640 shifts are applied. One load covers the longest chain with its lockup latches.
+- ``iq_clk`` and ``ring_clk`` run at their own periods. Test mode does not select them.
+- The run prints ``FIGURE shift_start_ns`` and ``FIGURE shift_end_ns``. The power window of ``mpc-shift`` lies
+  between them, so the reset and the entry into shift mode are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - output timing
+     - from the first shift on, every output pad changes only at a rising or falling ``clk`` edge; the runs
+       have no cell delays, so a change at another time comes from a path from an input pad to an output pad
+   * - random fill
+     - every chain receives between 45% and 55% ones, so that the power figure stands for a random fill
+
+Chain contents are not checked here. On RTL the chains do not exist and ``out_d`` reads 0 in test mode. The
+scan flush checks every chain on the netlist. The output timing check was seen to fail on a copy of
+``mpc_chip`` whose scan-out multiplexers pass ``iq_d`` straight to ``out_d``.
+
+``mpc-shift`` shares files, corners, macros and modes with ``mpc``, and both must be changed together. We run
+only its power and IR checks::
+
+   signoff run signoff/mpc-shift.toml --only power,ir -j 4 --out build/signoff/mpc-shift
+
+Current density
+~~~~~~~~~~~~~~~
+
+``scripts/current_density.py`` holds every segment and via of the supply grid to 70% of the DC limit in the
+technology LEF. It reads the ``NET.current.csv`` files that the IR check writes, in amperes, and lists the
+supply shapes of the routed database through OpenROAD. A segment's current is divided by the width of its shape
+across the segment, in mA per um. A via's current, summed over the solver's rows that join it, is divided by
+its number of cuts. The LEF's single-value ``DCCURRENTDENSITY AVERAGE`` form is read, in mA per um for routing
+layers and in mA per cut for cut layers.
+
+The solver joins every standard cell to the grid at one node of its supply pin, so a cell's whole current
+appears in one finger of the pin. These connections are counted but not judged, since a cell's own metal is
+covered by its library. Rails, straps, vias, macro pins and pad pins are judged.
+
+A missing file, an unknown layer, a line that cannot be read, a header other than the solver's, or a row that
+lies on no shape of the database fails the check. The script prints the worst item of every net and layer, the
+ten worst items overall, and ``CURRENT DENSITY PASS`` or ``FAIL``::
+
+   python3 scripts/current_density.py --ir build/signoff/mpc/ir \
+       --db build/flow/results/ihp-sg13g2/mpc_chip/base/6_final.odb --work build/current_density/mpc
+   python3 scripts/current_density.py --ir build/signoff/mpc-shift/ir \
+       --db build/flow/results/ihp-sg13g2/mpc_chip/base/6_final.odb --work build/current_density/mpc-shift
+
+``--self-test`` runs the cases in ``tests/current_density/`` on the small grid of ``grid.def``. The case
+``pass_grid`` must pass. The others must fail: a segment and a via above the limit, an unknown layer, a short
+line, a segment off the grid, and a folder without a current file.
 
 Not covered
 -----------
@@ -116,13 +295,15 @@ Not covered
   input buffer's are only checked at zero.
 - The soft resets act through the ring handshake, so the bench cannot place them in a chosen core cycle of the
   toggle synchronization. Only ``rst_n`` is swept cycle by cycle.
-- Scan, the stagger of the shift groups and the four-state check of control outputs after reset are not in this
-  bench. The stagger is covered by the test-control unit test with timed cells. The scan flush and the
-  four-state check run on the netlist once scan is inserted, and are not built yet.
-- Six of the fifty drawn mutants survive (``signoff run --only mutants`` at commits 7a8c570 and 7c3e24a, the same six): three in the
-  shift-mode stagger (``stagger_select`` stuck or inverted, a delay output inverted), which a functional bench
-  without cell delays cannot see; bit 8 of the lower saturation bound of the discriminator's output word, which
-  no run drives below -32768 by that margin; the E-bank read enable of lane 1 stuck at 1; and the output
-  buffer's read enable stuck at 1. Each wants a better test.
+- Scan and the stagger of the shift groups in shift mode are not in this bench. The RTL has no scan chain and
+  drives every ``out_d`` pad from the tied-off scan output in test mode. In the netlist the flops carry scan data
+  during shift. No pad therefore shows the stagger in a mode that the specification defines. The test-control
+  unit test with timed cells covers it, and the scan flush on the netlist below.
+- Four of the fifty drawn mutants survive (``signoff run --only mutants`` on the RTL of commit 7816ce8 with the
+  tones run and the delay model). ``stagger_select`` stuck at 0 and an inverted input of the second stagger step
+  change the group clocks in shift mode only, and the test-control unit test fails on both. The E-bank read
+  enable of lane 1 and the output buffer's read enable stuck at 1 add reads on port A. The intended read replaces
+  their data before it is used, so no pad changes. Both hold MEN high across a ``BIST_EN`` change, which the
+  MEN-quiet assertion of the wrapper reports in ``test=bist``, but mutant runs are built without assertions.
 - Board timing is modelled at the extreme delays only. Output timing against the 26 ns budget is left to static
   timing.

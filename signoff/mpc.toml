@@ -10,7 +10,7 @@ models = ["tb/sg13g2_dlygate4sd3_1.v"]
 [files]
 synth = "build/flow/results/ihp-sg13g2/mpc_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/mpc_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mpc_chip/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/mpc_chip/base/mpc_chip.gds"
 
 # CORNERS
 # The pad ring is timed with the kit's pad Liberty at the matching core supply.

@@ -20,6 +20,7 @@ synth floorplan place cts route:
 
 final:
 	$(ORFS) finish
+	env ECO_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) $(CURDIR)/flow/eco_supplies.tcl
 
 # FINISHED GDS
 # Seal ring, metal and front-end fill, and the pad port labels on the flow's GDS.

@@ -3,7 +3,6 @@ set delay_cells [get_cells -hierarchical {u_test_ctrl.gen_delay*.u_delay.gen_cel
 if {[llength $delay_cells] != 9} {
   utl::error FLW 121 "[llength $delay_cells] stagger delay cells after the tree, not 9."
 }
-set_dont_touch $delay_cells
 
 # The SRAM clock pins join the register tree that is now built (sram_clocks.tcl).
 source $::env(FLOW_DIR_PROJECT)/sram_clocks.tcl
@@ -24,3 +23,10 @@ repair_timing_helper
 detailed_placement
 global_connect
 check_placement -verbose
+
+# The delay cells are held again only now, since global_connect passes over dont_touch cells.
+set delay_cells [get_cells -hierarchical {u_test_ctrl.gen_delay*.u_delay.gen_cell*.u_cell}]
+if {[llength $delay_cells] != 9} {
+  utl::error FLW 122 "[llength $delay_cells] stagger delay cells after repair, not 9."
+}
+set_dont_touch $delay_cells

@@ -32,8 +32,9 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports test_se]
 # The flow leaves the scan enable free, so that the shift path from each flop to the next gets hold repair
 # within its group. The other scan paths carry nothing while test_mode is low, and the shift and capture modes
 # time them against the test clock: the scan enable network itself, which the stagger select register drives
-# from a falling edge of the delayed clock, the scan inputs from the iq_d pads, and the chain 0 paths that pass
-# from one clock domain to another through a lockup latch.
+# from a falling edge of the delayed clock, and the setup of the scan inputs from the iq_d pads and of the chain
+# 0 paths that pass from one clock domain to another through a lockup latch. Their hold checks stay, so that
+# every endpoint keeps a check.
 # Before scan insertion none of these pins exists yet.
 set scan_enables [get_pins -quiet -of_objects [all_registers] -filter "lib_pin_name == SCE"]
 if {[llength $scan_enables] > 0} {
@@ -41,11 +42,12 @@ if {[llength $scan_enables] > 0} {
 }
 set scan_inputs [get_pins -quiet -of_objects [all_registers] -filter "lib_pin_name == SCD"]
 if {[llength $scan_inputs] > 0} {
-  set_false_path -from [get_ports {iq_d[*]}] -to $scan_inputs
+  set_false_path -setup -from [get_ports {iq_d[*]}] -to $scan_inputs
 }
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs] > 0} {
-  set_false_path -through $lockup_outputs
+  set_false_path -setup -through $lockup_outputs
 }
-# test_se reaches only the stagger select register, which is held clear in the functional mode.
-set_false_path -from [get_ports test_se]
+# test_se reaches only the stagger select register, which is held clear in the functional mode. Its setup
+# against the falling edge of the delayed clock stays, so that the path keeps a bound.
+set_false_path -hold -from [get_ports test_se]

@@ -4,17 +4,7 @@
 # database's connections are missing. They are released, connected and held again.
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held $inst
-    $inst setDoNotTouch 0
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
+source [file dirname [info script]]/connect_supplies.tcl
 
 set open 0
 foreach inst [$block getInsts] {
@@ -28,5 +18,5 @@ foreach inst [$block getInsts] {
 if {$open > 0} {
   utl::error FLW 130 "$open supply pins are on no net."
 }
-puts "supply ECO: [llength $held] held cells reconnected, every supply pin on a net"
+puts "supply ECO: [llength $held_cells] held cells reconnected, every supply pin on a net"
 write_db $::env(ECO_ODB)

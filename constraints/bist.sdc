@@ -39,5 +39,13 @@ source $constraints/crossings.sdc
 set_case_analysis 0 [get_pins -of_objects $stagger_register -filter "direction == output"]
 
 # The scan flops check their scan inputs whatever the scan enable, which is held low here, so the chains
-# carry nothing in this mode. The shift and capture modes time them.
-set_false_path -to [get_pins -of_objects [all_registers] -filter "lib_pin_name == SCD"]
+# carry nothing in this mode. The shift and capture modes time them. Within each clock the scan input checks
+# are cut; between clocks the crossing bounds stay, and the iq_d pads, which reach the first flop of each chain,
+# keep a loose bound so that no path is left unconstrained.
+set scan_inputs [get_pins -of_objects [all_registers] -filter "lib_pin_name == SCD"]
+foreach clock {core_clk iq_clk ring_clk} {
+  set own_inputs [get_pins -of_objects [all_registers -clock $clock] -filter "lib_pin_name == SCD"]
+  set_false_path -from [get_clocks $clock] -to $own_inputs
+}
+set_max_delay 40.0 -from [get_ports {iq_d[*]}] -to $scan_inputs
+set_false_path -hold -from [get_ports {iq_d[*]}] -to $scan_inputs

@@ -17,3 +17,7 @@ place-lanes2-run5,2026-12-22,7a8c570,2,detailed place,-3.21,-624.8,-0.77,,,,
 place-repair-lanes2-run5,2026-12-22,7a8c570,2,placement repair (ideal clocks),-0.190,-3.6,-0.773,,,,
 place-lanes2-run6,2026-12-23,7c3e24a,2,detailed place,-3.44,-1123.8,-0.77,,,1190208,
 place-repair-lanes2-run6,2026-12-23,7c3e24a,2,placement repair (ideal clocks),-0.220,-1.6,-0.773,,,,
+cts-run7,2026-12-23,9229be6,2,clock tree + repair,0.002,0.0,0.051,,,2257623,
+grt-run7,2026-12-23,9229be6,2,global route + repair,-0.264,-0.3,0.051,0,,2278966,
+route-run7,2026-12-23,9229be6,2,detailed route,,,,,0,,
+signoff-run7,2026-12-23,daf443c,2,sign-off timing (extracted),-2.157,-268.5,-1.051,,,1509000,

@@ -10,6 +10,12 @@ puts $view {
   gui::set_display_controls "Layers/TopMetal1" visible true
   gui::set_display_controls "Layers/TopMetal2" visible true
   gui::set_display_controls "Layers/Metal5" visible true
+  if {[info exists ::env(IMAGE_ROUTING)]} {
+    foreach layer {Metal2 Metal3 Metal4} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Nets/*" visible true
+  }
   gui::set_display_controls "Misc/Instances/*" visible true
   save_image -resolution 3.5 $::env(IMAGE)
 }

@@ -118,3 +118,44 @@ Timing through the stages
 
 Global routing had no overflow on any layer (Metal2 37.6% used, Metal3 32.2%, Metal4 16.1%, Metal5 10.1%) and
 6.83 m of wire.
+
+Routing and finish
+------------------
+
+Detailed routing at 12 threads went from 20,931 violations after the first pass to 0 after the fourth, in about
+40 minutes, with 636,994 vias. Antenna repair found two net violations after routing and fixed them with
+diodes. The supply ECO (``flow/eco_supplies.tcl``) then joined the nine held stagger delay cells to the supply
+nets, which ``global_connect`` had passed over. ``make gds`` added the seal ring (33.6 um from the nearest pad),
+fill on Metal1 to TopMetal2, Activ and GatPoly, and found all 65 pad labels in the flow's GDS.
+
+Sign-off
+--------
+
+Sign-off ran by check groups on this database (``build/signoff/GROUP``, commit daf443c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - logic
+     - size, equiv, rtl, structure pass; crossings misses ``reset/rst_n`` (chain 0 runs from the IQ reset
+       synchronizer's first stage into a lockup latch)
+   * - gatesim
+     - passes on the synthesized and the final netlist
+   * - layout
+     - placement, macros, grid, antenna, power (196.6 mW), ir (1.43%, 17.1 mV) pass; routing misses only the
+       top layer, where the pad ports reach TopMetal2 through the bond pads
+   * - timing
+     - setup -2.157 ns slow (751 endpoints, func and bist); hold -1.05 ns in shift (40 endpoints into the ring
+       domain); 360 slew and 86 capacitance misses; clock slew 321 ps at 8 pins; the stagger register's port
+       skew in capture; port budgets; crossing bounds into chain 0's scan inputs
+   * - shift configuration
+     - power 61.7 mW, ir 0.35% (4.2 mV)
+
+The extracted setup is 1.9 ns worse than global routing showed. The worst paths run through nets that the router
+lengthened and that carry antenna diodes, with slews up to 5.3 ns at the slow corner, and the flow runs no
+repair after detailed routing. A scripted ECO on the routed database (repair_design, then repair_timing, on the
+extracted parasitics) is the next closure step. Current density on the functional workload reached 91.8% of
+the technology limit on Metal1 rails between the core ring and the first TopMetal1 strap, against 70% allowed.
+DRC and LVS on the finished GDS were still running when this record was written.

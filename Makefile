@@ -11,7 +11,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUI
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: ci place-repair synth floorplan place cts route final gds ci-place check-floorplan test-check-floorplan \
-  check-scan test-check-scan handoff signoff own-checks \
+  check-scan test-check-scan handoff signoff own-checks test-check-gds \
   cell-counts placed-image clean-flow
 
 # FLOW STAGES
@@ -31,6 +31,10 @@ gds: final
 	  -rd in_def=$(FLOW_RESULTS)/6_final.def -rd out_gds=$(CHIP_GDS)
 	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd check_gds=$(CHIP_GDS) -rd in_def=$(FLOW_RESULTS)/6_final.def
 
+# The check must reject a finished GDS with a label, bond pad, seal ring or fill spoiled.
+test-check-gds:
+	$(PYTHON_EXE) tests/gds/spoil_gds.py $(CHIP_GDS) $(FLOW_RESULTS)/6_final.def build/gds_cases
+
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, so that no corner's delays leak into another's.
 HANDOFF = build/handoff
@@ -49,6 +53,7 @@ signoff: gds
 	$(MAKE) own-checks
 
 own-checks:
+	$(MAKE) test-check-gds
 	$(MAKE) check-scan ODB=$(FINAL_ODB)
 	$(MAKE) test-check-scan ODB=$(FINAL_ODB)
 	$(PYTHON_EXE) scripts/scan_flush.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt

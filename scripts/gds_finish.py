@@ -145,7 +145,7 @@ def metal_fill(layout, top, name, area, origin):
     pitch = round(pitch_um * UM)
     box = area.bbox()
     grid = pya.Region()
-    for offset in range(0, max(box.width(), box.height()) + pitch, pitch):
+    for offset in range(0, max(box.right - origin.x, box.top - origin.y) + pitch, pitch):
         grid.insert(pya.Box(origin.x + offset, box.bottom, origin.x + offset + round(cut * UM), box.top))
         grid.insert(pya.Box(box.left, origin.y + offset, box.right, origin.y + offset + round(cut * UM)))
     processor.input("area", area)
@@ -162,7 +162,12 @@ def metal_fill(layout, top, name, area, origin):
     processor.queue(f"_output(result, ((area & _tile) - grid - (drawn + pins).sized({round(METAL_SPACE * UM)}))"
                     f".sized(-{half}).sized({half}))")
     processor.execute(f"fill area of {name}")
-    return result
+
+    # Opening leaves pieces that touch at a corner or face each other across a removed neck; those go.
+    result.merge()
+    narrow = result.width_check(round(METAL_WIDTH * UM)).polygons()
+    close = result.space_check(round(METAL_SPACE * UM)).polygons()
+    return result.not_interacting(narrow + close)
 
 
 def top_free(layout, top, number, space, area):

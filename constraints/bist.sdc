@@ -41,11 +41,18 @@ set_case_analysis 0 [get_pins -of_objects $stagger_register -filter "direction =
 # The scan flops check their scan inputs whatever the scan enable, which is held low here, so the chains
 # carry nothing in this mode. The shift and capture modes time them. Within each clock the scan input checks
 # are cut; between clocks the crossing bounds stay, and the iq_d pads, which reach the first flop of each chain,
-# keep a loose bound so that no path is left unconstrained.
+# keep a loose bound so that no path is left unconstrained. The bound is one iq_clk period, since each scan input
+# passes the delay line that shift mode needs (up to 13 stagger cells and their hold buffers) after its 24 ns
+# input delay.
 set scan_inputs [get_pins -of_objects [all_registers] -filter "lib_pin_name == SCD"]
 foreach clock {core_clk iq_clk ring_clk} {
   set own_inputs [get_pins -of_objects [all_registers -clock $clock] -filter "lib_pin_name == SCD"]
   set_false_path -from [get_clocks $clock] -to $own_inputs
 }
-set_max_delay 40.0 -from [get_ports {iq_d[*]}] -to $scan_inputs
+set_max_delay 108.507 -from [get_ports {iq_d[*]}] -to $scan_inputs
 set_false_path -hold -from [get_ports {iq_d[*]}] -to $scan_inputs
+# Chain 0 passes from the iq_clk tree to the ring_clk tree through a lockup latch. No crossing bound covers
+# iq_clk to ring_clk, since no functional path goes that way, so the latch to scan input path would be timed as
+# if the two clocks shared an edge. The scan input is not selected here; its setup is cut, as in the flow's
+# constraints, and its hold check stays.
+set_false_path -setup -through [get_pins -quiet scan_lockup_*/Q]

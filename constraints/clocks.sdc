@@ -1,6 +1,3 @@
-# Port budgets count from the mean clock arrival at the registers once the tree is built.
-source /opt/signoff/sdc.tcl
-
 # CORE CLOCK
 create_clock -name core_clk -period 7.2338 [get_ports clk]
 set_clock_uncertainty -setup 0.217 [get_clocks core_clk]

@@ -24,7 +24,7 @@ source $constraints/async.sdc
 source $constraints/crossings.sdc
 
 # SCAN ENABLE
-set core_outside [at_mean_arrival core_clk]
+set core_outside [list -clock core_clk]
 set_input_delay {*}$core_outside -max 0.0 [get_ports test_se]
 set_input_delay {*}$core_outside -min 0.0 [get_ports test_se]
 

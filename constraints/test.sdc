@@ -1,6 +1,3 @@
-# Port budgets count from the mean clock arrival at the registers once the tree is built.
-source /opt/signoff/sdc.tcl
-
 # TEST CLOCK
 create_clock -name test_clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 1.2 [get_clocks test_clk]

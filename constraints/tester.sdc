@@ -1,6 +1,7 @@
 # TESTER INPUTS
 set test_inputs [get_ports {rst_n iq_clk iq_frame iq_valid iq_d[*] ring_clk ring_sel ring_di test_se test_mbist}]
-set tester [at_mean_arrival test_clk]
+# Pin timing: the budgets count from the test clock edge at the clk pad.
+set tester [list -clock test_clk]
 set_input_delay {*}$tester -max 16.0 $test_inputs
 set_input_delay {*}$tester -min 0.0 $test_inputs
 

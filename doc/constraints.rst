@@ -74,6 +74,11 @@ Clocks
      - 40.0
      - shift
      - group g delayed by g steps of the delay line, one clock for each group in use
+   * - ``test_clk_iq``, ``test_clk_ring``
+     - IQ and ring clock multiplexer outputs
+     - 40.0
+     - shift
+     - the test clock as the IQ and ring domains take it
 
 Every clock carries a setup uncertainty of 3% of its period and a hold uncertainty of 50 ps. The derates are
 5% early and late on cells and nets, for clock and data paths alike.
@@ -84,8 +89,15 @@ the pad and the 10 pF load, exactly as the data does. In test modes the port is 
 Port budgets
 ~~~~~~~~~~~~
 
-All ports are pads, so every budget counts from the clock edge at its pin (pin timing). The board drives
-every input with a 1 ns transition and loads every output with 10 pF.
+All ports are pads, so every budget counts from the clock edge at its pin (pin timing): each input and output
+delay names its clock alone, with no reference pin, and the clock tree's insertion delay lies inside every
+port path. The board drives every input with a 1 ns transition and loads every output with 10 pF.
+
+In shift mode the tester may change a scan input at the test clock edge itself (minimum delay 0), while group g
+takes it g steps of the delay line later. At the slow corner the delay line puts group 3's shift edge about
+12 ns after the pad edge (run 7's database, read with these constraints). Each scan input therefore needs a
+delay that follows its group, and the routed-database ECO inserts it by hold repair in shift mode (see
+Flow constraints).
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +188,11 @@ macros' Liberty has arcs for both port sets. The two modes differ only in the re
 every scan enable, so that network is timed against the test clock. In the flow's constraints ``test_se`` is
 free as well, against ``core_clk``, so that placement and repair see the network.
 
-In shift mode each group clock is created at its multiplexer output, and the test clock is stopped there, so
-that ``test_clk`` itself clocks only the IQ, ring and reset synchronizer registers (through the IQ and ring
-clock multiplexers) and the stagger select register.
+In shift mode each group clock is created at its multiplexer output, and so are the IQ and ring domain
+clocks. The test clock is stopped at the loads of each multiplexer output, not at the output itself: stopped
+there, it would not reach the generated clock's source pin, and the group clocks would lose the delay line's
+latency (the timer warns with STA-1062). Sign-off of run 7 was read with the clock stopped at the outputs, so
+its shift figures left the stagger out. ``test_clk`` itself now clocks only the stagger select register.
 
 Exceptions
 ~~~~~~~~~~
@@ -205,11 +219,13 @@ input buffer, where the lock fixes the read window more than 100 core cycles aft
 The pad reset and ``test_mbist`` enter through synchronizers, so they carry a bound and no hold check. The
 status and BIST result levels are read by the board at leisure and carry a bound to the pads only.
 
-In shift mode the group clocks are staggered by about 2 ns a group, so a functional path from group 0 to
-group 3 would need about 6 ns of hold. The kit's scan flops check D whatever their scan enable. The shift
-constraints therefore cut every path from another group into the functional D pin of a flop, because the scan
-enable selects the scan input throughout a shift. Paths within a group stay timed, so the scan paths and the
-functional paths inside each group keep both checks.
+In shift mode the group clocks are staggered by about 2 ns a group at the typical corner, so a functional path
+from group 0 to group 3 would need over 6 ns of hold. The kit's scan flops check D whatever their scan enable.
+The shift constraints therefore cut every path from another group into the functional D pin of a flop, because
+the scan enable selects the scan input throughout a shift. The IQ and ring domains are cut from the core the
+same way: their functional paths to and from the core are the synchronized crossings of the functional mode,
+and in run 7 they showed as shift hold misses of up to 1.05 ns. Paths within a group or domain stay timed, so
+the scan paths and the functional paths inside each keep both checks.
 
 Two further kinds of input need no exception:
 
@@ -225,5 +241,11 @@ Flow constraints
 The physical flow reads ``flow.sdc``, which holds the functional constraints with ``test_mode`` low and
 ``test_se`` free, timed against ``core_clk`` with no input delay. ORFS copies the file into its results folder,
 so it finds its parts beside the file that the flow names in ``FLOW_SDC``. After the clock tree the flow reads
-the same file again, so the port budgets and bounds then see the built tree. The shift and capture modes are
-judged at sign-off only, on the scanned netlist.
+the same file again, so the port budgets and bounds then see the built tree.
+
+The flow repairs the functional mode only. After detailed routing, ``make eco`` (``flow/eco_timing.tcl``) reads
+the sign-off modes themselves, on the parasitics that sign-off extracts from the routed database: hold repair in
+shift mode, which delays each scan input by its group's stagger, hold repair in capture mode, and then slew,
+capacitance, setup and hold repair in the functional mode. Between modes the timer is cleared and the next
+mode's constraints and parasitics are read. Nets that an earlier mode changed carry the flow's estimate until
+the next extraction.

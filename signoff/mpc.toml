@@ -7,10 +7,15 @@ patience = 4
 [sim]
 models = ["tb/sg13g2_dlygate4sd3_1.v"]
 
+# The flow variant whose database is judged: "eco" after the routed-database ECO, "base" before it (which the
+# ECO reads its parasitics from).
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/mpc_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/mpc_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mpc_chip/base/mpc_chip.gds"
+odb = "build/flow/results/ihp-sg13g2/mpc_chip/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mpc_chip/$variant/mpc_chip.gds"
 
 # CORNERS
 # The pad ring is timed with the kit's pad Liberty at the matching core supply.
@@ -53,6 +58,12 @@ name = ["u_pad_out_*/pad", "u_pad_ring_do/pad", "u_pad_stat_*/pad", "u_pad_test_
 reason = "every output pad drives the board's 10 pF, beyond the pad's own capacitance limit but inside its delay tables"
 
 # SCAN
+# The stagger select register takes test_se on the falling edge of group 3's delayed clock, after the last
+# group's shift edge, so that a change of test_se can neither add nor remove a shift edge in any group.
+[[timing.offset]]
+name = ["u_test_ctrl.scan_enable*"]
+reason = "the stagger select register is clocked at the end of the stagger delay line by design: it samples test_se on the falling edge of group 3's delayed clock, after every group has shifted"
+
 [[inserted]]
 hold = { test_mode = 0, test_se = 0 }
 stage = "layout"

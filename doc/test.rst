@@ -48,12 +48,15 @@ The flow inserts scan after the floorplan (``flow/scan.tcl``). Every flop but th
 the kit's scan flop of the same drive. After global placement each group's flops are ordered by clock tree, the
 falling-edge IQ registers first, then in a serpentine over 40 um strips, and cut into four chains of equal length.
 A lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) joins two trees inside a chain, and no
-chain ends on a synchronizer's first stage. ``make check-scan`` traces the chains, the scan enables and the
+chain, nor any run of one tree inside a chain, ends on a synchronizer's first stage, so that no first stage drives
+the scan-out multiplexer or a lockup latch. In run 7 the IQ reset synchronizer's first stage drove the lockup into
+chain 0, which sign-off's crossing check reports; ``make check-scan`` now fails that database. ``make check-scan`` traces the chains, the scan enables and the
 stagger delay lines in the database.
 
 Each group's clock passes a stagger mux (``gen_group[g].u_stagger_mux``). Its inputs are ``clk`` and the output of
-a delay line tapped after g steps. One step is three ``sg13g2_dlygate4sd3_1`` cells, about 2 ns at the slow corner
-and about 0.8 ns at the fast corner, so group 3 shifts about 6 ns after group 0 at the slow corner. Group 0 also
+a delay line tapped after g steps. One step is three ``sg13g2_dlygate4sd3_1`` cells. Shift-mode timing of run 7's
+routed database on extracted parasitics puts a step at about 2.85 ns at the slow corner, so group 3 shifts about
+8.6 ns after group 0 there; the flush simulation's model of the cell (0.66 ns) gives about 2 ns a step. Group 0 also
 passes a mux, with ``clk`` on both inputs, so that the four groups see the same cell in capture and functional
 mode and the clock tree can balance them.
 
@@ -65,8 +68,14 @@ later, so a change of ``test_se`` at any phase gives each group exactly one edge
 
 The flop's output is ``scan_enable``. It drives every scan-enable pin and the test enable of every clock gate,
 which holds the gates open during shift. A new value of ``test_se`` therefore takes effect at the next falling
-edge of the group 3 tap, about 26 ns after a rising edge of the 40 ns ``test_clk`` at the slow corner. The stagger
+edge of the group 3 tap, about 30 ns after a rising edge of the 40 ns ``test_clk`` at the slow corner. The stagger
 flop is kept out of the scan chains, since it drives the scan enable itself.
+
+The tester may change a scan input at the test clock edge itself (minimum input delay 0, pin timing), and group g
+takes its shift edge about 3.4 + 2.85 g ns after the pad edge at the slow corner (the same timing). Each chain's
+scan input therefore passes a line of the stagger's own delay cells, 4 + 3 g of them (``flow/scan_in_delay.tcl``),
+so that its delay follows the stagger over the corners, and hold repair in shift mode settles the remainder. The
+routed-database ECO adds them to a database that lacks them.
 
 .. list-table::
    :header-rows: 1

@@ -243,23 +243,39 @@ proc scan_stitch {} {
     }
   }
 
-  # NO CHAIN ENDS ON A SYNCHRONIZER'S FIRST STAGE
+  # NO CHAIN OR TREE RUN ENDS ON A SYNCHRONIZER'S FIRST STAGE
+  # A first stage that ends a chain would drive the scan-out multiplexer, and one that ends the run of a
+  # clock tree would drive a lockup latch; either breaks the synchronizer's structure. The last flop of each
+  # run that is not a first stage is moved to the run's end.
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
-    set list $chain_flops($chain)
-    set end [expr {[llength $list] - 1}]
-    set position $end
-    while {$position >= 0 && [string match *sync*first_stage* [[lindex $list $position] getName]]} {
-      incr position -1
+    set runs {}
+    set run {}
+    foreach inst $chain_flops($chain) {
+      if {[llength $run] > 0 && $root_of([lindex $run end]) ne $root_of($inst)} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $inst
     }
-    if {$position < 0} {
-      scan_fail "chain $chain holds only synchronizer stages"
+    lappend runs $run
+    set list {}
+    foreach run $runs {
+      set end [expr {[llength $run] - 1}]
+      set position $end
+      while {$position >= 0 && [string match *sync*first_stage* [[lindex $run $position] getName]]} {
+        incr position -1
+      }
+      if {$position < 0} {
+        scan_fail "chain $chain has a tree run of synchronizer first stages only"
+      }
+      if {$position != $end} {
+        set moved [lindex $run $position]
+        set run [lreplace $run $position $position]
+        lappend run $moved
+      }
+      set list [concat $list $run]
     }
-    if {$position != $end} {
-      set moved [lindex $list $position]
-      set list [lreplace $list $position $position]
-      lappend list $moved
-      set chain_flops($chain) $list
-    }
+    set chain_flops($chain) $list
   }
 
   # STITCH

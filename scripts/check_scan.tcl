@@ -216,6 +216,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set chain_ok 1
   foreach inst $elements {
     if {[string match sg13g2_dl* [[$inst getMaster] getName]]} {
+      if {$previous ne "" && [string match *sync*first_stage* [$previous getName]]} {
+        fail "chain $chain: synchronizer first stage [$previous getName] drives lockup [$inst getName]"
+        set chain_ok 0
+      }
       set lockup_pending $inst
       continue
     }

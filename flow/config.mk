@@ -70,6 +70,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 0.05
+# Global-route estimates read setup 1.1 ns better than extraction did in run 7, so repair aims above zero.
+export SETUP_SLACK_MARGIN ?= 0.2
 
 # ROUTING
 # Fill cells only. The kit lists decoupling cells among its fill cells; this flow leaves them out.

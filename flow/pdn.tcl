@@ -13,7 +13,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $::env(PDN_RING_WIDTH) -spacings 2.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# Each TopMetal1 strap reaches the Metal1 rails through a stack of Via1 to TopVia1 whose cut count its width
+# sets, and those stacks dominate the path into the rails. At a 75.6 um pitch the ring's wider stacks fed the
+# rails for several pitches inward, and a rail segment next to the ring carried 92% of Metal1's current limit
+# in run 7 (functional workload); half the pitch shares that current among twice the stacks.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

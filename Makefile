@@ -6,11 +6,14 @@ FLOW_CONFIG = $(CURDIR)/flow/config.mk
 FLOW_BUILD = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/mpc_chip/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/mpc_chip/base
+# The routed-database ECO writes a flow variant of its own, from which the GDS and hand-off are made.
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/mpc_chip/eco
+ECO_PARASITICS = build/eco/parasitics
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
   NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: ci place-repair synth floorplan place cts route final gds ci-place check-floorplan test-check-floorplan \
+.PHONY: ci place-repair synth floorplan place cts route final eco gds ci-place check-floorplan test-check-floorplan \
   check-scan test-check-scan handoff signoff own-checks test-check-gds \
   cell-counts placed-image clean-flow
 
@@ -22,31 +25,45 @@ final:
 	$(ORFS) finish
 	env ECO_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) $(CURDIR)/flow/eco_supplies.tcl
 
+# ROUTED-DATABASE ECO
+# Sign-off extracts the routed database's parasitics, on which flow/eco_timing.tcl repairs it; the flow's final
+# report and GDS steps then continue in the eco variant.
+eco: final
+	signoff run signoff/mpc.toml -D variant=base --only parasitics -j $(NUM_CORES) --out $(ECO_PARASITICS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/sram_clocks.txt $(ECO_RESULTS)/
+	env ECO_IN_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	env ECO_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) $(CURDIR)/flow/eco_supplies.tcl
+
 # FINISHED GDS
 # Seal ring, metal and front-end fill, and the pad port labels on the flow's GDS.
-CHIP_GDS = $(FLOW_RESULTS)/mpc_chip.gds
+CHIP_GDS = $(ECO_RESULTS)/mpc_chip.gds
 KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-gds: final
-	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd in_gds=$(FLOW_RESULTS)/6_final.gds \
-	  -rd in_def=$(FLOW_RESULTS)/6_final.def -rd out_gds=$(CHIP_GDS)
-	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd check_gds=$(CHIP_GDS) -rd in_def=$(FLOW_RESULTS)/6_final.def
+gds: eco
+	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd in_gds=$(ECO_RESULTS)/6_final.gds \
+	  -rd in_def=$(ECO_RESULTS)/6_final.def -rd out_gds=$(CHIP_GDS)
+	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd check_gds=$(CHIP_GDS) -rd in_def=$(ECO_RESULTS)/6_final.def
 
 # The check must reject a finished GDS with a label, bond pad, seal ring or fill spoiled.
 test-check-gds:
-	$(PYTHON_EXE) tests/gds/spoil_gds.py $(CHIP_GDS) $(FLOW_RESULTS)/6_final.def build/gds_cases
+	$(PYTHON_EXE) tests/gds/spoil_gds.py $(CHIP_GDS) $(ECO_RESULTS)/6_final.def build/gds_cases
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, so that no corner's delays leak into another's.
 HANDOFF = build/handoff
 handoff: gds
-	for corner in slow typ fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+	for corner in slow typ fast; do $(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; done
 	mkdir -p $(HANDOFF)
-	cp $(CHIP_GDS) $(FLOW_RESULTS)/mpc_chip.lef $(FLOW_RESULTS)/mpc_chip_slow.lib $(FLOW_RESULTS)/mpc_chip_typ.lib \
-	  $(FLOW_RESULTS)/mpc_chip_fast.lib $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
-	  $(FLOW_RESULTS)/6_final.sdc $(HANDOFF)/
+	cp $(CHIP_GDS) $(ECO_RESULTS)/mpc_chip.lef $(ECO_RESULTS)/mpc_chip_slow.lib $(ECO_RESULTS)/mpc_chip_typ.lib \
+	  $(ECO_RESULTS)/mpc_chip_fast.lib $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
+	  $(ECO_RESULTS)/6_final.sdc $(HANDOFF)/
 
 # SIGN-OFF AND THE PROJECT'S OWN CHECKS
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 signoff: gds
 	signoff run signoff/mpc.toml -j $(NUM_CORES) --out build/signoff/mpc
 	signoff run signoff/mpc-shift.toml --only power,ir -j $(NUM_CORES) --out build/signoff/mpc-shift
@@ -56,17 +73,17 @@ own-checks:
 	$(MAKE) test-check-gds
 	$(MAKE) check-scan ODB=$(FINAL_ODB)
 	$(MAKE) test-check-scan ODB=$(FINAL_ODB)
-	$(PYTHON_EXE) scripts/scan_flush.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt
-	$(PYTHON_EXE) scripts/scan_flush.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
+	$(PYTHON_EXE) scripts/scan_flush.py --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_RESULTS)/scan_chains.txt
+	$(PYTHON_EXE) scripts/scan_flush.py --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_RESULTS)/scan_chains.txt \
 	  --expect-fail
-	$(PYTHON_EXE) scripts/xcheck.py --netlist $(FLOW_RESULTS)/6_final.v
-	$(PYTHON_EXE) scripts/xcheck.py --netlist $(FLOW_RESULTS)/6_final.v --expect-fail
+	$(PYTHON_EXE) scripts/xcheck.py --netlist $(ECO_RESULTS)/6_final.v
+	$(PYTHON_EXE) scripts/xcheck.py --netlist $(ECO_RESULTS)/6_final.v --expect-fail
 	$(PYTHON_EXE) scripts/current_density.py --ir build/signoff/mpc/ir --db $(FINAL_ODB) --work build/current_density/mpc
 	$(PYTHON_EXE) scripts/current_density.py --ir build/signoff/mpc-shift/ir --db $(FINAL_ODB) \
 	  --work build/current_density/mpc-shift
 	$(PYTHON_EXE) scripts/current_density.py --self-test
 	for corner in slow fast; do \
-	  env CLOCK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  env CLOCK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    CHECK_SDC=$(CURDIR)/constraints/capture.sdc $(OPENROAD) $(CURDIR)/scripts/clock_report.tcl || exit 1; \
 	done
 

@@ -1,0 +1,218 @@
+# ROUTED-DATABASE TIMING ECO
+# Repairs the routed database on the parasitics that sign-off extracted from it, one mode at a time: hold in
+# the shift and capture modes, then slew, capacitance, setup and hold in the functional mode. Before that, each
+# scan input gets the delay line that its shift group needs (scan_in_delay.tcl). Only new and
+# resized cells move, and only the nets whose pins changed or moved lose their wires and are routed again.
+#
+# Run by 'make eco' through the flow's 'run' target, so that the flow's libraries and corners are loaded.
+#   ECO_IN_ODB    routed database (the base variant's 6_final.odb)
+#   ECO_SPEF_DIR  sign-off's parasitics of that database, one SPEF for each corner
+#   ECO_MODES     modes in the order repaired (default: shift capture func)
+# Writes RESULTS_DIR/6_1_fill.odb, from which the flow's final report and GDS steps continue.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_IN_ODB)
+source $::env(FLOW_DIR_PROJECT)/split_net.tcl
+
+set ::eco_constraints [file normalize $::env(FLOW_DIR_PROJECT)/../constraints]
+set ::eco_spef [dict create slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef]
+set ::eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : {shift capture func}}]
+set ::eco_loaded 0
+set block [ord::get_db_block]
+
+proc eco_fail {message} {
+  utl::error FLW 140 "eco: $message"
+}
+
+# One mode's constraints on sign-off's parasitics. Nets that an earlier mode changed keep the flow's estimate.
+proc eco_load_mode {mode} {
+  if {$::eco_loaded} {
+    sta::clear_sta
+  }
+  set ::eco_loaded 1
+  read_sdc $::eco_constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  dict for {corner spef} $::eco_spef {
+    if {![file exists $spef]} {
+      eco_fail "no parasitics at $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  puts "eco: $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
+    [sta::max_fanout_violation_count] fanout violations"
+  report_checks -path_delay max -format end -group_path_count 5
+  report_checks -path_delay min -format end -group_path_count 5
+}
+
+# Each net's pins with their cells' masters and places, to find the nets that the repair changed.
+proc eco_net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins "port [$bterm getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# CLOCK RELAYS
+# A clock buffer that legalization pushed off its sinks (past an SRAM, say) leaves its registers at the end of a
+# long wire, with a slow edge. Each net's registers whose clock slew exceeds the bound take a buffer of their own
+# at their centre. The bound is at the slow corner and sits under the specification's 150 ps at the typical one.
+set ::eco_clock_slew_ns 0.18
+set ::eco_clock_relay_master sg13g2_buf_8
+
+proc eco_clock_relays {} {
+  set block [ord::get_db_block]
+  set slow_pins [dict create]
+  foreach pin [get_pins -of_objects [all_registers] -filter "lib_pin_name == CLK"] {
+    if {[get_property $pin slew_max] > $::eco_clock_slew_ns} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend slow_pins [[$iterm getNet] getName] $iterm
+    }
+  }
+  set master [[ord::get_db] findMaster $::eco_clock_relay_master]
+  set relays 0
+  dict for {net_name iterms} $slow_pins {
+    set net [$block findNet $net_name]
+    set name "eco_clock_relay_$relays"
+    set inst [odb::dbInst_create $block $master $name]
+    set relay_net [odb::dbNet_create $block "${name}_net"]
+    $relay_net setSigType CLOCK
+    lassign [split_net_centre $iterms] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $relay_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $relay_net
+    puts "eco: clock relay $name for [llength $iterms] registers on $net_name"
+    incr relays
+  }
+  puts "eco: $relays clock relays"
+}
+
+# BEFORE
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+log_cmd remove_fillers
+set signatures_before [eco_net_signatures $block]
+source $::env(FLOW_DIR_PROJECT)/route_layers.tcl
+log_cmd global_route -start_incremental
+
+# SCAN INPUT DELAY (scan_in_delay.tcl), unless the database has it already.
+source $::env(FLOW_DIR_PROJECT)/scan.tcl
+source $::env(FLOW_DIR_PROJECT)/scan_in_delay.tcl
+if {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] scan_in_delay_*]] == 0} {
+  scan_in_delay
+}
+
+# REPAIR BY MODE
+foreach mode $::eco_modes {
+  eco_load_mode $mode
+  eco_report "$mode before"
+  if {$mode eq "func"} {
+    eco_clock_relays
+    log_cmd repair_design -verbose
+    log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  }
+  log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+  eco_report "$mode after"
+}
+
+# LEGALIZE
+# Cells that kept their master stay where they are; new and resized cells take free sites.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set added 0
+set resized 0
+dict for {name master} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, $resized resized, [llength $held] held in place"
+log_cmd detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+set signatures_after [eco_net_signatures $block]
+set rerouted 0
+dict for {name pins} $signatures_after {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+log_cmd detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  eco_fail "the design has unrouted nets after the ECO"
+}
+
+# FILL AND SUPPLIES
+log_cmd filler_placement $::env(FILL_CELLS)
+source $::env(FLOW_DIR_PROJECT)/connect_supplies.tcl
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

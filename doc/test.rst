@@ -50,8 +50,8 @@ falling-edge IQ registers first, then in a serpentine over 40 um strips, and cut
 A lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) joins two trees inside a chain, and no
 chain, nor any run of one tree inside a chain, ends on a synchronizer's first stage, so that no first stage drives
 the scan-out multiplexer or a lockup latch. In run 7 the IQ reset synchronizer's first stage drove the lockup into
-chain 0, which sign-off's crossing check reports; ``make check-scan`` now fails that database. ``make check-scan`` traces the chains, the scan enables and the
-stagger delay lines in the database.
+chain 0, which sign-off's crossing check reports, and ``make check-scan`` fails that database. ``make check-scan``
+traces the chains, the scan enables and the stagger delay lines in the database.
 
 Each group's clock passes a stagger mux (``gen_group[g].u_stagger_mux``). Its inputs are ``clk`` and the output of
 a delay line tapped after g steps. One step is three ``sg13g2_dlygate4sd3_1`` cells. Shift-mode timing of run 7's

@@ -7,7 +7,10 @@
 # Run by 'make eco' through the flow's 'run' target, so that the flow's libraries and corners are loaded.
 #   ECO_IN_ODB    routed database (the base variant's 6_final.odb)
 #   ECO_SPEF_DIR  sign-off's parasitics of that database, one SPEF for each corner
-#   ECO_MODES     modes in the order repaired (default: shift capture func)
+#   ECO_MODES     modes in the order repaired (default: func shift capture func). The functional mode comes
+#                 first, so that the test modes' hold buffers see its setup repair, and last again, so that a hold
+#                 buffer of capture mode on a functional path (the crossings are synchronous in capture) is
+#                 checked against the functional setup and the crossing bounds.
 # Writes RESULTS_DIR/6_1_fill.odb, from which the flow's final report and GDS steps continue.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -18,7 +21,7 @@ source $::env(FLOW_DIR_PROJECT)/split_net.tcl
 
 set ::eco_constraints [file normalize $::env(FLOW_DIR_PROJECT)/../constraints]
 set ::eco_spef [dict create slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef]
-set ::eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : {shift capture func}}]
+set ::eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : {func shift capture func}}]
 set ::eco_loaded 0
 set block [ord::get_db_block]
 
@@ -38,6 +41,9 @@ proc eco_load_mode {mode} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
+  # No placement estimate: the repair commands would estimate every net again and drop sign-off's parasitics
+  # (seen on the flow's small example design). Nets that the repair adds or changes carry pin loads only until
+  # the next extraction, which the 0.05 ns margins below stand for.
   dict for {corner spef} $::eco_spef {
     if {![file exists $spef]} {
       eco_fail "no parasitics at $spef"
@@ -96,20 +102,8 @@ proc eco_clock_relays {} {
   set master [[ord::get_db] findMaster $::eco_clock_relay_master]
   set relays 0
   dict for {net_name iterms} $slow_pins {
-    set net [$block findNet $net_name]
     set name "eco_clock_relay_$relays"
-    set inst [odb::dbInst_create $block $master $name]
-    set relay_net [odb::dbNet_create $block "${name}_net"]
-    $relay_net setSigType CLOCK
-    lassign [split_net_centre $iterms] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $relay_net
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $relay_net
+    split_net_buffer [$block findNet $net_name] $iterms $master $name
     puts "eco: clock relay $name for [llength $iterms] registers on $net_name"
     incr relays
   }
@@ -134,16 +128,26 @@ if {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }]
 }
 
 # REPAIR BY MODE
+set relays_done 0
 foreach mode $::eco_modes {
   eco_load_mode $mode
   eco_report "$mode before"
   if {$mode eq "func"} {
-    eco_clock_relays
+    if {!$relays_done} {
+      eco_clock_relays
+      set relays_done 1
+    }
     log_cmd repair_design -verbose
     log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
   }
   log_cmd repair_timing -hold -hold_margin 0.05 -verbose
   eco_report "$mode after"
+}
+
+# Every mode once more, after all repair, for the record.
+foreach mode {func bist shift capture} {
+  eco_load_mode $mode
+  eco_report "$mode final"
 }
 
 # LEGALIZE

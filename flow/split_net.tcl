@@ -58,9 +58,26 @@ proc split_net_clusters {iterms max_fanout} {
     [split_net_clusters [lrange $sorted $half end] $max_fanout]]
 }
 
+# Moves the given loads of a net to a new net, driven from the old one by a buffer at their centre.
+proc split_net_buffer {net iterms master name} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  $new_net setSigType [$net getSigType]
+  lassign [split_net_centre $iterms] x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $new_net
+  return $inst
+}
+
 # Returns the number of buffers added.
 proc split_net {net max_fanout buffer prefix} {
-  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
   if {$master eq "NULL"} {
     utl::error FLW 130 "no master $buffer for net splitting"
@@ -71,19 +88,7 @@ proc split_net {net max_fanout buffer prefix} {
     set clusters [split_net_clusters [split_net_loads $net] $max_fanout]
     set part 0
     foreach cluster $clusters {
-      set name "${prefix}_${level}_$part"
-      set inst [odb::dbInst_create $block $master $name]
-      set new_net [odb::dbNet_create $block "${name}_net"]
-      $new_net setSigType [$net getSigType]
-      lassign [split_net_centre $cluster] x y
-      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-      $inst setPlacementStatus PLACED
-      foreach iterm $cluster {
-        $iterm disconnect
-        $iterm connect $new_net
-      }
-      [$inst findITerm A] connect $net
-      [$inst findITerm X] connect $new_net
+      split_net_buffer $net $cluster $master "${prefix}_${level}_$part"
       incr part
       incr added
     }

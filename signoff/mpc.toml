@@ -116,3 +116,9 @@ reason = "the soft reset levels are synchronized by the core and IQ reset logic"
 scheme = "other"
 from = ["u_core.u_iq_port.u_buffer.u_sram"]
 reason = "the input buffer's port A read data is taken only by the BIST comparator on the core clock, and only while the macro runs on its BIST clock; port A is never read on iq_clk"
+
+# DECKS
+# The kit's extra DRC rules run on one core and take over an hour on this 2.76 mm die; sign-off's release bars
+# leave them out for a design of over 10,000 cells, and so does this configuration.
+[decks]
+extra_rules = false

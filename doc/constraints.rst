@@ -244,8 +244,13 @@ so it finds its parts beside the file that the flow names in ``FLOW_SDC``. After
 the same file again, so the port budgets and bounds then see the built tree.
 
 The flow repairs the functional mode only. After detailed routing, ``make eco`` (``flow/eco_timing.tcl``) reads
-the sign-off modes themselves, on the parasitics that sign-off extracts from the routed database: hold repair in
-shift mode, which delays each scan input by its group's stagger, hold repair in capture mode, and then slew,
-capacitance, setup and hold repair in the functional mode. Between modes the timer is cleared and the next
-mode's constraints and parasitics are read. Nets that an earlier mode changed carry the flow's estimate until
-the next extraction.
+the sign-off modes themselves, on the parasitics that sign-off extracts from the routed database. It first gives
+each chain's scan input its delay line, removes series chains of four or more of the flow's repair buffers (run
+8 had one of 51 buffers, 6.2 ns, on a lane path) and puts a clock relay before registers whose clock slew
+exceeds 0.18 ns at the slow corner. It then repairs slew, capacitance, setup and hold in the functional mode,
+hold in shift mode, which settles the scan input delay against each group's stagger, and hold in capture mode,
+and the functional mode once more, so that a capture-mode hold buffer on a functional path is checked against
+the functional setup and the crossing bounds. Between modes the timer is cleared and the next mode's
+constraints and parasitics are read. Nets that the repair adds or changes carry pin loads only until the next
+extraction, since the repair commands would otherwise estimate every net again and drop the extracted
+parasitics; the margins of 0.05 ns stand for them. Every mode is reported once more at the end.

@@ -1,7 +1,8 @@
 # ROUTED-DATABASE TIMING ECO
-# Repairs the routed database on the parasitics that sign-off extracted from it, one mode at a time: hold in
-# the shift and capture modes, then slew, capacitance, setup and hold in the functional mode. Before that, each
-# scan input gets the delay line that its shift group needs (scan_in_delay.tcl). Only new and
+# Repairs the routed database on the parasitics that sign-off extracted from it, one mode at a time: slew,
+# capacitance, setup and hold in the functional mode, hold in the shift and capture modes, then the functional
+# mode again. Before that, each scan input gets the delay line that its shift group needs (scan_in_delay.tcl),
+# series chains of the flow's repair buffers are removed and slow register clocks get a relay. Only new and
 # resized cells move, and only the nets whose pins changed or moved lose their wires and are routed again.
 #
 # Run by 'make eco' through the flow's 'run' target, so that the flow's libraries and corners are loaded.
@@ -110,6 +111,68 @@ proc eco_clock_relays {} {
   puts "eco: $relays clock relays"
 }
 
+# BUFFER CHAINS
+# The flow's setup repair can leave long series of buffers on one branch of a net (run 8: one of 51 and one of
+# 28 after the clock tree stage, 6.2 ns on a lane path that then failed by 1.2 ns at global route). A chain of
+# at least this many repair buffers, each driving the next alone, is removed before the functional repair,
+# which then buffers the path again where it needs to.
+set ::eco_chain_min 4
+
+proc eco_buffer_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+proc eco_is_repair_buffer {inst} {
+  return [expr {[string match rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+proc eco_remove_buffer_chains {} {
+  set block [ord::get_db_block]
+  set previous [dict create]
+  foreach inst [$block getInsts] {
+    if {![eco_is_repair_buffer $inst]} {
+      continue
+    }
+    set driver [eco_buffer_driver [$inst findITerm A]]
+    if {$driver ne "NULL" && [eco_is_repair_buffer $driver]
+        && [llength [[[$driver findITerm X] getNet] getITerms]] == 2} {
+      dict set previous [$inst getName] [$driver getName]
+    }
+  }
+  set remove [dict create]
+  set chains 0
+  dict for {name driver} $previous {
+    set chain [list $name]
+    while {[dict exists $previous [lindex $chain end]]} {
+      lappend chain [dict get $previous [lindex $chain end]]
+    }
+    if {[llength $chain] >= $::eco_chain_min} {
+      foreach buffer $chain {
+        dict set remove $buffer 1
+      }
+    }
+  }
+  set names [dict keys $remove]
+  puts "eco: [llength $names] repair buffers in series chains of $::eco_chain_min or more removed"
+  if {[llength $names] > 0} {
+    # With no instance found, remove_buffers would take every buffer of the design, so the count is checked.
+    set before [llength [$block getInsts]]
+    remove_buffers {*}$names
+    if {$before - [llength [$block getInsts]] != [llength $names]} {
+      eco_fail "remove_buffers took [expr {$before - [llength [$block getInsts]]}] cells, not [llength $names]"
+    }
+  }
+}
+
 # BEFORE
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -134,6 +197,7 @@ foreach mode $::eco_modes {
   eco_report "$mode before"
   if {$mode eq "func"} {
     if {!$relays_done} {
+      eco_remove_buffer_chains
       eco_clock_relays
       set relays_done 1
     }

@@ -13,3 +13,10 @@ set_case_analysis 0 [get_pins {u_test_ctrl.gen_group*.u_stagger_mux.u_cell/S}]
 source $constraints/test.sdc
 source $constraints/common.sdc
 source $constraints/tester.sdc
+
+# SCAN INPUTS FROM THE PADS
+# At the capture edge the scan enable is low, so no scan input is selected; shift mode times the scan inputs
+# from the iq_d pads, whose delay lines follow each group's stagger and are too slow for an undelayed clock.
+# Their setup is cut here and their hold checks stay.
+set_false_path -setup -from [get_ports {iq_d[*]}] \
+  -to [get_pins -of_objects [all_registers] -filter "lib_pin_name == SCD"]

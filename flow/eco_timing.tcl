@@ -58,8 +58,10 @@ proc eco_report {label} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
-  puts "eco: $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
-    [sta::max_fanout_violation_count] fanout violations"
+  # The fanout count is left out: sta::max_fanout_violation_count crashed (signal 11) in run 8's ECO, once the
+  # scan input delay lines had changed nets that the parasitics describe. Sign-off counts fanout.
+  puts "eco: $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance\
+    violations"
   report_checks -path_delay max -format end -group_path_count 5
   report_checks -path_delay min -format end -group_path_count 5
 }
@@ -116,7 +118,7 @@ proc eco_clock_relays {} {
 # 28 after the clock tree stage, 6.2 ns on a lane path that then failed by 1.2 ns at global route). A chain of
 # at least this many repair buffers, each driving the next alone, is removed before the functional repair,
 # which then buffers the path again where it needs to.
-set ::eco_chain_min 4
+set ::eco_chain_min [expr {[info exists ::env(ECO_CHAIN_MIN)] ? $::env(ECO_CHAIN_MIN) : 4}]
 
 proc eco_buffer_driver {iterm} {
   set net [$iterm getNet]
@@ -149,7 +151,7 @@ proc eco_remove_buffer_chains {} {
     }
   }
   set remove [dict create]
-  set chains 0
+
   dict for {name driver} $previous {
     set chain [list $name]
     while {[dict exists $previous [lindex $chain end]]} {
@@ -162,15 +164,55 @@ proc eco_remove_buffer_chains {} {
     }
   }
   set names [dict keys $remove]
-  puts "eco: [llength $names] repair buffers in series chains of $::eco_chain_min or more removed"
-  if {[llength $names] > 0} {
-    # With no instance found, remove_buffers would take every buffer of the design, so the count is checked.
-    set before [llength [$block getInsts]]
-    remove_buffers {*}$names
-    if {$before - [llength [$block getInsts]] != [llength $names]} {
-      eco_fail "remove_buffers took [expr {$before - [llength [$block getInsts]]}] cells, not [llength $names]"
+  # Each chain is taken out by hand: its last buffer's loads join the first buffer's input net, and the
+  # buffers and the nets between them are deleted. remove_buffers merges the nets' wires instead, which the
+  # incremental global router cannot follow (GRT-0703 in run 8's ECO).
+  set removed 0
+  foreach name $names {
+    set head [$block findInst $name]
+    if {$head eq "NULL"} {
+      # taken out already, with the chain that it belonged to
+      continue
+    }
+    set driver [eco_buffer_driver [$head findITerm A]]
+    if {$driver ne "NULL" && [dict exists $remove [$driver getName]]} {
+      continue
+    }
+    set in_net [[$head findITerm A] getNet]
+    set chain [list $head]
+    while 1 {
+      set out_net [[[lindex $chain end] findITerm X] getNet]
+      set loads [lsearch -all -inline -not -exact [$out_net getITerms] [[lindex $chain end] findITerm X]]
+      if {[llength $loads] == 1 && [dict exists $remove [[[lindex $loads 0] getInst] getName]]} {
+        lappend chain [[lindex $loads 0] getInst]
+      } else {
+        break
+      }
+    }
+    if {[llength [$out_net getBTerms]] > 0} {
+      continue
+    }
+    set nets {}
+    foreach buffer $chain {
+      lappend nets [[$buffer findITerm X] getNet]
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    foreach buffer $chain {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm X] disconnect
+      odb::dbInst_destroy $buffer
+      incr removed
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    foreach iterm $loads {
+      $iterm connect $in_net
     }
   }
+  puts "eco: $removed repair buffers in series chains of $::eco_chain_min or more removed"
 }
 
 # BEFORE

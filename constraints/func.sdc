@@ -50,8 +50,11 @@ foreach clock {core_clk iq_clk ring_clk} {
 }
 set_max_delay 108.507 -from [get_ports {iq_d[*]}] -to $scan_inputs
 set_false_path -hold -from [get_ports {iq_d[*]}] -to $scan_inputs
-# Chain 0 passes from the iq_clk tree to the ring_clk tree through a lockup latch. No crossing bound covers
-# iq_clk to ring_clk, since no functional path goes that way, so the latch to scan input path would be timed as
-# if the two clocks shared an edge. The scan input is not selected here; its setup is cut, as in the flow's
-# constraints, and its hold check stays.
-set_false_path -setup -through [get_pins -quiet scan_lockup_*/Q]
+# Chain 0 passes from the iq_clk tree to the ring_clk tree, and from the ring_clk tree to group 0, through
+# lockup latches. No crossing bound covers iq_clk to ring_clk, since no functional path goes that way, so the
+# latch to scan input path would be timed as if the two clocks shared an edge. The scan input is not selected
+# here; the path keeps a crossing bound of one core clock period from the launching edge, and its hold check.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+  set_max_delay -ignore_clock_latency 7.2338 -through $lockup_outputs
+}

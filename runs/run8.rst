@@ -70,4 +70,78 @@ the ECO's first report on the same SPEF reads, in the functional mode, setup -2.
 Routed-database ECO
 -------------------
 
-ECO_FIGURES
+The ECO ran at 10 threads on sign-off's SPEF of the base database (log ``5_4_eco.log`` of the eco variant). Its
+own reports read the changed nets with pin loads only, so they are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - scan input delay lines
+     - 4 + 3g delay cells in front of each chain's first scan input
+   * - buffer chains
+     - 85 of the flow's repair buffers removed, in series chains of four or more
+   * - clock relays
+     - 3, one register each
+   * - functional repair
+     - setup -2.943 to -0.831 ns (TNS -153.3 to -3.5 ns), 13 hold buffers
+   * - shift hold
+     - -7.899 to -1.403 ns, 296 hold buffers; stopped with RSZ-0064, the group 3 scan inputs having no setup
+       slack left
+   * - capture hold
+     - met
+   * - legalize and route
+     - 605 cells added, 113 resized, 1,061 nets routed again; 0 router violations; antenna repair in three
+       rounds, 0 violations at the end
+
+Two earlier starts of the ECO stopped: ``sta::max_fanout_violation_count`` crashed (signal 11) once the delay lines
+had changed nets that the SPEF describes, and ``remove_buffers`` merged routed wires, which the incremental global
+router rejected (GRT-0703). Both were fixed in fdc464a (the fanout count left out, the chains taken out by hand). A run without the chain removal, started beside it as a fallback, reached -1.244 ns after its
+functional repair and was stopped.
+
+Sign-off after the ECO
+----------------------
+
+``signoff run signoff/mpc.toml --only timing -j 12`` on the ECO database (``build/signoff/timing``) had written
+its timing reports for every mode and corner, but had not ended, when this record was written. Worst slack in
+those reports (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold fast
+   * - func
+     - -1.800
+     - +3.793
+     - +0.152
+     - +0.056
+   * - bist
+     - -1.800
+     - +3.929
+     - +0.152
+     - +0.056
+   * - shift
+     - +0.829
+     - +2.428
+     - +0.265
+     - +0.060
+   * - capture
+     - -2.689
+     - +1.019
+     - +0.238
+     - +0.058
+
+The functional misses start at ``gen_lane[1].u_lane.ladder_cmac.sum_re_held[37]`` and end at
+``ladder_write_data`` (-1.80 to -1.36 ns); the capture misses run from ``iq_d`` to the falling-edge IQ
+registers, whose hold buffers leave too little of the tester's 20 ns half period after its 16 ns input delay.
+Hold is met in every mode on the extracted parasitics. The project's own checks on the ECO database pass:
+``make check-scan``, the scan flush (stagger 0, 2.01, 4.02 and 6.03 ns on the flush model) and the four-state
+reset check. DRC and LVS were not run on the ECO GDS; the GDS check of ``scripts/gds_finish.py`` passes.
+
+The routed picture (``runs/img/routed.png``) is of the ECO database; the filler cells hide the standard cells and
+wires, which the picture script does not yet leave out.

@@ -21,3 +21,10 @@ cts-run7,2026-12-23,9229be6,2,clock tree + repair,0.002,0.0,0.051,,,2257623,
 grt-run7,2026-12-23,9229be6,2,global route + repair,-0.264,-0.3,0.051,0,,2278966,
 route-run7,2026-12-23,9229be6,2,detailed route,,,,,0,,
 signoff-run7,2026-12-23,daf443c,2,sign-off timing (extracted),-2.157,-268.5,-1.051,,,1509000,
+cts-run8,2026-12-23,2b2bf83,2,clock tree + repair,0.076,0.0,0.051,,,2264780,
+grt-run8,2026-12-23,2b2bf83,2,global route + repair,-1.193,-2.7,0.050,0,,2287770,
+route-run8,2026-12-23,2b2bf83,2,detailed route,,,,,0,,
+finish-run8,2026-12-23,2b2bf83,2,finish (flow extraction),-2.08,-33.3,,,,,
+signoff-spef-run8,2026-12-23,2b2bf83,2,sign-off parasitics before ECO (func),-2.943,-153.3,0.007,,,,
+eco-run8,2026-12-23,fdc464a,2,routed-database ECO (own estimate),-0.831,-3.5,0.053,,0,,
+signoff-timing-run8,2026-12-23,565fe17,2,sign-off timing reports after ECO (func),-1.800,,0.056,,,,

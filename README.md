@@ -8,44 +8,44 @@ two-port 256x32 SRAMs and 65 pads.
 
 ![routed layout](runs/img/routed.png)
 
-The picture is the routed chip of run 7 (`runs/run7.rst`, flow at commit 9229be6 with the RTL of 7816ce8): the
-pad ring, the eight SRAMs in their four tiers and the standard cells in two bands.
+The picture is the routed chip of run 8 after the routed-database ECO (`runs/run8.rst`, flow at commit 2b2bf83,
+ECO at fdc464a, RTL of 7816ce8): the pad ring and the eight SRAMs in their four tiers; the filler cells hide the
+standard cells and wires.
 
 ## Status
 
-The design is **not signed off**. This revision takes the full chip through every stage: scan insertion, clock
-trees, routing, supply ECO, seal ring, fill and a GDS with labelled pad ports (`make gds`). Sign-off was run on it
-by check groups, each with its own output folder, and every miss stands in `signoff/pending` with its figure and
-cause. The RTL is frozen at commit 7816ce8; later RTL changes need a reason from a report, a review or a failing
-test.
+The design is **not signed off**. Run 8 took the full chip from synthesis through scan, clock trees, routing,
+the routed-database ECO on sign-off's parasitics, seal ring and fill to a GDS (`make gds`). On run 8's base GDS
+sign-off's DRC and LVS pass. On the ECO database, sign-off's timing reports show hold met in every mode and setup
+short by 1.80 ns (functional) and 2.69 ns (capture); that timing run had not ended when this revision was
+recorded, so its other items are not yet judged. Every miss stands in `signoff/pending`. The RTL is frozen at
+commit 7816ce8; later RTL changes need a reason from a report, a review or a failing test.
 
-Figures below come from the runs named in the last column. Sign-off figures are from `signoff run
-signoff/mpc.toml --only GROUP` on the run-7 database (`build/signoff/GROUP`), at commit daf443c.
+Figures below come from the runs named in the last column, at commit 565fe17 unless the run says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 138.24 MHz (7.2338 ns), WNS >= 0 | -2.157 ns on extracted parasitics, 751 of 10,263 endpoints (func and bist); -0.264 ns at global route, +0.002 ns after the tree | sign-off timing; run 7 |
-| hold, every corner | >= 0 | met in func, bist and capture but one capture endpoint (-0.019 ns fast); shift -1.05 ns (slow), 40 endpoints into the ring domain | sign-off timing |
-| slew, capacitance, fanout | Liberty's limits | 360 slew and 86 capacitance misses at the slow corner, ring clock root at fanout 16; no repair after routing yet | sign-off timing |
-| clock trees | balanced groups | group means 3.621 to 3.685 ns (0.064 ns apart), IQ and ring within 0.11 ns in capture, SRAM pins -0.144 to +0.112 ns of their registers | `scripts/clock_report.tcl`, run 7 tree |
+| core clock, slow corner | 138.24 MHz (7.2338 ns), WNS >= 0 | -1.800 ns after the ECO (func and bist, lane 1 ladder CMAC to ladder write data); -2.943 ns before it (TNS -153.3 ns) | sign-off timing reports, run 8 ECO (`build/signoff/timing`); ECO log |
+| capture at the test clock | WNS >= 0 | -2.689 ns slow, `iq_d` to the falling-edge IQ registers | sign-off timing reports, run 8 ECO |
+| hold, every corner | >= 0 | met in every mode, worst +0.056 ns (func, fast) | sign-off timing reports, run 8 ECO |
+| slew, capacitance, fanout | Liberty's limits | 157 slew and 113 capacitance misses in the ECO's own report (estimate; most at listed pad pins); sign-off's electrical check not yet ended | run 8 ECO log |
+| clock trees | balanced groups | run 7 figures stand (group means 0.064 ns apart); not measured on run 8 | `scripts/clock_report.tcl`, run 7 |
 | busiest sample period | <= 240 cycles | 232 cycles (`FIGURE frame_cycles`) | bench `test=workload` |
 | latency, west pad to east pad | constant, <= 960 cycles | 513 cycles (512 at some iq_clk phases) | bench `test=workload`, `test=phase` |
-| cells | synthesized at most 87,000 | 79,409 without buffers and ties | sign-off size (logic group) |
-| scan | 16 chains, <= 30% of flops per edge, lengths within 5% | 9,186 scan flops, chains 564 to 581 (3.0%), edges 24.6 to 25.3%, 2 lockup latches | `make check-scan` on `6_final.odb` |
-| scan flush | every chain shifts | all 16 chains at their depth, stagger 0, 2.01, 4.02, 6.03 ns | `scripts/scan_flush.py` on `6_final.v` |
-| four-state reset | no unknown control output | none in 1,500 cycles | `scripts/xcheck.py` on `6_final.v` |
-| equivalence | final netlist equal to synthesis and RTL | proved (equiv, rtl), test pads held low | sign-off logic |
-| structure, crossings | clean | structure clean (2 lockup latches listed); crossings miss one: IQ reset synchronizer into a lockup latch | sign-off logic |
-| gate-level bench | every run, four starts | passes on the synthesized and final netlists | sign-off gatesim |
-| power, functional workload | estimate 40 to 60 mW | 196.6 mW at the typical corner (clock 87.1 mW) | sign-off power |
-| power, shift workload at 25 MHz | | 61.7 mW | `signoff/mpc-shift.toml` power |
-| static IR drop | <= 1.6% per rail | functional 1.43% (17.1 mV), shift 0.35% (4.2 mV) | sign-off ir, both configurations |
-| current density | <= 70% of the technology limit | functional 91.8% (Metal1 rails near the core ring), fails; shift 21.9% | `scripts/current_density.py` on sign-off's current files |
-| routing | Metal1 to Metal5, no violation | 0 router violations, no wire above Metal5; the 51 pad ports reach TopMetal2 through the kit's bond pads | sign-off routing |
-| DRC and LVS | clean on the final GDS | running at the time of this revision | |
-| utilization | 53% square core | 57% after tree and repair, core 1,996 um, die 2,760 um | run 7 |
+| cells | synthesized at most 87,000 | 79,409 without buffers and ties | sign-off size (logic group), run 7 |
+| scan | 16 chains, <= 30% of flops per edge, lengths within 5% | 9,186 scan flops, chains 564 to 581 (3.0%), edges 24.6 to 25.3%, 2 lockup latches, no first stage before a lockup | `make check-scan` on run 8's ECO `6_final.odb` |
+| scan flush | every chain shifts | all 16 chains, stagger 0, 2.01, 4.02, 6.03 ns (flush model) | `scripts/scan_flush.py` on run 8's ECO `6_final.v` |
+| four-state reset | no unknown control output | none | `scripts/xcheck.py` on run 8's ECO `6_final.v` |
+| equivalence, structure, crossings | clean | run 7: proved; crossings missed the reset synchronizer into a lockup, which run 8's stitching removes; not yet run on run 8 | sign-off logic, run 7 |
+| power, functional workload | estimate 40 to 60 mW | run 7: 196.6 mW at the typical corner; not yet run on run 8 | sign-off power, run 7 |
+| power, shift workload at 25 MHz | | run 7: 61.7 mW | `signoff/mpc-shift.toml`, run 7 |
+| static IR drop | <= 1.6% per rail | run 7: functional 1.43%, shift 0.35% | sign-off ir, run 7 |
+| current density | <= 70% of the technology limit | run 7: 91.8%, fails; run 8 halves the TopMetal1 strap pitch, not yet measured | `scripts/current_density.py`, run 7 |
+| routing | Metal1 to Metal5, no violation | 0 router violations and 0 antenna violations after the ECO; pad ports reach TopMetal2 only through the kit's bond pads | run 8 ECO log |
+| DRC and LVS | clean on the final GDS | both pass on run 8's base GDS; the ECO GDS not yet checked | `signoff run ... -D variant=base --only drc,lvs`, run 8 |
+| utilization | 53% square core | 57.3% after global route, core 1,996 um, die 2,760 um | run 8 |
 | bench coverage | 90% of lines and branches | 99.4% of lines, 97.0% of branches | `make ci` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 with the tones run and the delay model | mutant trial in `build/mutants` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | mutant trial in `build/mutants` |
 
 Flat timing across a hierarchy does not apply while the chip has one level.
 
@@ -53,35 +53,35 @@ Flat timing across a hierarchy does not apply while the chip has one level.
 
 Closed in this revision:
 
-- scan insertion by the flow (`flow/scan.tcl`): 16 chains in four balanced shift groups, lockup latches,
-  scan-out multiplexers, stagger delay lines kept; its database check and failing case run in CI
-- clock trees with the SRAMs on their register trees and the group trees balanced (`flow/sram_clocks.tcl`,
-  `flow/clock_balance.tcl`)
-- the output port's first pad group one core cycle after `out_clk`, which removed a 2.1 ns hold race at the pads
-- routing with no router violation, antenna repair, supply ECO, seal ring, metal and front-end fill, labelled GDS
-- the shift workload as a second sign-off configuration, the scan flush, the four-state check, the current
-  density script, and `make gds`, `make handoff`, `make signoff`
+- interface delays timed at the pins, as sign-off measures them; shift-mode group and domain clocks that keep
+  the delay-line latency (run 7's shift sign-off had lost it)
+- no scan chain or clock-tree run inside a chain ends on a synchronizer's first stage; `make check-scan` fails
+  run 7's database, which had one
+- the test_mode net behind a pad buffer and a buffer tree, and clock nets of over eight loads split after CTS
+- TopMetal1 straps at 37.8 um (run 7's current density of 91.8% came from the via stacks under them)
+- the routed-database ECO (`make eco`, `flow/eco_timing.tcl`) on sign-off's parasitics: scan input delay lines,
+  removal of the flow's buffer chains, clock relays, and repair in the functional, shift and capture modes;
+  it took functional setup from -2.943 to -1.800 ns and hold to met in every mode
+- the stagger select register's port skew has its `[[timing.offset]]` entry
+- DRC and LVS run to the end on a full-chip GDS (run 8 base), both clean
 - RTL freeze at 7816ce8
 
 Open, each in `signoff/pending` where sign-off reports it:
 
-- setup after routing (-2.157 ns), slew and capacitance: the flow has no repair after detailed routing; a
-  scripted ECO on the routed database is next
-- shift-mode hold into the ring domain (-1.05 ns): the tree balance acts only on the undelayed multiplexer inputs
-- the stagger select register's port skew needs a `[[timing.offset]]` entry
-- port budgets read off the specification's on the routed database (`sdc` input and output delay)
-- the functional modes' cut of the scan input checks removed the crossing bounds into chain 0's scan inputs
-  (`constrained` in the timing group at daf443c); the cut is now within each clock only, and the early run on the
-  CI placement passes `constrained`, but the timing group has not been run again on the routed database
-- chain 0 runs from the IQ reset synchronizer's first stage into a lockup latch (`crossings`)
+- setup: -1.80 ns in the functional mode (lane 1 ladder CMAC sum to the ladder write data) and -2.69 ns in
+  capture (IQ inputs into the falling-edge registers, whose hold buffers eat the tester's 4 ns); the next ECO
+  pass and a new extraction are next
+- the flow's clock-tree repair builds long series chains of buffers (51 and 28 in run 8) with the 0.2 ns setup
+  margin; the ECO removes them, the flow does not yet avoid them
+- the whole sign-off run on the ECO database (timing group unfinished, logic, gatesim, layout, power, IR, DRC,
+  LVS, goals, record) and the shift configuration's power and IR have not been run on run 8
+- current density with the new straps is not yet measured
 - the locked top layer counts the pad ports' bond pads, which the kit draws on TopMetal2; this misstates the
   requirement for a padded chip
-- DRC and LVS on the finished GDS did not finish before this revision; goals and record need one whole run
-- current density: Metal1 rails between the core ring and the first TopMetal1 strap carry up to 91.8% of the
-  technology limit in the functional workload; the strap pitch of 75.6 um near the ring needs halving
 - supply pad instance names do not follow the sides they sit on (`flow/pad_ring.tcl` takes them in order)
 - SRAM pins are not protected by antenna diodes at their edge; four mutants survive (`doc/verification.rst`)
 - simultaneous switching of the east outputs is not analysed (review finding R14)
+- the layout picture shows filler cells over the standard cells and wires
 
 ## Tools
 

@@ -49,8 +49,11 @@ foreach clock {core_clk iq_clk ring_clk} {
   set own_inputs [get_pins -of_objects [all_registers -clock $clock] -filter "lib_pin_name == SCD"]
   set_false_path -from [get_clocks $clock] -to $own_inputs
 }
-set_max_delay 108.507 -from [get_ports {iq_d[*]}] -to $scan_inputs
-set_false_path -hold -from [get_ports {iq_d[*]}] -to $scan_inputs
+# The pads' core-side pins name these paths, not the ports: an input port that an exception names counts as
+# asynchronous at sign-off's crossing check, and iq_d carries data synchronous to iq_clk.
+set iq_pad_outputs [get_pins {u_pad_iq_d_*/p2c}]
+set_max_delay 108.507 -through $iq_pad_outputs -to $scan_inputs
+set_false_path -hold -through $iq_pad_outputs -to $scan_inputs
 # Chain 0 passes from the iq_clk tree to the ring_clk tree, and from the ring_clk tree to group 0, through
 # lockup latches. No crossing bound covers iq_clk to ring_clk, since no functional path goes that way, so the
 # latch to scan input path would be timed as if the two clocks shared an edge. The scan input is not selected

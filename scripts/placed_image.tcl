@@ -7,6 +7,8 @@ puts $view {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
+  # Filler cells cover the rows once routed and would hide the logic
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
   gui::set_display_controls "Layers/TopMetal1" visible true
   gui::set_display_controls "Layers/TopMetal2" visible true
   gui::set_display_controls "Layers/Metal5" visible true

@@ -4,16 +4,16 @@ PYTHON_EXE ?= python3
 
 FLOW_CONFIG = $(CURDIR)/flow/config.mk
 FLOW_BUILD = $(CURDIR)/build/flow
-FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/mpc_chip/base
+RESULTS_ROOT = $(FLOW_BUILD)/results/ihp-sg13g2/mpc_chip
+FLOW_RESULTS = $(RESULTS_ROOT)/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/mpc_chip/base
-# The routed-database ECO writes a flow variant of its own, from which the GDS and hand-off are made.
-ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/mpc_chip/eco
-ECO_PARASITICS = build/eco/parasitics
+# The routed-database ECO's second round writes the variant from which the GDS and hand-off are made.
+ECO_RESULTS = $(RESULTS_ROOT)/eco2
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
   NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: ci place-repair synth floorplan place cts route final eco gds ci-place check-floorplan test-check-floorplan \
+.PHONY: ci place-repair synth floorplan place cts route final eco eco2 gds ci-place check-floorplan test-check-floorplan \
   check-scan test-check-scan handoff signoff own-checks test-check-gds \
   cell-counts placed-image clean-flow
 
@@ -27,23 +27,32 @@ final:
 
 # ROUTED-DATABASE ECO
 # Sign-off extracts the routed database's parasitics, on which flow/eco_timing.tcl repairs it; the flow's final
-# report and GDS steps then continue in the eco variant.
+# report and GDS steps then continue in a variant of its own. The second round repairs the first round's
+# database on its own extraction, which gives the first round's new nets their wires.
+# $(1): the variant repaired, $(2): the variant written
+define eco_round
+	signoff run signoff/mpc.toml -D variant=$(1) --only parasitics -j $(NUM_CORES) --out build/$(2)/parasitics
+	mkdir -p $(RESULTS_ROOT)/$(2)
+	cd $(RESULTS_ROOT)/$(1) && cp 6_1_fill.sdc scan_chains.txt sram_clocks.txt $(RESULTS_ROOT)/$(2)/
+	env ECO_IN_ODB=$(RESULTS_ROOT)/$(1)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/$(2)/parasitics/parasitics \
+	  $(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(RESULTS_ROOT)/$(2)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(2) do-6_report
+	$(ORFS) FLOW_VARIANT=$(2) do-gds
+	env ECO_ODB=$(RESULTS_ROOT)/$(2)/6_final.odb $(OPENROAD) $(CURDIR)/flow/eco_supplies.tcl
+endef
+
 eco: final
-	signoff run signoff/mpc.toml -D variant=base --only parasitics -j $(NUM_CORES) --out $(ECO_PARASITICS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/sram_clocks.txt $(ECO_RESULTS)/
-	env ECO_IN_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_report
-	$(ORFS) FLOW_VARIANT=eco do-gds
-	env ECO_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) $(CURDIR)/flow/eco_supplies.tcl
+	$(call eco_round,base,eco)
+
+eco2: eco
+	$(call eco_round,eco,eco2)
 
 # FINISHED GDS
 # Seal ring, metal and front-end fill, and the pad port labels on the flow's GDS.
 CHIP_GDS = $(ECO_RESULTS)/mpc_chip.gds
 KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-gds: eco
+gds: eco2
 	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd in_gds=$(ECO_RESULTS)/6_final.gds \
 	  -rd in_def=$(ECO_RESULTS)/6_final.def -rd out_gds=$(CHIP_GDS)
 	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd check_gds=$(CHIP_GDS) -rd in_def=$(ECO_RESULTS)/6_final.def
@@ -56,7 +65,7 @@ test-check-gds:
 # Each timing view is written in a session of its own, so that no corner's delays leak into another's.
 HANDOFF = build/handoff
 handoff: gds
-	for corner in slow typ fast; do $(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; done
+	for corner in slow typ fast; do $(ORFS) FLOW_VARIANT=eco2 do-generate_abstract CORNERS=$$corner || exit 1; done
 	mkdir -p $(HANDOFF)
 	cp $(CHIP_GDS) $(ECO_RESULTS)/mpc_chip.lef $(ECO_RESULTS)/mpc_chip_slow.lib $(ECO_RESULTS)/mpc_chip_typ.lib \
 	  $(ECO_RESULTS)/mpc_chip_fast.lib $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \

@@ -1,12 +1,14 @@
 # ROUTED-DATABASE TIMING ECO
 # Repairs the routed database on the parasitics that sign-off extracted from it, one mode at a time: slew,
-# capacitance, setup and hold in the functional mode, hold in the shift and capture modes, then the functional
-# mode again. Before that, each scan input gets the delay line that its shift group needs (scan_in_delay.tcl),
-# series chains of the flow's repair buffers are removed and slow register clocks get a relay. Only new and
-# resized cells move, and only the nets whose pins changed or moved lose their wires and are routed again.
+# capacitance, setup and hold in the functional mode, hold in shift mode, setup and hold in capture mode, then
+# the functional mode again. Before that, each scan input gets the delay line that its shift group needs
+# (scan_in_delay.tcl), series chains of the flow's repair buffers are removed and slow register clocks get a
+# relay. Only new and resized cells move, and only the nets whose pins changed or moved lose their wires and are
+# routed again. A second round on the first round's database and its own extraction finds what the estimates
+# of the first round's new nets missed.
 #
 # Run by 'make eco' through the flow's 'run' target, so that the flow's libraries and corners are loaded.
-#   ECO_IN_ODB    routed database (the base variant's 6_final.odb)
+#   ECO_IN_ODB    routed database (the base variant's 6_final.odb, or an earlier round's)
 #   ECO_SPEF_DIR  sign-off's parasitics of that database, one SPEF for each corner
 #   ECO_MODES     modes in the order repaired (default: func shift capture func). The functional mode comes
 #                 first, so that the test modes' hold buffers see its setup repair, and last again, so that a hold
@@ -21,8 +23,12 @@ log_cmd read_db $::env(ECO_IN_ODB)
 source $::env(FLOW_DIR_PROJECT)/split_net.tcl
 
 set ::eco_constraints [file normalize $::env(FLOW_DIR_PROJECT)/../constraints]
-set ::eco_spef [dict create slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef]
+set ::eco_spef [dict create slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef \
+  fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef]
 set ::eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : {func shift capture func}}]
+# Setup is repaired in these modes, hold in every mode. Capture mode is among them: the tester's input budget
+# against the falling-edge IQ registers (4 ns to the falling edge) binds there and nowhere else.
+set ::eco_setup_modes [expr {[info exists ::env(ECO_SETUP_MODES)] ? $::env(ECO_SETUP_MODES) : {func capture}}]
 set ::eco_loaded 0
 set block [ord::get_db_block]
 
@@ -30,7 +36,69 @@ proc eco_fail {message} {
   utl::error FLW 140 "eco: $message"
 }
 
-# One mode's constraints on sign-off's parasitics. Nets that an earlier mode changed keep the flow's estimate.
+# Sign-off's parasitics without the nets that this ECO has changed so far: every *D_NET section whose net is in
+# the dict 'changed' (names without escapes) is left out. Written to the results folder; returns its path.
+proc eco_spef_without {spef changed corner} {
+  set out $::env(RESULTS_DIR)/eco_$corner.spef
+  set in [open $spef r]
+  set to [open $out w]
+  set names [dict create]
+  set section header
+  set skip 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {$skip} {
+      if {[string equal -length 4 $line "*END"]} {
+        set skip 0
+      }
+      continue
+    }
+    if {$section eq "map"} {
+      set fields [split $line " "]
+      if {[string index $line 0] eq "*" && [llength $fields] == 2} {
+        dict set names [lindex $fields 0] [string map {\\ ""} [lindex $fields 1]]
+      } elseif {$line ne ""} {
+        set section nets
+      }
+    } elseif {$line eq "*NAME_MAP"} {
+      set section map
+    }
+    if {[string equal -length 7 $line "*D_NET "]} {
+      set key [lindex [split $line " "] 1]
+      set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ ""} $key]}]
+      if {[dict exists $changed $name]} {
+        set skip 1
+        incr dropped
+        continue
+      }
+    }
+    puts $to $line
+  }
+  close $in
+  close $to
+  puts "eco: $corner parasitics without $dropped changed nets"
+  return $out
+}
+
+# The nets whose pins changed or moved since the ECO began, and the new nets, by name without escapes.
+proc eco_changed_nets {} {
+  set changed [dict create]
+  if {![info exists ::wires_before]} {
+    return $changed
+  }
+  dict for {name pins} [eco_net_signatures [ord::get_db_block] 0] {
+    if {![dict exists $::wires_before $name] || [dict get $::wires_before $name] ne $pins} {
+      dict set changed [string map {\\ ""} $name] 1
+    }
+  }
+  return $changed
+}
+
+# One mode's constraints on sign-off's parasitics. Every net first gets the placement estimate; sign-off's
+# parasitics then replace it on each net that the ECO has not changed. The repair commands estimate again only
+# the nets that they change, and keep the extracted ones (seen on run 8's database: the slack of untouched
+# endpoints stayed equal to sign-off's through repair_design and repair_timing). The estimate is optimistic
+# against extraction (run 8: -1.80 ns extracted, +0.01 estimated), which the 0.1 ns setup margin stands for.
 proc eco_load_mode {mode} {
   if {$::eco_loaded} {
     sta::clear_sta
@@ -42,12 +110,14 @@ proc eco_load_mode {mode} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  # No placement estimate: the repair commands would estimate every net again and drop sign-off's parasitics
-  # (seen on the flow's small example design). Nets that the repair adds or changes carry pin loads only until
-  # the next extraction, which the 0.05 ns margins below stand for.
+  estimate_parasitics -placement
+  set changed [eco_changed_nets]
   dict for {corner spef} $::eco_spef {
     if {![file exists $spef]} {
       eco_fail "no parasitics at $spef"
+    }
+    if {[dict size $changed] > 0} {
+      set spef [eco_spef_without $spef $changed $corner]
     }
     read_spef -corner $corner $spef
   }
@@ -66,8 +136,9 @@ proc eco_report {label} {
   report_checks -path_delay min -format end -group_path_count 5
 }
 
-# Each net's pins with their cells' masters and places, to find the nets that the repair changed.
-proc eco_net_signatures {block} {
+# Each net's pins with their cells' masters and places, to find the nets that the repair changed. Without
+# masters, a resized cell leaves its nets as they were: their extracted wires still hold until it moves.
+proc eco_net_signatures {block {masters 1}} {
   set signatures [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -76,7 +147,8 @@ proc eco_net_signatures {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+      set master [expr {$masters ? [[$inst getMaster] getName] : ""}]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $master [$inst getLocation] [$inst getOrient]"
     }
     foreach bterm [$net getBTerms] {
       lappend pins "port [$bterm getName]"
@@ -221,7 +293,8 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 log_cmd remove_fillers
-set signatures_before [eco_net_signatures $block]
+set ::signatures_before [eco_net_signatures $block]
+set ::wires_before [eco_net_signatures $block 0]
 source $::env(FLOW_DIR_PROJECT)/route_layers.tcl
 log_cmd global_route -start_incremental
 
@@ -244,7 +317,9 @@ foreach mode $::eco_modes {
       set relays_done 1
     }
     log_cmd repair_design -verbose
-    log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  }
+  if {$mode in $::eco_setup_modes} {
+    log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
   }
   log_cmd repair_timing -hold -hold_margin 0.05 -verbose
   eco_report "$mode after"
@@ -291,7 +366,7 @@ check_placement -verbose
 set signatures_after [eco_net_signatures $block]
 set rerouted 0
 dict for {name pins} $signatures_after {
-  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
+  if {[dict exists $::signatures_before $name] && [dict get $::signatures_before $name] eq $pins} {
     continue
   }
   set net [$block findNet $name]

@@ -287,6 +287,52 @@ proc eco_remove_buffer_chains {} {
   puts "eco: $removed repair buffers in series chains of $::eco_chain_min or more removed"
 }
 
+# FALLING-EDGE IQ INPUTS
+# In capture mode the falling-edge IQ registers have the tester's budget of 4 ns from the iq_d pads, and they
+# have hold to spare in every mode. Run 8's ECO left five delay cells between each pad and both IQ registers,
+# put there for the capture hold of the rising-edge registers only, and capture setup failed by 2.7 ns. Each
+# falling-edge register is therefore taken back onto its pad's net, and delay cells left without loads are
+# removed. Hold repair afterwards delays only the loads that need it.
+proc eco_iq_fall_direct {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set removed 0
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set pad [$block findInst u_pad_iq_d_$bit]
+    set register [$block findInst "u_core.u_iq_port.i_fall\\\[$bit\\\]\$_DFF_N_"]
+    if {$pad eq "NULL" || $register eq "NULL"} {
+      eco_fail "no pad or falling-edge register for iq_d\[$bit\]"
+    }
+    set pad_net [[$pad findITerm p2c] getNet]
+    set data [$register findITerm D]
+    set net [$data getNet]
+    if {[$net getName] eq [$pad_net getName]} {
+      continue
+    }
+    $data disconnect
+    $data connect $pad_net
+    incr moved
+    while {[llength [$net getBTerms]] == 0 && [llength [split_net_loads $net]] == 0} {
+      set driver [eco_buffer_driver [lindex [$net getITerms] 0]]
+      if {$driver eq "NULL" || ![string match {sg13g2_dlygate*} [[$driver getMaster] getName]]
+          && ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+        break
+      }
+      set input [$driver findITerm A]
+      set in_net [$input getNet]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      $input disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $in_net
+    }
+  }
+  puts "eco: $moved falling-edge IQ registers moved onto their pad nets, $removed delay cells removed"
+}
+
 # BEFORE
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -306,6 +352,7 @@ if {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }]
 }
 
 # REPAIR BY MODE
+eco_iq_fall_direct
 set relays_done 0
 foreach mode $::eco_modes {
   eco_load_mode $mode
@@ -322,6 +369,9 @@ foreach mode $::eco_modes {
     log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
   }
   log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+  if {$mode eq "capture"} {
+    eco_iq_fall_direct
+  }
   eco_report "$mode after"
 }
 

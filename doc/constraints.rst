@@ -225,15 +225,87 @@ The shift constraints therefore cut every path from another group into the funct
 the scan enable selects the scan input throughout a shift. The IQ and ring domains are cut from the core the
 same way: their functional paths to and from the core are the synchronized crossings of the functional mode,
 and in run 7 they showed as shift hold misses of up to 1.05 ns. Paths within a group or domain stay timed, so
-the scan paths and the functional paths inside each keep both checks.
+the scan paths and the functional paths inside each keep both checks. The SRAM inputs and clock-gate enables
+need no exception in shift mode, as the proofs below show. The scan flush simulation drives random functional
+data during shift and shows that none of it reaches a chain.
 
-Two further kinds of input need no exception:
+The table below lists the exceptions that lie inside one clock or rest on the scan enable, and the inputs that
+need none. Each is covered by a testbench assertion, or by a short proof where no testbench can see the signal.
+The chip testbenches see only the pads, because sign-off's bench rules forbid a reference inside the design. The
+scan enable net and the SRAM enables are therefore covered by proof, and the testbenches assert the pad levels
+that each proof rests on. Each assertion gives its label in its failure message.
 
-* every SRAM input, because the macros' Liberty conditions each check on the port's enable, and ``test_mode``
-  holds every enable low,
-* clock-gate enables, because the design has no clock gate.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
 
-The scan flush simulation drives random functional data during shift and shows that none of it reaches a chain.
+   * - Exception
+     - Modes
+     - Covered by
+   * - setup multicycle of 5 from ``core_clk`` to ``out_d``, ``out_frame`` and ``out_valid``
+     - func, bist
+     - ``mpc_tb``, ``out_setup_window``
+   * - hold multicycles of 5, 6 and 7 to the first, second and third output group
+     - func, bist
+     - ``mpc_tb``, ``out_hold_window``
+   * - false paths from each clock to the scan inputs of its own registers
+     - func, bist
+     - ``mpc_tb``, ``func_scan_enable_low``, with the scan enable proof
+   * - 108.507 ns bound and hold cut from the ``iq_d`` pads to the scan inputs
+     - func, bist
+     - ``mpc_tb``, ``func_scan_enable_low``, with the scan enable proof
+   * - 7.2338 ns bound through the lockup latch outputs
+     - func, bist
+     - the lockup latch proof
+   * - setup cut from the ``iq_d`` pads to the scan inputs
+     - capture
+     - ``mpc_shift_tb``, ``capture_scan_enable_low`` and ``scan_enable_high_phase``
+   * - false paths from the other group and domain clocks to the functional D pins
+     - shift
+     - ``mpc_shift_tb``, ``shift_scan_enable_high``, ``scan_enable_high_phase`` and ``scan_test_mode_high``
+   * - no exception on the SRAM inputs
+     - shift
+     - the SRAM enable proof, with ``mpc_shift_tb``, ``scan_test_mode_high``
+   * - no exception on clock-gate enables
+     - shift
+     - the clock gate proof
+
+The output registers change one, two and three core cycles after the edge that raises ``out_clk``, and the
+divider can only stretch a low phase, so the next rising edge comes eight or more core cycles after the last.
+The output multicycles assume that each port stays still from five core cycles before an ``out_clk`` rising
+edge until one, two or three core cycles after it. ``out_setup_window`` fails when any of the 18 ports changed
+less than five core cycles before an ``out_clk`` rising edge, and ``out_hold_window`` fails when a port changes
+less than its group's one, two or three core cycles after one. Both are checked in every run of ``mpc_tb``
+except during a pad reset, which clears the ports asynchronously.
+
+``func_scan_enable_low`` fails when ``test_mode`` or ``test_se`` is high at any time in a run of ``mpc_tb``.
+Every run of that testbench is functional, and ``test=bist`` and ``test=iqstop`` run the memory BIST.
+
+In ``mpc_shift_tb`` every rising edge of ``clk`` in test mode is a capture edge or a shift edge. The run takes
+two capture edges before the first load and one after the last, then shifts on into the unload.
+``shift_scan_enable_high`` fails when ``test_se`` is low at a shift edge or at the falling edge before it, and
+``capture_scan_enable_low`` when it is high at a capture edge or at the falling edge before it.
+``scan_enable_high_phase`` fails when ``test_se`` changes outside the high phase of ``clk`` while ``test_mode``
+is high. The stagger select register takes ``test_se`` on the falling edge of the group 3 tap, which lies in the
+low phase, so together these keep the scan enable of every flop high through each shift edge and low through
+each capture edge. ``scan_test_mode_high`` fails when ``test_mode`` falls after the first capture edge.
+
+The proofs cover what the testbenches cannot see:
+
+* Scan enable. The flow joins the scan enable pin of every scan flop to the output of the stagger select
+  register (``flow/scan.tcl``), and ``mpc_test_ctrl`` clears that register asynchronously while ``test_mode``
+  is low. In func and bist ``test_mode`` is low, as ``func_scan_enable_low`` asserts, so every scan enable is
+  low and no scan input is selected. The cut and bounded paths into the scan inputs carry nothing.
+* Lockup latch. Each lockup latch drives only the scan input of the next flop in its chain
+  (``flow/scan.tcl``), so every path through a latch output ends at a scan input. By the scan enable proof none
+  is selected in func or bist. The bound only keeps these paths constrained.
+* SRAM enable. ``mpc_sram_2p`` gates each of the macro's four enables (``A_MEN``, ``B_MEN``, ``A_BIST_MEN`` and
+  ``B_BIST_MEN``) with the inverse of ``test_mode``, and every macro stands inside this wrapper. While
+  ``test_mode`` is 1 every enable is low, whatever the scan data in the registers behind it, and the macros'
+  Liberty conditions each check on the port's enable. The wrapper's unit test in ``tests/unit/periph``
+  shows that a write in test mode does not reach the macro.
+* Clock gate. No module instantiates ``mpc_clk_gate``, the only wrapper of the kit's clock-gate cell, and the
+  flow inserts no clock gate, so the design has no clock-gate enable to time.
 
 Flow constraints
 ~~~~~~~~~~~~~~~~

@@ -5,6 +5,7 @@ module mpc_shift_tb;
   localparam int CHAINS = 16;
   localparam int LOAD_SHIFTS = 640;       // longest chain with its lockup latches, rounded up
   localparam int LOADS = 4;
+  localparam int UNLOAD_SHIFTS = 16;
   localparam real IQ_PERIOD = 108.507;
   localparam real RING_PERIOD = 100.0;
   localparam real RESET_LENGTH = 500.0;
@@ -125,6 +126,51 @@ module mpc_shift_tb;
     end
   end
 
+  // SCAN STEPS
+  // The shift and capture constraints cut paths that the scan enable leaves unselected. The stagger select
+  // register takes test_se on a falling edge of the delayed clock, so test_se is checked at each edge and at
+  // the falling edge before it, and may change only in the high phase of clk.
+  typedef enum {STEP_FUNCTIONAL, STEP_CAPTURE, STEP_SHIFT} scan_step_t;
+  scan_step_t scan_step = STEP_FUNCTIONAL;
+  logic test_se_at_fall = 1'b0;
+  int capture_edges = 0;
+  int shift_edges = 0;
+
+  always @(negedge clk)
+    test_se_at_fall = test_se;
+
+  always @(posedge clk) begin : scan_edge_check
+    if (scan_step == STEP_SHIFT) begin
+      shift_edges++;
+      shift_scan_enable_high: assert (test_mode === 1'b1 && test_se === 1'b1 && test_se_at_fall === 1'b1)
+        else fail($sformatf("shift_scan_enable_high: test_mode %b, test_se %b at the shift edge and %b at the falling edge before",
+                            test_mode, test_se, test_se_at_fall));
+    end
+    if (scan_step == STEP_CAPTURE) begin
+      capture_edges++;
+      capture_scan_enable_low: assert (test_mode === 1'b1 && test_se === 1'b0 && test_se_at_fall === 1'b0)
+        else fail($sformatf("capture_scan_enable_low: test_mode %b, test_se %b at the capture edge and %b at the falling edge before",
+                            test_mode, test_se, test_se_at_fall));
+    end
+  end
+
+  always @(test_se) begin : scan_enable_phase
+    longint phase;
+    if (test_mode === 1'b1) begin
+      phase = (now_ps() - half_period_ps) % period_ps;
+      scan_enable_high_phase: assert (phase > 0 && phase < half_period_ps)
+        else fail($sformatf("scan_enable_high_phase: test_se changed to %b %0d ps after the clk rising edge", test_se,
+                            phase));
+    end
+  end
+
+  // The SRAM enables and the shift-mode cuts between domains rest on test_mode staying high.
+  always @(test_mode) begin : test_mode_check
+    if (scan_step != STEP_FUNCTIONAL)
+      scan_test_mode_high: assert (test_mode === 1'b1)
+        else fail($sformatf("scan_test_mode_high: test_mode fell to %b during a scan test", test_mode));
+  end
+
   // TESTER DRIVE
   // Each chain's scan input and every functional input take a fresh random bit after each clk edge.
   int shift_count = 0;
@@ -156,14 +202,16 @@ module mpc_shift_tb;
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
 
-    // shift mode
+    // test mode
     // The stagger select register takes test_se on a falling edge, so the first shift edge follows
     // two whole cycles later.
     #(INPUT_DELAY);
     test_mode = 1'b1;
+    scan_step = STEP_CAPTURE;
     repeat (2) @(posedge clk);
     #(INPUT_DELAY);
     test_se = 1'b1;
+    scan_step = STEP_SHIFT;
     drive_random();
     repeat (2) @(posedge clk);
     #(INPUT_DELAY);
@@ -183,7 +231,19 @@ module mpc_shift_tb;
     @(posedge clk);
     shift_end = now_ps();
     #(INPUT_DELAY);
+
+    // capture and the start of the unload
+    test_se = 1'b0;
+    scan_step = STEP_CAPTURE;
+    @(posedge clk);
+    #(INPUT_DELAY);
+    test_se = 1'b1;
+    scan_step = STEP_SHIFT;
+    repeat (UNLOAD_SHIFTS) @(posedge clk);
+    #(INPUT_DELAY);
     outputs_checked = 1'b0;
+    if (capture_edges != 3 || shift_edges != LOADS * LOAD_SHIFTS + 3 + UNLOAD_SHIFTS)
+      fail($sformatf("%0d capture edges and %0d shift edges checked", capture_edges, shift_edges));
 
     // random fill
     // A power figure from this run stands for random loads only if every chain saw about half ones.

@@ -521,6 +521,54 @@ module mpc_tb;
     end
   end
 
+  // OUTPUT WINDOWS
+  // The output constraints hold setup to five core cycles and move hold by five, six or seven, so each port
+  // must stay still from five core cycles before an out_clk rising edge until one, two or three cycles after it.
+  localparam int OUT_PORTS = 18;
+  localparam int OUT_SETUP_CYCLES = 5;
+
+  wire [OUT_PORTS - 1:0] out_ports = {out_valid, out_frame, out_d};
+  logic [OUT_PORTS - 1:0] out_ports_last = '0;
+  real out_port_change [OUT_PORTS];
+  real out_window_rise = -1.0e9;
+
+  function automatic string out_port_name(input int port);
+    if (port == 17)
+      return "out_valid";
+    if (port == 16)
+      return "out_frame";
+    return $sformatf("out_d[%0d]", port);
+  endfunction
+
+  function automatic int out_hold_cycles(input int port);
+    if (port >= 16 || port < 4)
+      return 1;
+    if (port < 10)
+      return 2;
+    return 3;
+  endfunction
+
+  always @(out_ports) begin : out_window_change
+    for (int port = 0; port < OUT_PORTS; port++)
+      if (out_ports[port] !== out_ports_last[port]) begin
+        if (!out_exempt)
+          out_hold_window: assert ($realtime >= out_window_rise + out_hold_cycles(port) * core_period - 0.01)
+            else fail($sformatf("out_hold_window: %s changed %0.3f ns after the out_clk rising edge, under %0d core cycles",
+                                out_port_name(port), $realtime - out_window_rise, out_hold_cycles(port)));
+        out_port_change[port] = $realtime;
+      end
+    out_ports_last = out_ports;
+  end
+
+  always @(posedge out_clk) begin : out_window_edge
+    if (!out_exempt)
+      for (int port = 0; port < OUT_PORTS; port++)
+        out_setup_window: assert ($realtime - out_port_change[port] >= OUT_SETUP_CYCLES * core_period - 0.01)
+          else fail($sformatf("out_setup_window: %s changed %0.3f ns before the out_clk rising edge, under %0d core cycles",
+                              out_port_name(port), $realtime - out_port_change[port], OUT_SETUP_CYCLES));
+    out_window_rise = $realtime;
+  end
+
   // RESULT TRACKING
   // Every valid output frame must be the model's result for one complete input frame, in order, at one
   // latency. A disruption may skip input frames or restart the model from a clear.
@@ -737,6 +785,16 @@ module mpc_tb;
   always @(posedge out_valid)
     if (started && !stat_lock && !out_exempt)
       fail("out_valid high while stat_lock is low");
+
+  // SCAN ENABLE
+  // The func and bist constraints cut or bound every path into a scan input, since test_mode low holds the
+  // stagger select register, the scan enable of every scan flop, clear.
+  always @(config_done or test_mode or test_se) begin : scan_enable_check
+    if (config_done)
+      func_scan_enable_low: assert (test_mode === 1'b0 && test_se === 1'b0)
+        else fail($sformatf("func_scan_enable_low: test_mode %b and test_se %b in a functional run", test_mode,
+                            test_se));
+  end
 
   // SEQUENCE HELPERS
   task automatic wait_ns(input real span);
@@ -1252,6 +1310,8 @@ module mpc_tb;
       frame_time[k] = -1.0e9;
     for (int i = 0; i < 16; i++)
       slot_word[i] = '0;
+    for (int port = 0; port < OUT_PORTS; port++)
+      out_port_change[port] = -1.0e9;
     shadow = chip_clear();
     config_done = 1'b1;
 

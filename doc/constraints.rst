@@ -320,9 +320,19 @@ the sign-off modes themselves, on the parasitics that sign-off extracts from the
 each chain's scan input its delay line, removes series chains of four or more of the flow's repair buffers (run
 8 had one of 51 buffers, 6.2 ns, on a lane path) and puts a clock relay before registers whose clock slew
 exceeds 0.18 ns at the slow corner. It then repairs slew, capacitance, setup and hold in the functional mode,
-hold in shift mode, which settles the scan input delay against each group's stagger, and hold in capture mode,
-and the functional mode once more, so that a capture-mode hold buffer on a functional path is checked against
-the functional setup and the crossing bounds. Between modes the timer is cleared and the next mode's
-constraints and parasitics are read. Nets that the repair adds or changes carry pin loads only until the next
-extraction, since the repair commands would otherwise estimate every net again and drop the extracted
-parasitics; the margins of 0.05 ns stand for them. Every mode is reported once more at the end.
+hold in shift mode, which settles the scan input delay against each group's stagger, setup and hold in capture
+mode, and the functional mode once more, so that a capture-mode hold buffer on a functional path is checked
+against the functional setup and the crossing bounds. Between modes the timer is cleared and the next mode's
+constraints and parasitics are read. Every mode is reported once more at the end.
+
+Nets that the repair adds or changes get the placement estimate in place of the extracted parasitics. In run 8
+they had pin loads only, and buffers driving 200 to 350 fF of unextracted wire cost 1.3 to 1.7 ns each at
+sign-off. The estimate is still optimistic against extraction, so setup is repaired with a margin of 0.1 ns,
+and a second round (``make eco2``) repairs the first round's database on its own extraction. The hand-off and
+sign-off read the second round.
+
+The falling-edge IQ registers have only 4 ns from the tester's input delay to the falling edge in capture mode.
+Run 8 left five delay cells between each ``iq_d`` pad and both IQ registers, put there for the capture hold of
+the rising-edge registers, and capture setup failed by 2.7 ns. The ECO therefore takes every falling-edge IQ
+register back onto its pad's net, before repair and again after capture hold repair, and removes delay cells
+left without loads. Hold repair then delays only the loads that need it.

@@ -325,14 +325,17 @@ mode, and the functional mode once more, so that a capture-mode hold buffer on a
 against the functional setup and the crossing bounds. Between modes the timer is cleared and the next mode's
 constraints and parasitics are read. Every mode is reported once more at the end.
 
-Nets that the repair adds or changes get the placement estimate in place of the extracted parasitics. In run 8
-they had pin loads only, and buffers driving 200 to 350 fF of unextracted wire cost 1.3 to 1.7 ns each at
-sign-off. The estimate is still optimistic against extraction, so setup is repaired with a margin of 0.1 ns,
-and a second round (``make eco2``) repairs the first round's database on its own extraction. The hand-off and
-sign-off read the second round.
+Nets that the repair adds or changes carry pin loads only until the next extraction. In run 8 the chain
+removal and the fanout buffers left small buffers driving 200 to 350 fF of unextracted wire, 1.3 to 1.7 ns each
+at sign-off. A placement estimate for these nets stopped the repair commands while the incremental global route
+was running (EST-0104, GRT-0703), so setup is repaired with a margin of 0.1 ns. A second round
+(``make eco2``) repairs the first round's database on its own extraction. The GDS, the hand-off and sign-off
+still read the first round.
 
 The falling-edge IQ registers have only 4 ns from the tester's input delay to the falling edge in capture mode.
 Run 8 left five delay cells between each ``iq_d`` pad and both IQ registers, put there for the capture hold of
 the rising-edge registers, and capture setup failed by 2.7 ns. The ECO therefore takes every falling-edge IQ
 register back onto its pad's net, before repair and again after capture hold repair, and removes delay cells
-left without loads. Hold repair then delays only the loads that need it.
+left without loads. Hold repair left the rising-edge registers about 3 ns short in capture mode without
+inserting a cell (RSZ-0064), so each of them then takes a line of delay cells of its own, one cell at a time
+until its hold slack reaches the margin.

@@ -4,8 +4,8 @@
 # the functional mode again. Before that, each scan input gets the delay line that its shift group needs
 # (scan_in_delay.tcl), series chains of the flow's repair buffers are removed and slow register clocks get a
 # relay. Only new and resized cells move, and only the nets whose pins changed or moved lose their wires and are
-# routed again. A second round on the first round's database and its own extraction finds what the estimates
-# of the first round's new nets missed.
+# routed again. New and changed nets carry pin loads only, so a second round on the first round's database and
+# its own extraction finds what their wires cost.
 #
 # Run by 'make eco' through the flow's 'run' target, so that the flow's libraries and corners are loaded.
 #   ECO_IN_ODB    routed database (the base variant's 6_final.odb, or an earlier round's)
@@ -94,11 +94,9 @@ proc eco_changed_nets {} {
   return $changed
 }
 
-# One mode's constraints on sign-off's parasitics. Every net first gets the placement estimate; sign-off's
-# parasitics then replace it on each net that the ECO has not changed. The repair commands estimate again only
-# the nets that they change, and keep the extracted ones (seen on run 8's database: the slack of untouched
-# endpoints stayed equal to sign-off's through repair_design and repair_timing). The estimate is optimistic
-# against extraction (run 8: -1.80 ns extracted, +0.01 estimated), which the 0.1 ns setup margin stands for.
+# One mode's constraints on sign-off's parasitics. The nets that the ECO has changed are left out of them and
+# carry pin loads only until the next round's extraction. A placement estimate for them stopped repair once
+# the incremental global route was running (EST-0104, and GRT-0703 in repair_timing).
 proc eco_load_mode {mode} {
   if {$::eco_loaded} {
     sta::clear_sta
@@ -110,7 +108,6 @@ proc eco_load_mode {mode} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  estimate_parasitics -placement
   set changed [eco_changed_nets]
   dict for {corner spef} $::eco_spef {
     if {![file exists $spef]} {
@@ -333,6 +330,33 @@ proc eco_iq_fall_direct {} {
   puts "eco: $moved falling-edge IQ registers moved onto their pad nets, $removed delay cells removed"
 }
 
+# IQ HOLD DELAY LINES
+# In capture mode the rising-edge IQ registers need about 3 ns of delay after the iq_d pads at the fast corner,
+# and repair_timing -hold inserted none there in the first run of this script (RSZ-0064, 2.9 ns short). Each
+# register still short of the margin takes a line of delay cells of its own, one cell at a time, so that the
+# falling-edge register on the same pad keeps the undelayed net.
+set ::eco_hold_delay_master sg13g2_dlygate4sd3_1
+set ::eco_hold_delay_max 12
+
+proc eco_iq_hold_delay {} {
+  set added 0
+  foreach pin [get_pins {u_core.u_iq_port.write_data*/D}] {
+    for {set cells 0} {$cells < $::eco_hold_delay_max} {incr cells} {
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || $slack >= 0.05} {
+        break
+      }
+      insert_buffer -buffer_cell $::eco_hold_delay_master -load_pins $pin -buffer_name eco_iq_hold \
+        -net_name eco_iq_hold
+      incr added
+    }
+    if {$cells == $::eco_hold_delay_max} {
+      puts "eco: [get_full_name $pin] still short of hold after $cells delay cells"
+    }
+  }
+  puts "eco: $added delay cells on the rising-edge IQ inputs"
+}
+
 # BEFORE
 set cells_before [dict create]
 foreach inst [$block getInsts] {
@@ -351,18 +375,18 @@ if {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }]
   scan_in_delay
 }
 
-# REPAIR BY MODE
+# STRUCTURAL EDITS
+# The clock relays need the functional timing, so that mode is loaded for them and loaded again before repair.
 eco_iq_fall_direct
-set relays_done 0
+eco_remove_buffer_chains
+eco_load_mode func
+eco_clock_relays
+
+# REPAIR BY MODE
 foreach mode $::eco_modes {
   eco_load_mode $mode
   eco_report "$mode before"
   if {$mode eq "func"} {
-    if {!$relays_done} {
-      eco_remove_buffer_chains
-      eco_clock_relays
-      set relays_done 1
-    }
     log_cmd repair_design -verbose
   }
   if {$mode in $::eco_setup_modes} {
@@ -370,9 +394,12 @@ foreach mode $::eco_modes {
   }
   log_cmd repair_timing -hold -hold_margin 0.05 -verbose
   if {$mode eq "capture"} {
-    eco_iq_fall_direct
+    eco_iq_hold_delay
   }
   eco_report "$mode after"
+  if {$mode eq "capture"} {
+    eco_iq_fall_direct
+  }
 }
 
 # Every mode once more, after all repair, for the record.

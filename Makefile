@@ -7,8 +7,8 @@ FLOW_BUILD = $(CURDIR)/build/flow
 RESULTS_ROOT = $(FLOW_BUILD)/results/ihp-sg13g2/mpc_chip
 FLOW_RESULTS = $(RESULTS_ROOT)/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/mpc_chip/base
-# The routed-database ECO's second round writes the variant from which the GDS and hand-off are made.
-ECO_RESULTS = $(RESULTS_ROOT)/eco2
+# The routed-database ECO's first round writes the variant from which the GDS and hand-off are made.
+ECO_RESULTS = $(RESULTS_ROOT)/eco
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
   NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
@@ -27,8 +27,9 @@ final:
 
 # ROUTED-DATABASE ECO
 # Sign-off extracts the routed database's parasitics, on which flow/eco_timing.tcl repairs it; the flow's final
-# report and GDS steps then continue in a variant of its own. The second round repairs the first round's
-# database on its own extraction, which gives the first round's new nets their wires.
+# report and GDS steps then continue in a variant of its own. A second round (eco2) repairs the first round's
+# database on its own extraction, which gives the first round's new nets their wires; it is not yet part of
+# the GDS.
 # $(1): the variant repaired, $(2): the variant written
 define eco_round
 	signoff run signoff/mpc.toml -D variant=$(1) --only parasitics -j $(NUM_CORES) --out build/$(2)/parasitics
@@ -52,7 +53,7 @@ eco2: eco
 # Seal ring, metal and front-end fill, and the pad port labels on the flow's GDS.
 CHIP_GDS = $(ECO_RESULTS)/mpc_chip.gds
 KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-gds: eco2
+gds: eco
 	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd in_gds=$(ECO_RESULTS)/6_final.gds \
 	  -rd in_def=$(ECO_RESULTS)/6_final.def -rd out_gds=$(CHIP_GDS)
 	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd check_gds=$(CHIP_GDS) -rd in_def=$(ECO_RESULTS)/6_final.def
@@ -65,7 +66,7 @@ test-check-gds:
 # Each timing view is written in a session of its own, so that no corner's delays leak into another's.
 HANDOFF = build/handoff
 handoff: gds
-	for corner in slow typ fast; do $(ORFS) FLOW_VARIANT=eco2 do-generate_abstract CORNERS=$$corner || exit 1; done
+	for corner in slow typ fast; do $(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; done
 	mkdir -p $(HANDOFF)
 	cp $(CHIP_GDS) $(ECO_RESULTS)/mpc_chip.lef $(ECO_RESULTS)/mpc_chip_slow.lib $(ECO_RESULTS)/mpc_chip_typ.lib \
 	  $(ECO_RESULTS)/mpc_chip_fast.lib $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \

@@ -6,8 +6,8 @@ patience = 4
 # Files, corners, macros and modes are those of the functional configuration and change with it.
 [files]
 synth = "build/flow/results/ihp-sg13g2/mpc_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/mpc_chip/eco2/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mpc_chip/eco2/mpc_chip.gds"
+odb = "build/flow/results/ihp-sg13g2/mpc_chip/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mpc_chip/eco/mpc_chip.gds"
 
 # POWER
 # The window holds the random loads only, without the reset and the entry into shift mode.

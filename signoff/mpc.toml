@@ -7,10 +7,10 @@ patience = 4
 [sim]
 models = ["tb/sg13g2_dlygate4sd3_1.v"]
 
-# The flow variant whose database is judged: "eco2" after both rounds of the routed-database ECO. The ECO reads
-# its parasitics from "base" in the first round and from "eco" in the second.
+# The flow variant whose database is judged: "eco" after the routed-database ECO, which reads its parasitics
+# from "base". A second round reads them from "eco" and writes "eco2".
 [vars]
-variant = "eco2"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/mpc_chip/base/1_2_yosys.v"

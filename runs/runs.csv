@@ -28,3 +28,7 @@ finish-run8,2026-12-23,2b2bf83,2,finish (flow extraction),-2.08,-33.3,,,,,
 signoff-spef-run8,2026-12-23,2b2bf83,2,sign-off parasitics before ECO (func),-2.943,-153.3,0.007,,,,
 eco-run8,2026-12-23,fdc464a,2,routed-database ECO (own estimate),-0.831,-3.5,0.053,,0,,
 signoff-timing-run8,2026-12-23,565fe17,2,sign-off timing reports after ECO (func),-1.800,,0.056,,,,
+finish-run9,2026-12-23,c48c697,2,finish (flow extraction),-2.08,-33.3,,,,,
+signoff-spef-run9,2026-12-23,c48c697,2,sign-off timing before ECO (func),-2.943,-153.3,0.007,,,,
+eco-run9,2026-12-23,2ae5f97,2,routed-database ECO (own view),0.101,0.0,0.053,,0,,
+signoff-run9,2026-12-23,2ae5f97,2,full sign-off after ECO (func),-1.777,-35.9,0.049,,0,1528200,

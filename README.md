@@ -8,44 +8,40 @@ two-port 256x32 SRAMs and 65 pads.
 
 ![routed layout](runs/img/routed.png)
 
-The picture is the routed chip of run 8 after the routed-database ECO (`runs/run8.rst`, flow at commit 2b2bf83,
-ECO at fdc464a, RTL of 7816ce8): the pad ring and the eight SRAMs in their four tiers; the filler cells hide the
-standard cells and wires.
+The picture is the routed chip of run 9 after the routed-database ECO (`runs/run9.rst`, ECO at commit 2ae5f97,
+RTL of 7816ce8): the pad ring, the eight SRAMs in their four tiers and the standard cells, filler cells hidden.
 
 ## Status
 
-The design is **not signed off**. Run 8 took the full chip from synthesis through scan, clock trees, routing,
-the routed-database ECO on sign-off's parasitics, seal ring and fill to a GDS (`make gds`). On run 8's base GDS
-sign-off's DRC and LVS pass. On the ECO database, sign-off's timing reports show hold met in every mode and setup
-short by 1.80 ns (functional) and 2.69 ns (capture); that timing run had not ended when this revision was
-recorded, so its other items are not yet judged. Every miss stands in `signoff/pending`. The RTL is frozen at
-commit 7816ce8; later RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. Run 9 rebuilt the chip from a clean build folder, ran the routed-database ECO
+and then `signoff run signoff/mpc.toml` in every check group on the ECO database (`build/signoff/mpc`):
+`SIGNOFF FAIL`, 21 groups pass, DRC and LVS on the finished GDS among them. Setup misses by 1.777 ns in func and
+bist and by 0.512 ns in shift; capture and hold are met in every mode. Every miss stands in `signoff/pending`. The
+RTL is frozen at commit 7816ce8; later RTL changes need a reason from a report, a review or a failing test.
 
-Figures below come from the runs named in the last column, at commit 565fe17 unless the run says otherwise.
+Figures below come from run 9 (flow at c48c697, ECO at 2ae5f97) unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 138.24 MHz (7.2338 ns), WNS >= 0 | -1.800 ns after the ECO (func and bist, lane 1 ladder CMAC to ladder write data); -2.943 ns before it (TNS -153.3 ns) | sign-off timing reports, run 8 ECO (`build/signoff/timing`); ECO log |
-| capture at the test clock | WNS >= 0 | -2.689 ns slow, `iq_d` to the falling-edge IQ registers | sign-off timing reports, run 8 ECO |
-| hold, every corner | >= 0 | met in every mode, worst +0.056 ns (func, fast) | sign-off timing reports, run 8 ECO |
-| slew, capacitance, fanout | Liberty's limits | 157 slew and 113 capacitance misses in the ECO's own report (estimate; most at listed pad pins); sign-off's electrical check not yet ended | run 8 ECO log |
-| clock trees | balanced groups | run 7 figures stand (group means 0.064 ns apart); not measured on run 8 | `scripts/clock_report.tcl`, run 7 |
-| busiest sample period | <= 240 cycles | 232 cycles (`FIGURE frame_cycles`) | bench `test=workload` |
-| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles (512 at some iq_clk phases) | bench `test=workload`, `test=phase` |
-| cells | synthesized at most 87,000 | 79,409 without buffers and ties | sign-off size (logic group), run 7 |
-| scan | 16 chains, <= 30% of flops per edge, lengths within 5% | 9,186 scan flops, chains 564 to 581 (3.0%), edges 24.6 to 25.3%, 2 lockup latches, no first stage before a lockup | `make check-scan` on run 8's ECO `6_final.odb` |
-| scan flush | every chain shifts | all 16 chains, stagger 0, 2.01, 4.02, 6.03 ns (flush model) | `scripts/scan_flush.py` on run 8's ECO `6_final.v` |
-| four-state reset | no unknown control output | none | `scripts/xcheck.py` on run 8's ECO `6_final.v` |
-| equivalence, structure, crossings | clean | run 7: proved; crossings missed the reset synchronizer into a lockup, which run 8's stitching removes; not yet run on run 8 | sign-off logic, run 7 |
-| power, functional workload | estimate 40 to 60 mW | run 7: 196.6 mW at the typical corner; not yet run on run 8 | sign-off power, run 7 |
-| power, shift workload at 25 MHz | | run 7: 61.7 mW | `signoff/mpc-shift.toml`, run 7 |
-| static IR drop | <= 1.6% per rail | run 7: functional 1.43%, shift 0.35% | sign-off ir, run 7 |
-| current density | <= 70% of the technology limit | run 7: 91.8%, fails; run 8 halves the TopMetal1 strap pitch, not yet measured | `scripts/current_density.py`, run 7 |
-| routing | Metal1 to Metal5, no violation | 0 router violations and 0 antenna violations after the ECO; pad ports reach TopMetal2 only through the kit's bond pads | run 8 ECO log |
-| DRC and LVS | clean on the final GDS | both pass on run 8's base GDS; the ECO GDS not yet checked | `signoff run ... -D variant=base --only drc,lvs`, run 8 |
-| utilization | 53% square core | 57.3% after global route, core 1,996 um, die 2,760 um | run 8 |
-| bench coverage | 90% of lines and branches | 99.4% of lines, 97.0% of branches | `make ci` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | mutant trial in `build/mutants` |
+| core clock, slow corner | 138.24 MHz (7.2338 ns), WNS >= 0 | -1.777 ns (TNS -35.9 ns, 105 endpoints), lane 1 ladder CMAC to ladder write data through ECO fanout buffers; -2.943 ns before the ECO | sign-off, run 9 |
+| shift at 25 MHz | WNS >= 0 | -0.512 ns, `iq_d[0]` to the falling-edge `i_fall[13]` scan input | sign-off, run 9 |
+| capture at the test clock | WNS >= 0 | +2.363 ns (run 8: -2.689 ns) | sign-off, run 9 |
+| hold, every corner | >= 0 | met in every mode, worst +0.049 ns (func, fast) | sign-off, run 9 |
+| slew, capacitance | Liberty's limits | 83 slew and 80 capacitance pins over at the slow corner | sign-off electrical, run 9 |
+| port skew, capture | <= 1.2 ns | 1.406 ns at the test clock (18 of 88 port registers over) | sign-off clocks, run 9 |
+| busiest sample period | <= 240 cycles | 232 cycles | sign-off bench, run 9 |
+| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles (512 at some iq_clk phases) | sign-off bench, run 9 |
+| scan | 16 chains, <= 30% of flops per edge, lengths within 5% | chains 564 to 581 (3.0%), edges 24.6 to 25.3% | `make check-scan` on run 9's ECO database |
+| scan flush | every chain shifts | all 16 chains, stagger 0, 2.01, 4.02, 6.03 ns | `scripts/scan_flush.py`, run 9 ECO netlist |
+| four-state reset | no unknown control output | none | `scripts/xcheck.py`, run 9 ECO netlist |
+| equivalence, structure, crossings | clean | pass | sign-off, run 9 |
+| power, functional workload | estimate 40 to 60 mW | 201.4 mW at the typical corner | sign-off power, run 9 |
+| power, shift workload at 25 MHz | | 62.8 mW | `signoff/mpc-shift.toml`, run 9 |
+| static IR drop | <= 1.6% per rail | functional 1.29%, shift 0.32% | sign-off ir, run 9 |
+| current density | <= 70% of the technology limit | not measured on run 9 (run 7: 91.8%) | `scripts/current_density.py` |
+| antennas | ratio <= 200 | sign-off passes; the strict deck finds four gates inside the output buffer SRAM at 254.8 and 210.6 | strict antenna deck on run 9's base GDS |
+| DRC and LVS | clean on the final GDS | pass | sign-off, run 9 |
+| bench coverage | 90% of lines and branches | pass | sign-off coverage, run 9 |
 
 Flat timing across a hierarchy does not apply while the chip has one level.
 
@@ -53,35 +49,29 @@ Flat timing across a hierarchy does not apply while the chip has one level.
 
 Closed in this revision:
 
-- interface delays timed at the pins, as sign-off measures them; shift-mode group and domain clocks that keep
-  the delay-line latency (run 7's shift sign-off had lost it)
-- no scan chain or clock-tree run inside a chain ends on a synchronizer's first stage; `make check-scan` fails
-  run 7's database, which had one
-- the test_mode net behind a pad buffer and a buffer tree, and clock nets of over eight loads split after CTS
-- TopMetal1 straps at 37.8 um (run 7's current density of 91.8% came from the via stacks under them)
-- the routed-database ECO (`make eco`, `flow/eco_timing.tcl`) on sign-off's parasitics: scan input delay lines,
-  removal of the flow's buffer chains, clock relays, and repair in the functional, shift and capture modes;
-  it took functional setup from -2.943 to -1.800 ns and hold to met in every mode
-- the stagger select register's port skew has its `[[timing.offset]]` entry
-- DRC and LVS run to the end on a full-chip GDS (run 8 base), both clean
+- the whole sign-off run on the ECO database, with DRC and LVS on the finished GDS, and the shift configuration's
+  power and IR (run 9)
+- capture setup: the falling-edge IQ registers hang on their pads again, the ECO's IQ step
+- crossings: the iq_d exceptions name the pads' core-side pins, so iq_d stays a synchronous input
+- bench assertions or written proofs for every same-clock exception (constraints note, Exceptions)
 - RTL freeze at 7816ce8
 
 Open, each in `signoff/pending` where sign-off reports it:
 
-- setup: -1.80 ns in the functional mode (lane 1 ladder CMAC sum to the ladder write data) and -2.69 ns in
-  capture (IQ inputs into the falling-edge registers, whose hold buffers eat the tester's 4 ns); the next ECO
-  pass and a new extraction are next
-- the flow's clock-tree repair builds long series chains of buffers (51 and 28 in run 8) with the 0.2 ns setup
-  margin; the ECO removes them, the flow does not yet avoid them
-- the whole sign-off run on the ECO database (timing group unfinished, logic, gatesim, layout, power, IR, DRC,
-  LVS, goals, record) and the shift configuration's power and IR have not been run on run 8
-- current density with the new straps is not yet measured
+- setup: -1.777 ns in func and bist through ECO fanout buffers sized without their wire, and -0.512 ns in shift
+  behind the ECO's shift hold cells, which its two-corner session over-repairs (run 9 record)
+- 83 slew and 80 capacitance pins over, from the same nets; capture port skew 1.406 ns against 1.2 ns
+- the second ECO round stops with ORD-2018; the placement estimate for changed nets stops repair under the
+  incremental global route (EST-0104, GRT-0703)
+- the strict antenna deck finds four gates inside the output buffer SRAM over the ratio; no diodes stand beside
+  the SRAM inputs yet
+- current density and the clock report are not measured on run 9
 - the locked top layer counts the pad ports' bond pads, which the kit draws on TopMetal2; this misstates the
   requirement for a padded chip
-- supply pad instance names do not follow the sides they sit on (`flow/pad_ring.tcl` takes them in order)
-- SRAM pins are not protected by antenna diodes at their edge; four mutants survive (`doc/verification.rst`)
-- simultaneous switching of the east outputs is not analysed (review finding R14)
-- the layout picture shows filler cells over the standard cells and wires
+- the flow's clock-tree repair builds long series chains of buffers, which only the ECO removes
+- supply pad instance names do not follow the sides they sit on; simultaneous switching of the east outputs is
+  not analysed (review finding R14); four mutants survive (`doc/verification.rst`)
+- `runs/signoff.csv` waits for the first sign-off run made with `--record`
 
 ## Tools
 

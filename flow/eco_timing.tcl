@@ -1,11 +1,12 @@
 # ROUTED-DATABASE TIMING ECO
 # Repairs the routed database on the parasitics that sign-off extracted from it, one mode at a time: slew,
-# capacitance, setup and hold in the functional mode, hold in shift mode, setup and hold in capture mode, then
-# the functional mode again. Before that, each scan input gets the delay line that its shift group needs
-# (scan_in_delay.tcl), series chains of the flow's repair buffers are removed and slow register clocks get a
-# relay. Only new and resized cells move, and only the nets whose pins changed or moved lose their wires and are
-# routed again. New and changed nets carry pin loads only, so a second round on the first round's database and
-# its own extraction finds what their wires cost.
+# capacitance, setup and hold in the functional mode, setup and hold in shift and capture modes, then the
+# functional mode again. Before that, each scan input gets the delay line that its shift group needs
+# (scan_in_delay.tcl), series chains of the flow's repair buffers are removed, the clock pad gets a buffer of
+# its own, the falling-edge IQ registers get a short clock branch and slow register clocks get a relay. Only new and resized cells move, and only the nets whose pins changed or moved lose their wires and are
+# routed again. New and changed nets carry an estimated wire capacitance in place of their extraction (WIRE
+# LOADS below), so a second round on the first round's database and its own extraction finds what their wires
+# really cost.
 #
 # Run by 'make eco' through the flow's 'run' target, so that the flow's libraries and corners are loaded.
 #   ECO_IN_ODB    routed database (the base variant's 6_final.odb, or an earlier round's)
@@ -27,8 +28,10 @@ set ::eco_spef [dict create slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef \
   fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef]
 set ::eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : {func shift capture func}}]
 # Setup is repaired in these modes, hold in every mode. Capture mode is among them: the tester's input budget
-# against the falling-edge IQ registers (4 ns to the falling edge) binds there and nowhere else.
-set ::eco_setup_modes [expr {[info exists ::env(ECO_SETUP_MODES)] ? $::env(ECO_SETUP_MODES) : {func capture}}]
+# against the falling-edge IQ registers (4 ns to the falling edge) binds there and nowhere else. Shift mode is
+# among them since run 9, where the shift hold cells on a scan input cost the half-cycle path into a
+# falling-edge IQ register its setup (-0.512 ns at sign-off).
+set ::eco_setup_modes [expr {[info exists ::env(ECO_SETUP_MODES)] ? $::env(ECO_SETUP_MODES) : {func shift capture}}]
 set ::eco_loaded 0
 set block [ord::get_db_block]
 
@@ -95,8 +98,8 @@ proc eco_changed_nets {} {
 }
 
 # One mode's constraints on sign-off's parasitics. The nets that the ECO has changed are left out of them and
-# carry pin loads only until the next round's extraction. A placement estimate for them stopped repair once
-# the incremental global route was running (EST-0104, and GRT-0703 in repair_timing).
+# carry an estimated wire capacitance until the next round's extraction. The placer's estimate for them stopped
+# repair once the incremental global route was running (EST-0104, and GRT-0703 in repair_timing).
 proc eco_load_mode {mode} {
   if {$::eco_loaded} {
     sta::clear_sta
@@ -118,6 +121,88 @@ proc eco_load_mode {mode} {
     }
     read_spef -corner $corner $spef
   }
+  eco_wire_loads
+}
+
+# WIRE LOADS OF CHANGED NETS
+# A changed net has no extraction until the next round. It carries a wire capacitance instead, from the half
+# perimeter of its pins' bounding box, scaled for its pin count (a Steiner tree is longer than the half perimeter
+# once a net has more than three pins), at the capacitance per micron of routed signal wire. Run 9 left these
+# nets at their pin loads, and sign-off then found fanout buffers driving 310 to 370 fF that repair had sized
+# for 30 or 40. The estimate is called again after each repair pass, so that the nets that the pass created are
+# sized for their wire in the next. Wire resistance is left out: the estimate is a capacitance only.
+# The figures come from scripts/wire_cap_fit.tcl on run 10's base database and sign-off's slow extraction of
+# it: median wire capacitance per micron of half perimeter 0.172 fF for nets of two or three pins, 0.189 for
+# four or five, 0.230 for six to nine and 0.272 for ten or more (quartiles about 15% either side), which the
+# factor below follows. The fast extraction gave 0.135 fF for two or three pins: that figure serves the
+# early (hold) analysis, the slow one the late (setup) analysis.
+#   ECO_WIRE_CAP       pF per micron of half perimeter, late (default 1.72e-4)
+#   ECO_WIRE_CAP_MIN   the same, early (default 1.35e-4)
+set ::eco_wire_cap [expr {[info exists ::env(ECO_WIRE_CAP)] ? $::env(ECO_WIRE_CAP) : 1.72e-4}]
+set ::eco_wire_cap_min [expr {[info exists ::env(ECO_WIRE_CAP_MIN)] ? $::env(ECO_WIRE_CAP_MIN) : 1.35e-4}]
+
+proc eco_steiner_factor {pins} {
+  if {$pins <= 3} {
+    return 1.0
+  }
+  return [expr {min(2.0, 1.0 + 0.08 * ($pins - 3))}]
+}
+
+proc eco_wire_loads {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set loaded 0
+  set total 0.0
+  set missing {}
+  dict for {name _} [eco_changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      # a net that the repair has since removed
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set hpwl [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    set length [expr {$hpwl * [eco_steiner_factor [llength $xs]]}]
+    set cap [expr {$length * $::eco_wire_cap}]
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      lappend missing [$net getName]
+      continue
+    }
+    if {$cap > 0.0} {
+      set_load -max $cap $sta_net
+      set_load -min [expr {$length * $::eco_wire_cap_min}] $sta_net
+      incr loaded
+      set total [expr {$total + $cap}]
+    }
+  }
+  if {[llength $missing] > 0} {
+    eco_fail "[llength $missing] changed nets not found in timing, first [lindex $missing 0]"
+  }
+  puts [format "eco: wire loads on %d changed nets, %.1f pF in all" $loaded $total]
 }
 
 proc eco_report {label} {
@@ -330,6 +415,142 @@ proc eco_iq_fall_direct {} {
   puts "eco: $moved falling-edge IQ registers moved onto their pad nets, $removed delay cells removed"
 }
 
+# CLOCK PAD BUFFER
+# The clock pad drove a millimetre of wire to the tree's first buffer (run 9: about 150 fF at the pad). The
+# pad's falling edge is the weaker one, so that wire made the falling-edge registers late against the rising
+# ones. A buffer at the pad's core edge takes the wire instead.
+set ::eco_pad_buffer_master sg13g2_buf_16
+
+proc eco_clock_pad_buffer {} {
+  set block [ord::get_db_block]
+  set pad [$block findInst u_pad_clk]
+  if {$pad eq "NULL"} {
+    eco_fail "no clock pad"
+  }
+  set net [[$pad findITerm p2c] getNet]
+  if {[llength [split_net_loads $net]] != 1} {
+    eco_fail "the clock pad drives [llength [split_net_loads $net]] cells, not the tree's first buffer alone"
+  }
+  set new_net [split_net_isolate $net $::eco_pad_buffer_master eco_clock_pad]
+  $new_net setSigType CLOCK
+  puts "eco: clock pad buffer eco_clock_pad at [[$block findInst eco_clock_pad] getLocation]"
+}
+
+# FALLING-EDGE IQ CLOCK BRANCH
+# The falling-edge IQ registers take their clock through an inverter each at the leaves of the IQ tree, and
+# the clock pad's falling edge is about a nanosecond slower than its rising one at the slow corner. In capture
+# mode run 9 found those registers 1.41 ns after the mean clock arrival at the port registers, against a
+# bound of 1.2 ns (3% of the test clock period); the tree's balance (clock_balance.tcl) leaves falling-edge
+# sinks out. The registers are therefore taken off the tree's leaves: a head buffer beside the IQ multiplexer
+# drives one inverter for each cluster of at most eight of them (the kit's fanout limit), two levels in place
+# of the tree's four and the leaf inverter. The old inverters, and leaf buffers left without loads, are removed.
+# The branch hangs on the IQ multiplexer's output, so the registers stay in the IQ clock domain in every mode.
+set ::eco_fall_head_master sg13g2_buf_16
+set ::eco_fall_inverter_master sg13g2_inv_8
+
+proc eco_fall_clock_branch {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst {u_test_ctrl.u_iq_clk_mux.u_cell}]
+  if {$mux eq "NULL"} {
+    eco_fail "no IQ clock multiplexer"
+  }
+  set root [[$mux findITerm X] getNet]
+  set clocks {}
+  set inverters {}
+  foreach inst [$block getInsts] {
+    if {![string match {u_core.u_iq_port.*$_DFF_N_} [$inst getName]]} {
+      continue
+    }
+    set driver [eco_buffer_driver [$inst findITerm CLK]]
+    if {$driver eq "NULL" || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      eco_fail "falling-edge register [$inst getName] has no clock inverter"
+    }
+    # The inverter's input must lie on the IQ tree, through buffers only.
+    set net [[$driver findITerm A] getNet]
+    for {set depth 0} {$depth < 16 && [$net getName] ne [$root getName]} {incr depth} {
+      set up [eco_buffer_driver [lindex [split_net_loads $net] 0]]
+      if {$up eq "NULL" || ![string match sg13g2_buf_* [[$up getMaster] getName]]} {
+        eco_fail "clock inverter [$driver getName] is not on the IQ tree"
+      }
+      set net [[$up findITerm A] getNet]
+    }
+    if {[$net getName] ne [$root getName]} {
+      eco_fail "clock inverter [$driver getName] is not on the IQ tree"
+    }
+    lappend clocks [$inst findITerm CLK]
+    if {[lsearch -exact $inverters $driver] < 0} {
+      lappend inverters $driver
+    }
+  }
+  if {[llength $clocks] == 0} {
+    eco_fail "no falling-edge IQ register found"
+  }
+  # Every load of the old inverters must be one of these registers.
+  foreach inverter $inverters {
+    foreach load [split_net_loads [[$inverter findITerm Y] getNet]] {
+      if {[lsearch -exact $clocks $load] < 0} {
+        eco_fail "clock inverter [$inverter getName] also drives [[$load getInst] getName]"
+      }
+    }
+  }
+  set leaf_nets [lsort -unique [lmap inverter $inverters { [[$inverter findITerm A] getNet] getName }]]
+  foreach inverter $inverters {
+    set out_net [[$inverter findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      $iterm disconnect
+    }
+    [$inverter findITerm A] disconnect
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $out_net
+  }
+  set head_master [[ord::get_db] findMaster $::eco_fall_head_master]
+  set head [odb::dbInst_create $block $head_master eco_fall_clock_head]
+  set branch [odb::dbNet_create $block eco_fall_clock_head_net]
+  $branch setSigType CLOCK
+  $head setLocation {*}[$mux getLocation]
+  $head setPlacementStatus PLACED
+  [$head findITerm A] connect $root
+  [$head findITerm X] connect $branch
+  set inverter_master [[ord::get_db] findMaster $::eco_fall_inverter_master]
+  set part 0
+  foreach cluster [split_net_clusters $clocks 8] {
+    set inverter [odb::dbInst_create $block $inverter_master eco_fall_clock_inv_$part]
+    set net [odb::dbNet_create $block eco_fall_clock_inv_${part}_net]
+    $net setSigType CLOCK
+    lassign [split_net_centre $cluster] x y
+    $inverter setLocation [expr {$x - [$inverter_master getWidth] / 2}] [expr {$y - [$inverter_master getHeight] / 2}]
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $branch
+    [$inverter findITerm Y] connect $net
+    foreach iterm $cluster {
+      $iterm connect $net
+    }
+    incr part
+  }
+  # Leaf buffers, and the buffers above them, left without loads.
+  set removed 0
+  foreach name $leaf_nets {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [split_net_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+      set driver [eco_buffer_driver [lindex [$net getITerms] 0]]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set in_net [[$driver findITerm A] getNet]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      [$driver findITerm A] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $in_net
+    }
+  }
+  puts "eco: [llength $clocks] falling-edge IQ registers on $part inverters from a head buffer at the IQ\
+    multiplexer; [llength $inverters] leaf inverters and $removed leaf buffers removed"
+}
+
 # IQ HOLD DELAY LINES
 # In capture mode the rising-edge IQ registers need about 3 ns of delay after the iq_d pads at the fast corner,
 # and repair_timing -hold inserted none there in the first run of this script (RSZ-0064, 2.9 ns short). Each
@@ -379,6 +600,8 @@ if {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }]
 # The clock relays need the functional timing, so that mode is loaded for them and loaded again before repair.
 eco_iq_fall_direct
 eco_remove_buffer_chains
+eco_clock_pad_buffer
+eco_fall_clock_branch
 eco_load_mode func
 eco_clock_relays
 
@@ -386,11 +609,18 @@ eco_clock_relays
 foreach mode $::eco_modes {
   eco_load_mode $mode
   eco_report "$mode before"
+  # Each pass is repeated once on the wire loads of the nets that it created.
   if {$mode eq "func"} {
     log_cmd repair_design -verbose
+    eco_wire_loads
+    log_cmd repair_design -verbose
+    eco_wire_loads
   }
   if {$mode in $::eco_setup_modes} {
     log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+    eco_wire_loads
+    log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+    eco_wire_loads
   }
   log_cmd repair_timing -hold -hold_margin 0.05 -verbose
   if {$mode eq "capture"} {
@@ -460,6 +690,11 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
+log_cmd detailed_route {*}$route_args
+# The first repair works to a margin of 30% under the rule. The kit's deck, made strict about diodes, found
+# gates inside the output buffer SRAM at ratios of 211 and 255 against 200 in run 9, on nets that
+# check_antennas passed; their diodes come from this margin.
+log_cmd repair_antennas -ratio_margin 30
 log_cmd detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {

@@ -3,8 +3,9 @@
 # capacitance, setup and hold in the functional mode, setup and hold in shift and capture modes, then the
 # functional mode again. Before that, each scan input gets the delay line that its shift group needs
 # (scan_in_delay.tcl), series chains of the flow's repair buffers are removed, the clock pad gets a buffer of
-# its own, the falling-edge IQ registers get a short clock branch and slow register clocks get a relay. Only new and resized cells move, and only the nets whose pins changed or moved lose their wires and are
-# routed again. New and changed nets carry an estimated wire capacitance in place of their extraction (WIRE
+# its own, the falling-edge IQ registers get a short clock branch and slow register clocks get a relay. Only
+# new and resized cells move, and only the nets whose pins changed or moved lose their wires and are routed
+# again. New and changed nets carry an estimated wire capacitance in place of their extraction (WIRE
 # LOADS below), so a second round on the first round's database and its own extraction finds what their wires
 # really cost.
 #
@@ -129,8 +130,9 @@ proc eco_load_mode {mode} {
 # perimeter of its pins' bounding box, scaled for its pin count (a Steiner tree is longer than the half perimeter
 # once a net has more than three pins), at the capacitance per micron of routed signal wire. Run 9 left these
 # nets at their pin loads, and sign-off then found fanout buffers driving 310 to 370 fF that repair had sized
-# for 30 or 40. The estimate is called again after each repair pass, so that the nets that the pass created are
-# sized for their wire in the next. Wire resistance is left out: the estimate is a capacitance only.
+# for 30 or 40. Each repair pass is followed by a fresh load of its mode (REPAIR BY MODE), so that the nets that
+# the pass created or changed are sized for their wire in the next. Wire resistance is left out: the estimate
+# is a capacitance only.
 # The figures come from scripts/wire_cap_fit.tcl on run 10's base database and sign-off's slow extraction of
 # it: median wire capacitance per micron of half perimeter 0.172 fF for nets of two or three pins, 0.189 for
 # four or five, 0.230 for six to nine and 0.272 for ten or more (quartiles about 15% either side), which the
@@ -375,7 +377,9 @@ proc eco_remove_buffer_chains {} {
 # put there for the capture hold of the rising-edge registers only, and capture setup failed by 2.7 ns. Each
 # falling-edge register is therefore taken back onto its pad's net, and delay cells left without loads are
 # removed. Hold repair afterwards delays only the loads that need it.
-proc eco_iq_fall_direct {} {
+# With remove 0 the cells left without loads stay until eco_remove_unloaded, after the last repair: destroyed
+# under the resizer, cells that it had inserted in the same session stopped its next repair_design (ORD-2018).
+proc eco_iq_fall_direct {{remove 1}} {
   set block [ord::get_db_block]
   set moved 0
   set removed 0
@@ -394,7 +398,7 @@ proc eco_iq_fall_direct {} {
     $data disconnect
     $data connect $pad_net
     incr moved
-    while {[llength [$net getBTerms]] == 0 && [llength [split_net_loads $net]] == 0} {
+    while {$remove && [llength [$net getBTerms]] == 0 && [llength [split_net_loads $net]] == 0} {
       set driver [eco_buffer_driver [lindex [$net getITerms] 0]]
       if {$driver eq "NULL" || ![string match {sg13g2_dlygate*} [[$driver getMaster] getName]]
           && ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
@@ -413,6 +417,113 @@ proc eco_iq_fall_direct {} {
     }
   }
   puts "eco: $moved falling-edge IQ registers moved onto their pad nets, $removed delay cells removed"
+}
+
+# Buffers and delay cells whose output drives nothing but antenna diodes, with those diodes, after the last
+# repair; the clock tree's dummy loads (clkload*), whose outputs are open by design, stay.
+proc eco_remove_unloaded {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} {
+        continue
+      }
+      set out_net [[$inst findITerm X] getNet]
+      if {$out_net eq "NULL" || [llength [split_net_loads $out_net]] > 0 || [llength [$out_net getBTerms]] > 0} {
+        continue
+      }
+      foreach iterm [$out_net getITerms] {
+        set other [$iterm getInst]
+        $iterm disconnect
+        if {[string match sg13g2_antenna* [[$other getMaster] getName]]} {
+          odb::dbInst_destroy $other
+        }
+      }
+      odb::dbNet_destroy $out_net
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+    }
+  }
+  puts "eco: $removed buffers and delay cells without loads removed"
+}
+
+# DRIVER BUFFERS
+# Repair_design leaves slew and capacitance violations on nets that keep their extraction: its buffering needs
+# a placement estimate of the net, which this script does not make (RSZ-0075), and a weak gate such as
+# sg13g2_nand3_1 has no larger size. Sign-off's extraction of run 10's first ECO database showed 147 such slew
+# and capacitance violations, among them a nand3_1 driving 199 fF (2.1 ns) on the worst functional path. Each
+# driver of a violating pin therefore takes a buffer at its output pin, which takes the net's wire and loads;
+# pads, ports and clock nets are left out.
+set ::eco_driver_buffer_master sg13g2_buf_8
+
+proc eco_driver_buffers {} {
+  set block [ord::get_db_block]
+  set report $::env(RESULTS_DIR)/eco_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set in [open $report r]
+  set drivers [dict create]
+  set unresolved 0
+  while {[gets $in line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    # The report prints instance names without their escapes; the pin name is the cell's own.
+    set slash [string last / $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+      incr unresolved
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      incr unresolved
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set drivers [$net getName] $other
+      }
+    }
+  }
+  close $in
+  set master [[ord::get_db] findMaster $::eco_driver_buffer_master]
+  set core [$block getCoreArea]
+  set added 0
+  dict for {net_name driver} $drivers {
+    if {[string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    set inst [odb::dbInst_create $block $master eco_driver_buffer_$added]
+    set new_net [odb::dbNet_create $block eco_driver_buffer_${added}_net]
+    lassign [$driver getAvgXY] ok x y
+    if {!$ok} {
+      lassign [split_net_centre [list $driver]] x y
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $new_net
+    incr added
+  }
+  puts "eco: $added driver buffers for slew and capacitance violations ($unresolved violator names unresolved)"
 }
 
 # CLOCK PAD BUFFER
@@ -609,18 +720,22 @@ eco_clock_relays
 foreach mode $::eco_modes {
   eco_load_mode $mode
   eco_report "$mode before"
-  # Each pass is repeated once on the wire loads of the nets that it created.
+  # Each pass is repeated once on a fresh load of the mode. A net that a pass has changed keeps its old
+  # extraction in the timer until then (the extraction loses only the pins that left it, so a buffered driver
+  # still sees the whole wire); the reload drops it and gives the net its estimated wire instead.
   if {$mode eq "func"} {
     log_cmd repair_design -verbose
-    eco_wire_loads
+    eco_load_mode $mode
+    eco_driver_buffers
+    eco_load_mode $mode
     log_cmd repair_design -verbose
-    eco_wire_loads
+    eco_load_mode $mode
   }
   if {$mode in $::eco_setup_modes} {
     log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-    eco_wire_loads
+    eco_load_mode $mode
     log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-    eco_wire_loads
+    eco_load_mode $mode
   }
   log_cmd repair_timing -hold -hold_margin 0.05 -verbose
   if {$mode eq "capture"} {
@@ -628,7 +743,7 @@ foreach mode $::eco_modes {
   }
   eco_report "$mode after"
   if {$mode eq "capture"} {
-    eco_iq_fall_direct
+    eco_iq_fall_direct 0
   }
 }
 
@@ -637,6 +752,8 @@ foreach mode {func bist shift capture} {
   eco_load_mode $mode
   eco_report "$mode final"
 }
+
+eco_remove_unloaded
 
 # LEGALIZE
 # Cells that kept their master stay where they are; new and resized cells take free sites.

@@ -742,8 +742,13 @@ foreach mode $::eco_modes {
     eco_iq_hold_delay
   }
   eco_report "$mode after"
+  # Taken off the hold cells that capture repair put behind their pads, the falling-edge registers leave those
+  # cells lighter and faster: run 10's first ECO database missed capture hold by 0.31 ns at iq_d[3] so. The
+  # rising-edge registers' delay lines are therefore checked again once the mode is loaded afresh.
   if {$mode eq "capture"} {
     eco_iq_fall_direct 0
+    eco_load_mode $mode
+    eco_iq_hold_delay
   }
 }
 

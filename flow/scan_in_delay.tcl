@@ -54,7 +54,13 @@ proc scan_in_delay {} {
     }
     set scan_in [lindex $scan_loads 0]
     lassign [[$scan_in getInst] getLocation] x y
-    set cells [expr {$::scan_in_delay_base + $::scan_in_delay_per_step * $group}]
+    # A chain that starts on a falling-edge flop takes no line: the tester's input changes half a cycle before
+    # that edge. With the line, the half-cycle path missed shift setup in run 10 (-0.043 ns, i_fall[13]).
+    if {[string match {*$_DFF_N_} [[$scan_in getInst] getName]]} {
+      set cells 0
+    } else {
+      set cells [expr {$::scan_in_delay_base + $::scan_in_delay_per_step * $group}]
+    }
     set net [$scan_in getNet]
     for {set index 0} {$index < $cells} {incr index} {
       set name "scan_in_delay_${chain}_$index"

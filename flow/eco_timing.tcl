@@ -723,13 +723,18 @@ foreach mode $::eco_modes {
   # Each pass is repeated once on a fresh load of the mode. A net that a pass has changed keeps its old
   # extraction in the timer until then (the extraction loses only the pins that left it, so a buffered driver
   # still sees the whole wire); the reload drops it and gives the net its estimated wire instead.
-  if {$mode eq "func"} {
+  # The driver buffers and the second repair_design come in the first functional pass only. In the last pass,
+  # after the test modes' hold cells, a second repair_design stopped with ORD-2018 (run 10).
+  if {$mode eq "func" && ![info exists ::eco_func_done]} {
     log_cmd repair_design -verbose
     eco_load_mode $mode
     eco_driver_buffers
     eco_load_mode $mode
     log_cmd repair_design -verbose
     eco_load_mode $mode
+    set ::eco_func_done 1
+  } elseif {$mode eq "func"} {
+    log_cmd repair_design -verbose
   }
   if {$mode in $::eco_setup_modes} {
     log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose

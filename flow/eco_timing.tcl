@@ -419,8 +419,9 @@ proc eco_iq_fall_direct {{remove 1}} {
   puts "eco: $moved falling-edge IQ registers moved onto their pad nets, $removed delay cells removed"
 }
 
-# Buffers and delay cells whose output drives nothing but antenna diodes, with those diodes, after the last
-# repair; the clock tree's dummy loads (clkload*), whose outputs are open by design, stay.
+# Buffers and delay cells whose output net has no other pin, after the last repair. One whose net still holds
+# antenna diodes stays: with such diodes destroyed, repair_antennas stopped with signal 11 (run 10). The clock
+# tree's dummy loads (clkload*), whose outputs are open by design, stay too.
 proc eco_remove_unloaded {} {
   set block [ord::get_db_block]
   set removed 0
@@ -432,16 +433,10 @@ proc eco_remove_unloaded {} {
         continue
       }
       set out_net [[$inst findITerm X] getNet]
-      if {$out_net eq "NULL" || [llength [split_net_loads $out_net]] > 0 || [llength [$out_net getBTerms]] > 0} {
+      if {$out_net eq "NULL" || [llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]] > 0} {
         continue
       }
-      foreach iterm [$out_net getITerms] {
-        set other [$iterm getInst]
-        $iterm disconnect
-        if {[string match sg13g2_antenna* [[$other getMaster] getName]]} {
-          odb::dbInst_destroy $other
-        }
-      }
+      [$inst findITerm X] disconnect
       odb::dbNet_destroy $out_net
       [$inst findITerm A] disconnect
       odb::dbInst_destroy $inst
@@ -818,11 +813,9 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 log_cmd detailed_route {*}$route_args
-# The first repair works to a margin of 30% under the rule. The kit's deck, made strict about diodes, found
-# gates inside the output buffer SRAM at ratios of 211 and 255 against 200 in run 9, on nets that
-# check_antennas passed; their diodes come from this margin.
-log_cmd repair_antennas -ratio_margin 30
-log_cmd detailed_route {*}$route_args
+# A first repair at a margin of 30% under the rule left the gates that the strict deck finds inside the output
+# buffer SRAM as they were (run 10), and once the script had removed cells it stopped with signal 11 in
+# repair_antennas; the repair works to the rule itself.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas

@@ -318,24 +318,37 @@ the same file again, so the port budgets and bounds then see the built tree.
 The flow repairs the functional mode only. After detailed routing, ``make eco`` (``flow/eco_timing.tcl``) reads
 the sign-off modes themselves, on the parasitics that sign-off extracts from the routed database. It first gives
 each chain's scan input its delay line, removes series chains of four or more of the flow's repair buffers (run
-8 had one of 51 buffers, 6.2 ns, on a lane path) and puts a clock relay before registers whose clock slew
+8 had one of 51 buffers, 6.2 ns, on a lane path), puts a buffer at the clock pad's core edge, gives the
+falling-edge IQ registers a clock branch of their own and puts a clock relay before registers whose clock slew
 exceeds 0.18 ns at the slow corner. It then repairs slew, capacitance, setup and hold in the functional mode,
-hold in shift mode, which settles the scan input delay against each group's stagger, setup and hold in capture
-mode, and the functional mode once more, so that a capture-mode hold buffer on a functional path is checked
-against the functional setup and the crossing bounds. Between modes the timer is cleared and the next mode's
-constraints and parasitics are read. Every mode is reported once more at the end.
+setup and hold in shift mode, which settles the scan input delay against each group's stagger, setup and hold in
+capture mode, and the functional mode once more, so that a capture-mode hold buffer on a functional path is
+checked against the functional setup and the crossing bounds. Each repair pass is followed by a fresh load of
+its mode: the timer is cleared and the mode's constraints and parasitics are read again. Every mode is reported
+once more at the end.
 
-Nets that the repair adds or changes carry pin loads only until the next extraction. In run 8 the chain
-removal and the fanout buffers left small buffers driving 200 to 350 fF of unextracted wire, 1.3 to 1.7 ns each
-at sign-off. A placement estimate for these nets stopped the repair commands while the incremental global route
-was running (EST-0104, GRT-0703), so setup is repaired with a margin of 0.1 ns. A second round
-(``make eco2``) repairs the first round's database on its own extraction. The GDS, the hand-off and sign-off
-still read the first round.
+Nets that the repair adds or changes lose their extraction until the next one and carry an estimated wire
+capacitance instead: the half perimeter of their pins times 0.172 fF/um for setup and 0.135 fF/um for hold,
+scaled up by 8% for each pin beyond three, figures that ``scripts/wire_cap_fit.tcl`` measured on sign-off's
+extraction of run 10's base database. With pin loads only (runs 8 and 9) the ECO's fanout buffers drove 200 to
+370 fF of wire that it had not seen, 1.3 to 1.7 ns each at sign-off. The placement estimate itself stopped the
+repair commands while the incremental global route was running (EST-0104, GRT-0703). A driver whose pins still
+break the slew or capacitance limit after repair_design, which cannot buffer a net that keeps its extraction,
+takes a buffer at its output pin. A second round (``make eco2``) repairs the first round's database on its own
+extraction; the GDS, the hand-off and sign-off read the first round.
 
 The falling-edge IQ registers have only 4 ns from the tester's input delay to the falling edge in capture mode.
 Run 8 left five delay cells between each ``iq_d`` pad and both IQ registers, put there for the capture hold of
 the rising-edge registers, and capture setup failed by 2.7 ns. The ECO therefore takes every falling-edge IQ
-register back onto its pad's net, before repair and again after capture hold repair, and removes delay cells
-left without loads. Hold repair left the rising-edge registers about 3 ns short in capture mode without
-inserting a cell (RSZ-0064), so each of them then takes a line of delay cells of its own, one cell at a time
-until its hold slack reaches the margin.
+register back onto its pad's net, before repair and again after capture hold repair; delay cells left without
+loads are removed after the last repair. Hold repair left the rising-edge registers about 3 ns short in capture
+mode without inserting a cell (RSZ-0064), so each of them then takes a line of delay cells of its own, one cell
+at a time until its hold slack reaches the margin; this is checked again on a fresh load once the falling-edge
+registers have left the hold cells, which are then lighter and faster (capture hold -0.31 ns in run 10's first
+ECO).
+
+The clock pad's falling edge is about a nanosecond slower than its rising one at the slow corner, so the
+falling-edge IQ registers arrived 1.41 ns after the mean clock arrival at the port registers in capture mode (run
+9), against 1.2 ns. The ECO feeds them from a head buffer at the IQ multiplexer's output through one inverter for
+each cluster of at most eight, two levels in place of the tree's four and a leaf inverter; they stay in the IQ
+clock domain in every mode. Run 10's first ECO database read 1.130 ns.

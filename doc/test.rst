@@ -74,8 +74,10 @@ flop is kept out of the scan chains, since it drives the scan enable itself.
 The tester may change a scan input at the test clock edge itself (minimum input delay 0, pin timing), and group g
 takes its shift edge about 3.4 + 2.85 g ns after the pad edge at the slow corner (the same timing). Each chain's
 scan input therefore passes a line of the stagger's own delay cells, 4 + 3 g of them (``flow/scan_in_delay.tcl``),
-so that its delay follows the stagger over the corners, and hold repair in shift mode settles the remainder. The
-routed-database ECO adds them to a database that lacks them.
+so that its delay follows the stagger over the corners, and hold repair in shift mode settles the remainder. A
+chain that starts on a falling-edge flop (chain 0, at ``i_fall[13]``) takes no line, since the tester's input
+changes half a cycle before that edge; with the line its half-cycle path missed shift setup by 0.043 ns (run 10).
+The routed-database ECO adds the lines to a database that lacks them.
 
 .. list-table::
    :header-rows: 1

@@ -32,3 +32,11 @@ finish-run9,2026-12-23,c48c697,2,finish (flow extraction),-2.08,-33.3,,,,,
 signoff-spef-run9,2026-12-23,c48c697,2,sign-off timing before ECO (func),-2.943,-153.3,0.007,,,,
 eco-run9,2026-12-23,2ae5f97,2,routed-database ECO (own view),0.101,0.0,0.053,,0,,
 signoff-run9,2026-12-23,2ae5f97,2,full sign-off after ECO (func),-1.777,-35.9,0.049,,0,1528200,
+finish-run10,2026-12-24,c48c697,2,finish (flow extraction),-2.08,-33.3,,,,,
+eco-before-run10,2026-12-24,fbd9c17,2,ECO's view of sign-off's extraction before repair (func),-2.943,-150.9,-0.176,,,,
+eco-run10a,2026-12-24,fbd9c17,2,routed-database ECO A (own view; wire loads),-0.533,-0.533,0.052,,0,,
+signoff-run10a,2026-12-24,fbd9c17,2,full sign-off after ECO A (func setup; capture hold),-0.797,-6.41,-0.313,,0,1527799,
+eco-run10b,2026-12-24,d5621c9,2,routed-database ECO B (stopped with ORD-2018 in the last functional pass),,,,,,,
+eco-run10c,2026-12-24,228d021,2,routed-database ECO C (stopped with signal 11 in repair_antennas),,,,,,,
+eco-run10,2026-12-24,949be21,2,routed-database ECO (own view; driver buffers; reloads),0.101,0.0,0.052,,0,,
+signoff-run10,2026-12-24,949be21,2,full sign-off after the ECO (func setup; worst hold),-0.604,-6.24,0.048,,0,1530495,

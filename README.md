@@ -8,40 +8,44 @@ two-port 256x32 SRAMs and 65 pads.
 
 ![routed layout](runs/img/routed.png)
 
-The picture is the routed chip of run 9 after the routed-database ECO (`runs/run9.rst`, ECO at commit 2ae5f97,
+The picture is the routed chip of run 10 after the routed-database ECO (`runs/run10.rst`, ECO at commit 949be21,
 RTL of 7816ce8): the pad ring, the eight SRAMs in their four tiers and the standard cells, filler cells hidden.
 
 ## Status
 
-The design is **not signed off**. Run 9 rebuilt the chip from a clean build folder, ran the routed-database ECO
-and then `signoff run signoff/mpc.toml` in every check group on the ECO database (`build/signoff/mpc`):
-`SIGNOFF FAIL`, 21 groups pass, DRC and LVS on the finished GDS among them. Setup misses by 1.777 ns in func and
-bist and by 0.512 ns in shift; capture and hold are met in every mode. Every miss stands in `signoff/pending`. The
-RTL is frozen at commit 7816ce8; later RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. Run 10 rebuilt the chip from a clean build folder, ran the routed-database ECO
+and then `signoff run signoff/mpc.toml --record` in every check group on the ECO database (`build/signoff/mpc`):
+`SIGNOFF FAIL`, 25 groups pass, DRC and LVS on the finished GDS among them. Setup misses by 0.604 ns in func and
+bist; shift, capture and hold are met in every mode, and capture port skew passes. The clocks and record groups
+failed only on two pending rows that no longer fail (port skew and record), which are now removed; that verdict
+was not run again after the removal. Every miss stands in `signoff/pending`. `runs/signoff.csv` is written by
+that sign-off run (`--record`). The RTL is frozen at commit 7816ce8; later RTL changes need a reason from a
+report, a review or a failing test.
 
-Figures below come from run 9 (flow at c48c697, ECO at 2ae5f97) unless the row says otherwise.
+Figures below come from run 10 (flow at c48c697, ECO at 949be21) unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 138.24 MHz (7.2338 ns), WNS >= 0 | -1.777 ns (TNS -35.9 ns, 105 endpoints), lane 1 ladder CMAC to ladder write data through ECO fanout buffers; -2.943 ns before the ECO | sign-off, run 9 |
-| shift at 25 MHz | WNS >= 0 | -0.512 ns, `iq_d[0]` to the falling-edge `i_fall[13]` scan input | sign-off, run 9 |
-| capture at the test clock | WNS >= 0 | +2.363 ns (run 8: -2.689 ns) | sign-off, run 9 |
-| hold, every corner | >= 0 | met in every mode, worst +0.049 ns (func, fast) | sign-off, run 9 |
-| slew, capacitance | Liberty's limits | 83 slew and 80 capacitance pins over at the slow corner | sign-off electrical, run 9 |
-| port skew, capture | <= 1.2 ns | 1.406 ns at the test clock (18 of 88 port registers over) | sign-off clocks, run 9 |
-| busiest sample period | <= 240 cycles | 232 cycles | sign-off bench, run 9 |
-| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles (512 at some iq_clk phases) | sign-off bench, run 9 |
-| scan | 16 chains, <= 30% of flops per edge, lengths within 5% | chains 564 to 581 (3.0%), edges 24.6 to 25.3% | `make check-scan` on run 9's ECO database |
-| scan flush | every chain shifts | all 16 chains, stagger 0, 2.01, 4.02, 6.03 ns | `scripts/scan_flush.py`, run 9 ECO netlist |
-| four-state reset | no unknown control output | none | `scripts/xcheck.py`, run 9 ECO netlist |
-| equivalence, structure, crossings | clean | pass | sign-off, run 9 |
-| power, functional workload | estimate 40 to 60 mW | 201.4 mW at the typical corner | sign-off power, run 9 |
-| power, shift workload at 25 MHz | | 62.8 mW | `signoff/mpc-shift.toml`, run 9 |
-| static IR drop | <= 1.6% per rail | functional 1.29%, shift 0.32% | sign-off ir, run 9 |
-| current density | <= 70% of the technology limit | not measured on run 9 (run 7: 91.8%) | `scripts/current_density.py` |
-| antennas | ratio <= 200 | sign-off passes; the strict deck finds four gates inside the output buffer SRAM at 254.8 and 210.6 | strict antenna deck on run 9's base GDS |
-| DRC and LVS | clean on the final GDS | pass | sign-off, run 9 |
-| bench coverage | 90% of lines and branches | pass | sign-off coverage, run 9 |
+| core clock, slow corner | 138.24 MHz (7.2338 ns), WNS >= 0 | -0.604 ns (TNS -6.24 ns, 74 endpoints), lane 1 accumulator select to ladder CMAC accumulator through ECO buffers whose routed wire exceeds their estimate; run 9: -1.777 ns | sign-off, run 10 |
+| shift at 25 MHz | WNS >= 0 | +0.905 ns (run 9: -0.512 ns) | sign-off, run 10 |
+| capture at the test clock | WNS >= 0 | +2.246 ns | sign-off, run 10 |
+| hold, every corner | >= 0 | met in every mode and corner, worst +0.048 ns (capture, fast) | sign-off, run 10 |
+| slew, capacitance | Liberty's limits | 8 slew and 10 capacitance pins over at the slow corner (run 9: 83 and 80) | sign-off electrical, run 10 |
+| port skew | <= 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | met: 1.126 ns in capture mode against 1.2 ns (run 9: 1.406 ns) | sign-off clocks, run 10 |
+| clock trees, capture mode | | insertion 2.98 to 3.68 ns slow, 1.43 to 1.87 ns fast; shift group means 0.182 ns apart slow, 0.086 ns fast | `scripts/clock_report.tcl`, run 10 |
+| busiest sample period | <= 240 cycles | 232 cycles | sign-off bench, run 10 |
+| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles (512 at some iq_clk phases) | sign-off bench, run 10 |
+| scan | 16 chains, <= 30% of flops per edge, lengths within 5% | chains 564 to 581 (3.0%), edges 24.6 to 25.3% | `make check-scan` on run 10's ECO database |
+| scan flush | every chain shifts | all 16 chains, stagger 0, 2.01, 4.02, 6.03 ns | `scripts/scan_flush.py`, run 10 ECO netlist |
+| four-state reset | no unknown control output | none | `scripts/xcheck.py`, run 10 ECO netlist |
+| equivalence, structure, crossings | clean | pass | sign-off, run 10 |
+| power, functional workload | estimate 40 to 60 mW | 201.6 mW at the typical corner | sign-off power, run 10 |
+| power, shift workload at 25 MHz | | 62.9 mW | `signoff/mpc-shift.toml`, run 10 |
+| static IR drop | <= 1.6% per rail | functional 1.29%, shift 0.32% | sign-off ir, run 10 |
+| current density | <= 70% of the technology limit | functional 104.3% on a VSS Metal1 rail beside the core ring; shift 25.4% | `scripts/current_density.py`, run 10 |
+| antennas | ratio <= 200 | sign-off passes; the strict deck finds four gates inside the output buffer SRAM at 254.8 and 210.6, and two standard-cell gates at 200.5 | strict antenna deck on run 10's finished GDS |
+| DRC and LVS | clean on the final GDS | pass | sign-off, run 10 |
+| bench coverage | 90% of lines and branches | pass | sign-off coverage, run 10 |
 
 Flat timing across a hierarchy does not apply while the chip has one level.
 
@@ -49,29 +53,37 @@ Flat timing across a hierarchy does not apply while the chip has one level.
 
 Closed in this revision:
 
-- the whole sign-off run on the ECO database, with DRC and LVS on the finished GDS, and the shift configuration's
-  power and IR (run 9)
-- capture setup: the falling-edge IQ registers hang on their pads again, the ECO's IQ step
-- crossings: the iq_d exceptions name the pads' core-side pins, so iq_d stays a synchronous input
-- bench assertions or written proofs for every same-clock exception (constraints note, Exceptions)
-- RTL freeze at 7816ce8
+- capture-mode port skew: a clock pad buffer and a clock branch of their own for the falling-edge IQ registers
+  took it from 1.406 ns to 1.126 ns (bound 1.2 ns)
+- the ECO sees the wire of the nets that it changes (a capacitance fitted on sign-off's extraction by
+  `scripts/wire_cap_fit.tcl`), reloads each mode after every repair pass, and buffers drivers that break the slew
+  or capacitance limit; functional setup went from -1.777 ns (run 9) to -0.604 ns, and slew and capacitance misses from 83 and 80 pins to 8 and 10
+- shift setup at the falling-edge first flop of chain 0, which now takes no scan input delay line
+- current density and the clock report measured on the final database; `runs/signoff.csv` written by a sign-off
+  run with `--record`
 
 Open, each in `signoff/pending` where sign-off reports it:
 
-- setup: -1.777 ns in func and bist through ECO fanout buffers sized without their wire, and -0.512 ns in shift
-  behind the ECO's shift hold cells, which its two-corner session over-repairs (run 9 record)
-- 83 slew and 80 capacitance pins over, from the same nets; capture port skew 1.406 ns against 1.2 ns
-- the second ECO round stops with ORD-2018; the placement estimate for changed nets stops repair under the
-  incremental global route (EST-0104, GRT-0703)
-- the strict antenna deck finds four gates inside the output buffer SRAM over the ratio; no diodes stand beside
-  the SRAM inputs yet
-- current density and the clock report are not measured on run 9
+- setup: -0.604 ns in func and bist (74 endpoints), through ECO buffers whose routed wire exceeds the ECO's
+  half-perimeter estimate (`sg13g2_buf_1` driving 200 to 300 fF); a second ECO round on the ECO database's own
+  extraction (`make eco2`), and ECO buffers no smaller than `sg13g2_buf_2`, are the next steps
+- 8 slew and 10 capacitance pins over at the slow corner, on the same kind of buffer
+- current density: 104.3% of the technology limit on a VSS Metal1 rail beside the core ring (70% allowed); the
+  rails take their current from the ring through the stacks at their ends, and the grid is to feed them from the
+  straps only, which needs the flow run again from the floorplan
+- the strict antenna deck finds four gates inside the output buffer SRAM at 254.8 and 210.6, and two
+  standard-cell gates at 200.5; no diodes stand beside the SRAM inputs yet
+- the ECO's two-corner session reads shift mode about 2.3 ns worse for setup and 0.7 ns worse for hold than
+  sign-off does one corner at a time (generated group clocks)
+- the second ECO round has not been run with the current script; in run 10 a repeated repair_design after the
+  test modes' hold repair stopped with ORD-2018, and repair_antennas stopped with signal 11 once antenna diodes
+  had been removed (run 10 record)
 - the locked top layer counts the pad ports' bond pads, which the kit draws on TopMetal2; this misstates the
   requirement for a padded chip
 - the flow's clock-tree repair builds long series chains of buffers, which only the ECO removes
 - supply pad instance names do not follow the sides they sit on; simultaneous switching of the east outputs is
   not analysed (review finding R14); four mutants survive (`doc/verification.rst`)
-- `runs/signoff.csv` waits for the first sign-off run made with `--record`
+- the routed picture shows cells and supplies but not the signal wires
 
 ## Tools
 
@@ -108,7 +120,7 @@ SPEF and SDC to `build/handoff`.
 | `tests/unit/` | unit testbenches of the lane, sequencer, ports and test units |
 | `constraints/` | SDC by clock and interface, one entry file per mode |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks: pad ring, floorplan, power grid, scan, SRAM clocks, tree balance, supply ECO |
-| `scripts/` | floorplan and scan checks, clock report, scan flush, four-state check, current density, GDS finishing, layout picture |
+| `scripts/` | floorplan and scan checks, clock report, scan flush, four-state check, current density, wire capacitance fit, GDS finishing, layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review, model notes |
 | `runs/` | table of runs, records of the runs that decided something, pictures |

@@ -235,3 +235,6 @@ if {[dict size $offences] == 0 && $total > 0} {
   pass "signal and clock wiring stays on Metal1 to Metal5"
 }
 puts "ROUTE LAYER CHECK [expr {$failures == 0 ? {PASS} : {FAIL}}]"
+if {$failures > 0} {
+  exit 1
+}

@@ -3,7 +3,6 @@
   "files": [
     "rtl/mpc_pkg.sv",
     "rtl/mpc_sync.sv",
-    "rtl/mpc_clk_gate.sv",
     "rtl/mpc_clk_mux.sv",
     "rtl/mpc_clk_delay.sv",
     "rtl/mpc_scan_mux.sv",

@@ -299,11 +299,13 @@ Not covered
   drives every ``out_d`` pad from the tied-off scan output in test mode. In the netlist the flops carry scan data
   during shift. No pad therefore shows the stagger in a mode that the specification defines. The test-control
   unit test with timed cells covers it, and the scan flush on the netlist below.
-- Four of the fifty drawn mutants survive (``signoff run --only mutants`` on the RTL of commit 7816ce8 with the
-  tones run and the delay model). ``stagger_select`` stuck at 0 and an inverted input of the second stagger step
-  change the group clocks in shift mode only, and the test-control unit test fails on both. The E-bank read
-  enable of lane 1 and the output buffer's read enable stuck at 1 add reads on port A. The intended read replaces
-  their data before it is used, so no pad changes. Both hold MEN high across a ``BIST_EN`` change, which the
-  MEN-quiet assertion of the wrapper reports in ``test=bist``, but mutant runs are built without assertions.
+- ``stagger_select`` stuck at 0 and an inverted input of the second stagger step change the group clocks in
+  shift mode only. On the RTL no pad shows the group clocks in any mode, so no chip bench can catch them, and
+  sign-off's mutants run flattens the chip, so the test-control unit test cannot stand in as an extra bench.
+  The unit test fails on both. The E-bank read enable of lane 1 and the output buffer's read enable stuck at 1
+  add reads on port A and hold MEN high across a ``BIST_EN`` change. The SRAM model loaded for every bench run
+  (``tb/sram_2p_checked.v``, the kit's behavioural core with the datasheet's rule checked at its pins) reports
+  a MEN that is high at the last edge of a port clock before a ``BIST_EN`` change or at the first edge after
+  it, so these two no longer rest on the wrapper's assertion, which mutant runs leave out.
 - Board timing is modelled at the extreme delays only. Output timing against the 26 ns budget is left to static
   timing.

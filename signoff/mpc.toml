@@ -3,9 +3,11 @@ design = "design.json"
 patience = 4
 
 # The stagger delay gates carry their slow-corner delay in simulation, so that a group clock that takes the
-# delay line outside shift mode arrives late and the functional runs fail.
+# delay line outside shift mode arrives late and the functional runs fail. The SRAM keeps the kit's behaviour
+# and reports a MEN that is high next to a BIST_EN change, which mutant runs cannot see through the wrapper's
+# assertion.
 [sim]
-models = ["tb/sg13g2_dlygate4sd3_1.v"]
+models = ["tb/sg13g2_dlygate4sd3_1.v", "tb/sram_2p_checked.v"]
 
 # The flow variant whose database is judged: "eco" after the routed-database ECO, which reads its parasitics
 # from "base". A second round reads them from "eco" and writes "eco2".

@@ -7,7 +7,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODEL := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 SRAM_CORE := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 IVERILOG := iverilog -g2012 -DFUNCTIONAL
-OWN := mpc_sync mpc_clk_gate mpc_clk_mux mpc_scan_mux mpc_clk_delay mpc_sram_2p mpc_mbist mpc_test_ctrl
+OWN := mpc_sync mpc_clk_mux mpc_scan_mux mpc_clk_delay mpc_sram_2p mpc_mbist mpc_test_ctrl
 CHIP_FILES := $(RTL)/mpc_pkg.sv $(filter-out $(RTL)/mpc_pkg.sv,$(wildcard $(RTL)/*.sv))
 LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \

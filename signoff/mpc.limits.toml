@@ -1,12 +1,14 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 58000                      # twice the planned 29,000
+cells = 160000                     # twice the trial synthesis at two lanes (about 80,000)
 
 [limits]
 ir_drop_pct = 1.6                  # 2% at 1.25 times the heavier workload; drop is linear in load
 
 [routing]
-top_layer = "Metal5"
+# Pad connections may use TopMetal1 and TopMetal2, and every pad port is a TopMetal2 bond pad.
+# Signal wiring on Metal1 to Metal5 is held by the project's own check of the routed database.
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -104,3 +106,7 @@ max = 240
 [[goal]]
 figure = "bench_latency_cycles"    # FIGURE latency_cycles: west pad to east pad, in core cycles
 max = 960
+
+[[goal]]
+figure = "die_area_um2"            # 53% of run 10's 2.30 mm2 of cells and macros is a 2,084 um core, 2,846 um die; 2.5% for closure's cells
+max = 8300000.0

@@ -14,7 +14,8 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUI
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: ci place-repair synth floorplan place cts route final eco eco2 gds ci-place check-floorplan test-check-floorplan \
-  check-scan test-check-scan handoff signoff own-checks test-check-gds \
+  check-scan test-check-scan handoff signoff own-checks test-check-gds check-route-layers test-check-route-layers \
+  utilization pinout check-pinout \
   cell-counts placed-image clean-flow
 
 # FLOW STAGES
@@ -32,10 +33,11 @@ final:
 # the GDS.
 # $(1): the variant repaired, $(2): the variant written
 define eco_round
-	signoff run signoff/mpc.toml -D variant=$(1) --only parasitics -j $(NUM_CORES) --out build/$(2)/parasitics
+	signoff run signoff/mpc.toml -D variant=$(1) -D flow=$(FLOW_BUILD) --only parasitics -j $(NUM_CORES) \
+	  --out $(FLOW_BUILD)/parasitics/$(2)
 	mkdir -p $(RESULTS_ROOT)/$(2)
 	cd $(RESULTS_ROOT)/$(1) && cp 6_1_fill.sdc scan_chains.txt sram_clocks.txt $(RESULTS_ROOT)/$(2)/
-	env ECO_IN_ODB=$(RESULTS_ROOT)/$(1)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/$(2)/parasitics/parasitics \
+	env ECO_IN_ODB=$(RESULTS_ROOT)/$(1)/6_final.odb ECO_SPEF_DIR=$(FLOW_BUILD)/parasitics/$(2)/parasitics \
 	  $(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(RESULTS_ROOT)/$(2)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(2) do-6_report
@@ -75,8 +77,9 @@ handoff: gds
 # SIGN-OFF AND THE PROJECT'S OWN CHECKS
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 signoff: gds
-	signoff run signoff/mpc.toml -j $(NUM_CORES) --out build/signoff/mpc
-	signoff run signoff/mpc-shift.toml --only power,ir -j $(NUM_CORES) --out build/signoff/mpc-shift
+	signoff run signoff/mpc.toml -D flow=$(FLOW_BUILD) -j $(NUM_CORES) --out build/signoff/mpc
+	signoff run signoff/mpc-shift.toml -D flow=$(FLOW_BUILD) --only power,ir -j $(NUM_CORES) \
+	  --out build/signoff/mpc-shift
 	$(MAKE) own-checks
 
 own-checks:
@@ -92,10 +95,44 @@ own-checks:
 	$(PYTHON_EXE) scripts/current_density.py --ir build/signoff/mpc-shift/ir --db $(FINAL_ODB) \
 	  --work build/current_density/mpc-shift
 	$(PYTHON_EXE) scripts/current_density.py --self-test
+	$(MAKE) check-route-layers ODB=$(FINAL_ODB)
+	$(MAKE) test-check-route-layers ODB=$(FINAL_ODB)
+	$(MAKE) utilization ODB=$(FINAL_ODB)
+	$(MAKE) check-pinout ODB=$(FINAL_ODB)
+	bash tests/pinout/run.sh $(FINAL_ODB)
 	for corner in slow fast; do \
 	  env CLOCK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    CHECK_SDC=$(CURDIR)/constraints/capture.sdc $(OPENROAD) $(CURDIR)/scripts/clock_report.tcl || exit 1; \
 	done
+
+# ROUTING LAYERS
+# Signal and clock wiring stays on Metal1 to Metal5; only the pad cells' own pins reach the top metals.
+check-route-layers:
+	env CHECK_ODB=$(ODB) $(OPENROAD) $(CURDIR)/scripts/check_route_layers.tcl > $(basename $(ODB)).layers.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|ROUTE)' $(basename $(ODB)).layers.log; \
+	  test $$status -eq 0 && grep -q '^ROUTE LAYER CHECK PASS' $(basename $(ODB)).layers.log
+
+# The check must reject a database with one signal net lifted onto TopMetal1 through TopVia1.
+test-check-route-layers:
+	env CHECK_ODB=$(ODB) SPOILED_ODB=$(FLOW_BUILD)/spoiled_layers.odb \
+	  $(OPENROAD) $(CURDIR)/tests/flow/spoil_route_layers.tcl
+	! $(MAKE) --no-print-directory check-route-layers ODB=$(FLOW_BUILD)/spoiled_layers.odb
+
+# UTILIZATION
+# Standard-cell and macro area over core area at placement and on the final database, against the
+# specification's 53% within one point. The check must reject the same databases against a target of 60%.
+utilization:
+	env PLACE_ODB=$(FLOW_RESULTS)/3_place.odb FINAL_ODB=$(ODB) $(OPENROAD) $(CURDIR)/scripts/utilization.tcl
+	! env PLACE_ODB=$(FLOW_RESULTS)/3_place.odb FINAL_ODB=$(ODB) UTIL_TARGET=60 \
+	  $(OPENROAD) $(CURDIR)/scripts/utilization.tcl > $(basename $(ODB)).util60.log 2>&1
+
+# PINOUT
+# doc/pinout.rst is generated from the final database (pinout) and compared with it (check-pinout).
+pinout:
+	openroad -python -exit scripts/pinout.py --db $(FINAL_ODB) --doc doc/pinout.rst
+
+check-pinout:
+	openroad -python -exit scripts/pinout.py --db $(ODB) --doc doc/pinout.rst --check
 
 # SETUP REPAIR OF THE PLACED DESIGN, A MEASUREMENT STAGE
 place-repair:

@@ -10,14 +10,16 @@ patience = 4
 models = ["tb/sg13g2_dlygate4sd3_1.v", "tb/sram_2p_checked.v"]
 
 # The flow variant whose database is judged: "eco" after the routed-database ECO, which reads its parasitics
-# from "base". A second round reads them from "eco" and writes "eco2".
+# from "base". A second round reads them from "eco" and writes "eco2". The flow's work folder is build/flow
+# unless make is given another.
 [vars]
 variant = "eco"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/mpc_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/mpc_chip/$variant/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mpc_chip/$variant/mpc_chip.gds"
+synth = "$flow/results/ihp-sg13g2/mpc_chip/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/mpc_chip/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/mpc_chip/$variant/mpc_chip.gds"
 
 # CORNERS
 # The pad ring is timed with the kit's pad Liberty at the matching core supply.

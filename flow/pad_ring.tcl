@@ -36,7 +36,7 @@ set pad_order(IO_SOUTH) {
 
 # PADS BY PORT AND SUPPLY
 # A signal pad is found through the top port on its pad pin, a supply pad by
-# its master, in the order of the instance names.
+# its master and the side in its instance name.
 set block [ord::get_db_block]
 set supply_of_master {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
 foreach supply [dict values $supply_of_master] {
@@ -79,11 +79,13 @@ foreach row {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
   for {set index 0} {$index < $count} {incr index} {
     set name [lindex $names $index]
     if {[info exists supply_pads($name)]} {
-      set inst [lindex $supply_pads($name) 0]
-      set supply_pads($name) [lrange $supply_pads($name) 1 end]
-      if {$inst eq ""} {
-        utl::error FLW 112 "Row $row wants one $name pad more than the netlist holds."
+      set side [string tolower [string range $row 3 end]]
+      set position [lsearch -glob [lmap pad $supply_pads($name) {$pad getName}] "*_${side}_*"]
+      if {$position < 0} {
+        utl::error FLW 112 "Row $row wants one $name pad more than the netlist names for the $side side."
       }
+      set inst [lindex $supply_pads($name) $position]
+      set supply_pads($name) [lreplace $supply_pads($name) $position $position]
     } elseif {[info exists signal_pad($name)]} {
       set inst $signal_pad($name)
       unset signal_pad($name)

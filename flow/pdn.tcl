@@ -12,7 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $::env(PDN_RING_WIDTH) -spacings 2.0 \
   -core_offsets 4.5 -connect_to_pads
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# The rails end short of the ring and draw their current from the straps only. Joined to the ring, a VSS
+# rail beside its east edge carried 104% of Metal1's current limit in run 10 (functional workload).
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # Each TopMetal1 strap reaches the Metal1 rails through a stack of Via1 to TopVia1 whose cut count its width
 # sets, and those stacks dominate the path into the rails. At a 75.6 um pitch the ring's wider stacks fed the
 # rails for several pitches inward, and a rail segment next to the ring carried 92% of Metal1's current limit

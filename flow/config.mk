@@ -18,7 +18,8 @@ export LANES ?= 2
 export VERILOG_TOP_PARAMS ?= LANES $(LANES)
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
-export DONT_USE_CELLS = sg13g2_IOPad*
+# The weakest buffer is left out: in run 10 sg13g2_buf_1 cells drove 200 to 300 fF of routed wire (1.4 ns).
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_buf_1
 
 # MACROS AND PADS
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
@@ -30,7 +31,8 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 export CORE_UTILIZATION_TARGET ?= 53
-export CELL_AREA_GROWTH ?= 1.25
+# Run 10 grew the cells 1.47 times from synthesis (buffers removed) to the final database.
+export CELL_AREA_GROWTH ?= 1.47
 export CORE_TO_PAD_GAP = 60
 export PADS_PER_SIDE = 21
 export PAD_GAP_MIN = 1
@@ -55,12 +57,17 @@ export SRAM
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY ?= 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
-# Timing-driven placement aborts in its rebuffering (sta::RequiredCmp) on this
-# design, so repair_design after placement does the buffering.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven, with the out_clk source net held while the placer runs (pre_global_place.tcl).
+export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 # Chains are stitched by location after global placement (scan.tcl).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+
+# Drivers keep a fifth of their slew and capacitance limits in hand, since sign-off's extraction of run 10
+# gave routed nets more load than the flow's estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
@@ -70,12 +77,22 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 0.05
-# Global-route estimates read setup 1.1 ns better than extraction did in run 7, so repair aims above zero.
-export SETUP_SLACK_MARGIN ?= 0.2
+# With the fitted layer RC, the global-route estimate of run 10's base database read setup 0.13 ns kinder than
+# sign-off's extraction on average over its 118 failing endpoints (standard deviation 0.49 ns). Repair aims at
+# the mean error and half the spread above zero (RC correlation run record).
+export SETUP_SLACK_MARGIN ?= 0.35
+
+# WIRE RC
+# Per-layer resistance and capacitance fitted to sign-off's extraction of run 10's base database
+# (scripts/layer_rc_fit.tcl), in place of the platform's figures, for every estimate the flow makes.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # ROUTING
-# Fill cells only. The kit lists decoupling cells among its fill cells; this flow leaves them out.
+# Decoupling cells take the free sites before detailed routing (decap.tcl), fill cells what is left after it.
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

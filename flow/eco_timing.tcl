@@ -23,6 +23,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO_IN_ODB)
 source $::env(FLOW_DIR_PROJECT)/split_net.tcl
+source $::env(FLOW_DIR_PROJECT)/buffer_chains.tcl
 
 set ::eco_constraints [file normalize $::env(FLOW_DIR_PROJECT)/../constraints]
 set ::eco_spef [dict create slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef \
@@ -108,7 +109,7 @@ proc eco_load_mode {mode} {
   set ::eco_loaded 1
   read_sdc $::eco_constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
@@ -269,108 +270,6 @@ proc eco_clock_relays {} {
   puts "eco: $relays clock relays"
 }
 
-# BUFFER CHAINS
-# The flow's setup repair can leave long series of buffers on one branch of a net (run 8: one of 51 and one of
-# 28 after the clock tree stage, 6.2 ns on a lane path that then failed by 1.2 ns at global route). A chain of
-# at least this many repair buffers, each driving the next alone, is removed before the functional repair,
-# which then buffers the path again where it needs to.
-set ::eco_chain_min [expr {[info exists ::env(ECO_CHAIN_MIN)] ? $::env(ECO_CHAIN_MIN) : 4}]
-
-proc eco_buffer_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return NULL
-  }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return NULL
-}
-
-proc eco_is_repair_buffer {inst} {
-  return [expr {[string match rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
-}
-
-proc eco_remove_buffer_chains {} {
-  set block [ord::get_db_block]
-  set previous [dict create]
-  foreach inst [$block getInsts] {
-    if {![eco_is_repair_buffer $inst]} {
-      continue
-    }
-    set driver [eco_buffer_driver [$inst findITerm A]]
-    if {$driver ne "NULL" && [eco_is_repair_buffer $driver]
-        && [llength [[[$driver findITerm X] getNet] getITerms]] == 2} {
-      dict set previous [$inst getName] [$driver getName]
-    }
-  }
-  set remove [dict create]
-
-  dict for {name driver} $previous {
-    set chain [list $name]
-    while {[dict exists $previous [lindex $chain end]]} {
-      lappend chain [dict get $previous [lindex $chain end]]
-    }
-    if {[llength $chain] >= $::eco_chain_min} {
-      foreach buffer $chain {
-        dict set remove $buffer 1
-      }
-    }
-  }
-  set names [dict keys $remove]
-  # Each chain is taken out by hand: its last buffer's loads join the first buffer's input net, and the
-  # buffers and the nets between them are deleted. remove_buffers merges the nets' wires instead, which the
-  # incremental global router cannot follow (GRT-0703 in run 8's ECO).
-  set removed 0
-  foreach name $names {
-    set head [$block findInst $name]
-    if {$head eq "NULL"} {
-      # taken out already, with the chain that it belonged to
-      continue
-    }
-    set driver [eco_buffer_driver [$head findITerm A]]
-    if {$driver ne "NULL" && [dict exists $remove [$driver getName]]} {
-      continue
-    }
-    set in_net [[$head findITerm A] getNet]
-    set chain [list $head]
-    while 1 {
-      set out_net [[[lindex $chain end] findITerm X] getNet]
-      set loads [lsearch -all -inline -not -exact [$out_net getITerms] [[lindex $chain end] findITerm X]]
-      if {[llength $loads] == 1 && [dict exists $remove [[[lindex $loads 0] getInst] getName]]} {
-        lappend chain [[lindex $loads 0] getInst]
-      } else {
-        break
-      }
-    }
-    if {[llength [$out_net getBTerms]] > 0} {
-      continue
-    }
-    set nets {}
-    foreach buffer $chain {
-      lappend nets [[$buffer findITerm X] getNet]
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-    }
-    foreach buffer $chain {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm X] disconnect
-      odb::dbInst_destroy $buffer
-      incr removed
-    }
-    foreach net $nets {
-      odb::dbNet_destroy $net
-    }
-    foreach iterm $loads {
-      $iterm connect $in_net
-    }
-  }
-  puts "eco: $removed repair buffers in series chains of $::eco_chain_min or more removed"
-}
-
 # FALLING-EDGE IQ INPUTS
 # In capture mode the falling-edge IQ registers have the tester's budget of 4 ns from the iq_d pads, and they
 # have hold to spare in every mode. Run 8's ECO left five delay cells between each pad and both IQ registers,
@@ -399,7 +298,7 @@ proc eco_iq_fall_direct {{remove 1}} {
     $data connect $pad_net
     incr moved
     while {$remove && [llength [$net getBTerms]] == 0 && [llength [split_net_loads $net]] == 0} {
-      set driver [eco_buffer_driver [lindex [$net getITerms] 0]]
+      set driver [buffer_driver [lindex [$net getITerms] 0]]
       if {$driver eq "NULL" || ![string match {sg13g2_dlygate*} [[$driver getMaster] getName]]
           && ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
         break
@@ -567,14 +466,14 @@ proc eco_fall_clock_branch {} {
     if {![string match {u_core.u_iq_port.*$_DFF_N_} [$inst getName]]} {
       continue
     }
-    set driver [eco_buffer_driver [$inst findITerm CLK]]
+    set driver [buffer_driver [$inst findITerm CLK]]
     if {$driver eq "NULL" || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
       eco_fail "falling-edge register [$inst getName] has no clock inverter"
     }
     # The inverter's input must lie on the IQ tree, through buffers only.
     set net [[$driver findITerm A] getNet]
     for {set depth 0} {$depth < 16 && [$net getName] ne [$root getName]} {incr depth} {
-      set up [eco_buffer_driver [lindex [split_net_loads $net] 0]]
+      set up [buffer_driver [lindex [split_net_loads $net] 0]]
       if {$up eq "NULL" || ![string match sg13g2_buf_* [[$up getMaster] getName]]} {
         eco_fail "clock inverter [$driver getName] is not on the IQ tree"
       }
@@ -638,7 +537,7 @@ proc eco_fall_clock_branch {} {
   foreach name $leaf_nets {
     set net [$block findNet $name]
     while {$net ne "NULL" && [llength [split_net_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
-      set driver [eco_buffer_driver [lindex [$net getITerms] 0]]
+      set driver [buffer_driver [lindex [$net getITerms] 0]]
       if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
         break
       }
@@ -705,7 +604,7 @@ if {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }]
 # STRUCTURAL EDITS
 # The clock relays need the functional timing, so that mode is loaded for them and loaded again before repair.
 eco_iq_fall_direct
-eco_remove_buffer_chains
+remove_buffer_chains
 eco_clock_pad_buffer
 eco_fall_clock_branch
 eco_load_mode func
@@ -789,7 +688,9 @@ log_cmd detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+
+# The decap cells went with the fill, and take the free sites again before the router runs.
+source $::env(FLOW_DIR_PROJECT)/decap.tcl
 
 # REROUTE
 set signatures_after [eco_net_signatures $block]

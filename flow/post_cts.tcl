@@ -38,6 +38,12 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+
+# Series chains of repair buffers are taken out and the paths repaired once more (buffer_chains.tcl).
+source $::env(FLOW_DIR_PROJECT)/buffer_chains.tcl
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing_helper
 detailed_placement
 global_connect
 check_placement -verbose

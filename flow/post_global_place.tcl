@@ -1,3 +1,6 @@
+# Released from the hold that pre_global_place.tcl puts on it for timing-driven placement.
+unset_dont_touch [get_nets out_clk_core]
+
 # Chains are stitched by location once the cells have places, then every new cell joins the supplies.
 source $::env(FLOW_DIR_PROJECT)/scan.tcl
 scan_stitch

@@ -96,7 +96,11 @@ plusargs in ``design.json``.
      - medium
      - Pad-ring supply pairs stand next to the east corners, and the east outputs change in three groups of six
        on the three core cycles after the ``out_clk`` edge.
-     - pinout; listed as a risk, since simultaneous switching is not analysed
+     - pinout; an estimate in the integration notes from the pad's Liberty edges into 10 pF and an assumed 5 nH
+       per supply pad gives, at the fast corner, 0.28 V of ground bounce with both ``IOVSS`` pads and 0.55 V with
+       one, against an assumed 0.8 V input low level, and 0.47 V of droop on ``out_clk`` while it is high. Open,
+       because the specification gives neither the DSP's input levels nor the package inductance, and no circuit
+       simulation has been run
    * - S1
      - ``test_se`` is held by case analysis in every timing mode, so its network is never timed, and group 3 can
        see the new ``test_se`` before its last shift edge.

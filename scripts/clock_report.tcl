@@ -25,6 +25,23 @@ read_db $::env(CHECK_ODB)
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "extracted ($::env(CHECK_SPEF))"
+} elseif {[info exists ::env(CHECK_RC)] && $::env(CHECK_RC) ne ""} {
+  # The flow's layer RC file sets both corners by name, and only one corner is loaded here, so its lines for
+  # this corner are applied without the corner option.
+  set rc_file [open $::env(CHECK_RC)]
+  set rc_lines 0
+  foreach line [split [read $rc_file] \n] {
+    if {[string match "* -corner $corner *" $line]} {
+      eval [string map [list " -corner $corner " " "] $line]
+      incr rc_lines
+    }
+  }
+  close $rc_file
+  if {$rc_lines == 0} {
+    fail "no RC for corner $corner in $::env(CHECK_RC)"
+  }
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, RC of $::env(CHECK_RC)"
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement

@@ -15,7 +15,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: ci place-repair synth floorplan place cts route final eco eco2 gds ci-place check-floorplan test-check-floorplan \
   check-scan test-check-scan handoff signoff own-checks test-check-gds check-route-layers test-check-route-layers \
-  utilization pinout check-pinout \
+  utilization pinout check-pinout antenna-strict test-antenna-strict \
   cell-counts placed-image clean-flow
 
 # FLOW STAGES
@@ -104,6 +104,7 @@ own-checks:
 	  env CLOCK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    CHECK_SDC=$(CURDIR)/constraints/capture.sdc $(OPENROAD) $(CURDIR)/scripts/clock_report.tcl || exit 1; \
 	done
+	$(MAKE) antenna-strict; status=$$?; $(MAKE) test-antenna-strict && exit $$status
 
 # ROUTING LAYERS
 # Signal and clock wiring stays on Metal1 to Metal5; only the pad cells' own pins reach the top metals.
@@ -133,6 +134,20 @@ pinout:
 
 check-pinout:
 	openroad -python -exit scripts/pinout.py --db $(ODB) --doc doc/pinout.rst --check
+
+# STRICT ANTENNA CHECK
+# The kit's deck passes nets whose diode joins only on a higher metal, so a stricter copy of it is written into
+# ANTENNA_WORK at run time. Ratios up to 220 against the limit of 200 may stand.
+ANTENNA_GDS ?= $(CHIP_GDS)
+ANTENNA_WORK = build/antenna_strict
+ANTENNA_REPORT ?= $(ANTENNA_WORK)/antenna.lyrdb
+antenna-strict:
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top mpc_chip --work $(ANTENNA_WORK)
+
+# The parser must reject a report with a ratio over 220, a missing ratio or category, the kit deck's diode flag,
+# another top cell, a truncated or missing file, and a klayout failure.
+test-antenna-strict:
+	env PYTHON_EXE=$(PYTHON_EXE) bash tests/antenna/run.sh $(ANTENNA_REPORT) $(ANTENNA_WORK)/cases
 
 # SETUP REPAIR OF THE PLACED DESIGN, A MEASUREMENT STAGE
 place-repair:

@@ -53,55 +53,68 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   );
 
   // MEN QUIET AROUND BIST_EN CHANGES
-  // Every port's MEN must be low at the last edge of its clock before a BIST_EN change and at the first edge
-  // after it. Changes in the first microsecond are left out, since gate-level runs start from random flops
-  // and the reset clears BIST_EN then.
+  sram_men_quiet #(.PORT("A_CLK"), .FUNCTIONAL(1)) u_quiet_a (
+    .clk(A_CLK), .men(A_MEN), .bist_en({A_BIST_EN, B_BIST_EN})
+  );
+  sram_men_quiet #(.PORT("B_CLK"), .FUNCTIONAL(1)) u_quiet_b (
+    .clk(B_CLK), .men(B_MEN), .bist_en({A_BIST_EN, B_BIST_EN})
+  );
+  sram_men_quiet #(.PORT("A_BIST_CLK"), .FUNCTIONAL(0)) u_quiet_a_bist (
+    .clk(A_BIST_CLK), .men(A_BIST_MEN), .bist_en({A_BIST_EN, B_BIST_EN})
+  );
+  sram_men_quiet #(.PORT("B_BIST_CLK"), .FUNCTIONAL(0)) u_quiet_b_bist (
+    .clk(B_BIST_CLK), .men(B_BIST_MEN), .bist_en({A_BIST_EN, B_BIST_EN})
+  );
+
+endmodule
+
+// A port's MEN must be low at the last edge of its clock before a BIST_EN change and at the first edge after it,
+// and a functional port's MEN at every edge while BIST_EN is high.
+module sram_men_quiet #(
+  parameter PORT = "A_CLK",
+  parameter FUNCTIONAL = 1              // a functional port, idle for the whole BIST run
+) (
+  input       clk,
+  input       men,
+  input [1:0] bist_en
+);
+
+  // Gate-level runs start from random flops, and the reset clears BIST_EN in the first microsecond.
   localparam real SETTLE_NS = 1000.0;
 
-  reg  [3:0] changed;
-  reg  [3:0] men_last;
-  real       last_edge [0:3];
-  real       last_period [0:3];
-  integer    port;
+  reg  [1:0] bist_en_last;
+  reg        men_last;
+  real       last_edge;
+  real       last_period;
+  real       now;
 
   initial begin
-    changed = 4'b0;
-    men_last = 4'bx;
-    for (port = 0; port < 4; port = port + 1) begin
-      last_edge[port] = 0.0;
-      last_period[port] = 0.0;
-    end
+    last_edge = 0.0;
+    last_period = 0.0;
   end
-
-  always @(A_BIST_EN or B_BIST_EN)
-    if ($realtime > SETTLE_NS)
-      changed = 4'b1111;
 
   // A port clock that stops (iq_clk with the input stream halted) makes no access, so an edge after a gap of
   // more than twice the port's last period is not taken as the cycle next to the change.
-  task quiet_edge(input integer index, input reg men_now, input [8*10:1] clock);
-    real now;
+  always @(posedge clk) begin
+    now = $realtime;
+    if (now > SETTLE_NS && bist_en !== bist_en_last && last_period > 0.0 && now - last_edge <= 2.0 * last_period)
     begin
-      now = $realtime;
-      if (changed[index] && last_period[index] > 0.0 && now - last_edge[index] <= 2.0 * last_period[index]) begin
-        if (men_last[index] !== 1'b0)
-          $error("BENCH FAIL t=%0.3f ns %m: MEN %b at the last %0s edge before a BIST_EN change", now,
-                 men_last[index], clock);
-        if (men_now !== 1'b0)
-          $error("BENCH FAIL t=%0.3f ns %m: MEN %b at the first %0s edge after a BIST_EN change", now,
-                 men_now, clock);
-      end
-      changed[index] = 1'b0;
-      if (last_edge[index] > 0.0)
-        last_period[index] = now - last_edge[index];
-      last_edge[index] = now;
-      men_last[index] = men_now;
+      if (men_last !== 1'b0)
+        $error("BENCH FAIL t=%0.3f ns %m: MEN %b at the last %0s edge before a BIST_EN change", now, men_last,
+               PORT);
+      if (men !== 1'b0)
+        $error("BENCH FAIL t=%0.3f ns %m: MEN %b at the first %0s edge after a BIST_EN change", now, men, PORT);
     end
-  endtask
 
-  always @(posedge A_CLK) quiet_edge(0, A_MEN, "A_CLK");
-  always @(posedge B_CLK) quiet_edge(1, B_MEN, "B_CLK");
-  always @(posedge A_BIST_CLK) quiet_edge(2, A_BIST_MEN, "A_BIST_CLK");
-  always @(posedge B_BIST_CLK) quiet_edge(3, B_BIST_MEN, "B_BIST_CLK");
+    // The BIST controller owns the macro from the quiet cycles before its run to those after it.
+    if (FUNCTIONAL && now > SETTLE_NS && bist_en_last !== 2'b00 && bist_en !== 2'b00 && men !== 1'b0)
+      $error("BENCH FAIL t=%0.3f ns %m: MEN %b at an edge of %0s while BIST_EN is high", now, men, PORT);
+
+    if (last_edge > 0.0)
+      last_period = now - last_edge;
+    last_edge = now;
+    men_last = men;
+    bist_en_last = bist_en;
+  end
 
 endmodule

@@ -18,7 +18,7 @@ expect_pass = grep -q '^PASS' $(1) && ! grep -qi 'error\|^FAIL' $(1) || (cat $(1
 # expect_error LOG PATTERN: a deliberate breach must be reported
 expect_error = grep -q '$(2)' $(1) || (cat $(1); echo "NOT DETECTED: $(1)"; exit 1)
 
-.PHONY: all lint slang test test-sram test-mbist test-test-ctrl test-chip clean
+.PHONY: all lint slang test test-sram test-sram-model test-mbist test-test-ctrl test-chip clean
 
 all: lint slang test
 
@@ -46,7 +46,7 @@ slang:
 	  read_slang $(CHIP_FILES) --top mpc_chip; hierarchy -check -top mpc_chip"
 
 # SIMULATION
-test: test-sram test-mbist test-test-ctrl test-chip
+test: test-sram test-sram-model test-mbist test-test-ctrl test-chip
 
 test-sram:
 	mkdir -p $(BUILD)
@@ -57,6 +57,19 @@ test-sram:
 	$(call expect_error,$(BUILD)/tb_sram_2p_before.log,MEN active within two cycles before)
 	vvp -n $(BUILD)/tb_sram_2p.vvp +breach_after > $(BUILD)/tb_sram_2p_after.log
 	$(call expect_error,$(BUILD)/tb_sram_2p_after.log,MEN active within two cycles after)
+
+# The same runs on the benches' SRAM model, whose pin checks must report both breaches too
+BENCH_SRAM_MODEL := $(ROOT)/tb/sram_2p_checked.v
+
+test-sram-model:
+	mkdir -p $(BUILD)
+	$(IVERILOG) -o $(BUILD)/tb_sram_model.vvp tb_sram_2p.sv $(RTL)/mpc_sram_2p.sv $(BENCH_SRAM_MODEL) $(SRAM_CORE)
+	vvp -n $(BUILD)/tb_sram_model.vvp > $(BUILD)/tb_sram_model.log
+	$(call expect_pass,$(BUILD)/tb_sram_model.log)
+	vvp -n $(BUILD)/tb_sram_model.vvp +breach_before > $(BUILD)/tb_sram_model_before.log
+	$(call expect_error,$(BUILD)/tb_sram_model_before.log,BENCH FAIL.*u_quiet_a: MEN 1 at the first A_CLK edge after)
+	vvp -n $(BUILD)/tb_sram_model.vvp +breach_after > $(BUILD)/tb_sram_model_after.log
+	$(call expect_error,$(BUILD)/tb_sram_model_after.log,BENCH FAIL.*u_quiet_a: MEN 1 at an edge of A_CLK while)
 
 # Each run: name, macro, address, bit, stuck value, plusargs
 MBIST_RUNS := \

@@ -199,9 +199,10 @@ module tb_sram_2p;
     step();
     check("a_dout after a write in test mode", shared_a_dout, 32'hA5A5_0007);
 
-    // Deliberate breaches of the MEN-quiet rule, run on request only
+    // Deliberate breaches of the MEN-quiet rule, run on request only. They come after the first microsecond,
+    // which the bench's SRAM model leaves unchecked.
     if ($test$plusargs("breach_after")) begin
-      quiet(2);
+      quiet(100);
       bist_en = 1'b1;
       step();
       a_men = 1'b1;
@@ -210,7 +211,7 @@ module tb_sram_2p;
       quiet(3);
     end
     if ($test$plusargs("breach_before")) begin
-      quiet(2);
+      quiet(100);
       a_men = 1'b1;
       a_ren = 1'b1;
       #0.1;

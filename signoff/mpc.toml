@@ -3,11 +3,19 @@ design = "design.json"
 patience = 4
 
 # The stagger delay gates carry their slow-corner delay in simulation, so that a group clock that takes the
-# delay line outside shift mode arrives late and the functional runs fail. The SRAM keeps the kit's behaviour
-# and reports a MEN that is high next to a BIST_EN change, which mutant runs cannot see through the wrapper's
-# assertion.
+# delay line outside shift mode arrives late and the functional runs fail. The SRAM reports a MEN that is high
+# next to a BIST_EN change, or on a functional port while BIST_EN is high, which mutant runs cannot see through
+# the wrapper's assertion. The group clock muxes compare their select and edge time with the state that the
+# stagger bench expects from the test pads.
 [sim]
-models = ["tb/sg13g2_dlygate4sd3_1.v", "tb/sram_2p_checked.v"]
+models = ["tb/sg13g2_dlygate4sd3_1.v", "tb/sram_2p_checked.v", "tb/sg13g2_mux2_2.v"]
+
+# The chip bench keeps the test pads low. This bench enters shift and capture from the pads, so that the group
+# clocks of shift mode are checked on the RTL.
+[[extra_bench]]
+top = "mpc_stagger_tb"
+files = ["tb/mpc_stagger_tb.sv"]
+plusargs = ["+test=stagger"]
 
 # The flow variant whose database is judged: "eco" after the routed-database ECO, which reads its parasitics
 # from "base". A second round reads them from "eco" and writes "eco2". The flow's work folder is build/flow

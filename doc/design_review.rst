@@ -108,8 +108,9 @@ plusargs in ``design.json``.
      - Every scan-enable and clock-gate test enable is driven from the stagger-select flop, which changes after
        group 3's falling edge. One timing run leaves ``test_se`` free.
      - capture-mode and flow constraints leave ``test_se`` free, so its network is timed (``signoff --early``
-       passes in every mode); the scan flush with ``test_se`` falling at the last shift edge comes with scan
-       insertion and is not built yet
+       passes in every mode); the scan flush on the final netlist drops ``test_se`` together with the last shift
+       edge at the pad and raises it with the capture edge, and its third negative case, a netlist whose scan
+       enables follow the ``test_se`` pad, must fail with the enable low at that edge in groups 1 to 3
    * - S2
      - The first results after a relock come from an incomplete frame but are marked valid.
      - high

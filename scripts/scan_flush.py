@@ -24,9 +24,11 @@ STIMULUS_DEPTH = 65536
 # CAPTURES
 # Each capture drops test_se and raises it again one cycle later, both inside the high phase of clk
 # (times in ns after the rising edge). With the group clocks rising 0, 2, 4 and 6 ns after the pad, the
-# times fall before, between and after the delayed edges. A short load of SHORT_LOAD shifts follows each
-# capture but the last, so that only the first and the last load need to pass the longest chain.
-CAPTURES = [(5.0, 1.0), (1.0, 5.0), (19.0, 19.0)]
+# times fall before, between and after the delayed edges. The last capture drops test_se together with the
+# last shift edge at the pad and raises it together with the capture edge, so groups 1 to 3 still have their
+# last shift edge ahead when the pad changes. A short load of SHORT_LOAD shifts follows each capture but the
+# last, so that only the first and the last load need to pass the longest chain.
+CAPTURES = [(5.0, 1.0), (1.0, 5.0), (19.0, 19.0), (0.0, 0.0)]
 SHORT_LOAD = 8
 
 # STAGGER
@@ -367,25 +369,56 @@ def bypassed_stagger_netlist(netlist, path):
     return len(muxes)
 
 
+def pad_enable_netlist(netlist, path):
+    """Copy of the netlist whose scan enables follow the test_se pad, while the group multiplexers keep the
+    stagger select flop."""
+    text = open(netlist).read()
+    pad_net = netlist_edit.pin_net(text, "u_pad_test_se", "p2c")
+    flops = netlist_edit.instances_matching(text, r"^u_test_ctrl\.scan_enable")
+    if len(flops) != 1:
+        raise FlushError("%d stagger select flops in the netlist, not 1" % len(flops))
+    enable_net = netlist_edit.pin_net(text, flops[0], "Q")
+    text = netlist_edit.connect_pin(text, flops[0], "Q", "pad_enable_select")
+    muxes = netlist_edit.instances_matching(text, r"^u_test_ctrl\.gen_group\[\d\]\.u_stagger_mux\.u_cell$")
+    for name in muxes:
+        text = netlist_edit.connect_pin(text, name, "S", "pad_enable_select")
+    top = text.find("module mpc_chip")
+    header = text.find(");", top)
+    end = text.find("endmodule", top)
+    if top < 0 or header < 0 or end < 0:
+        raise FlushError("netlist has no module mpc_chip")
+    text = (text[:header + 2] + "\n wire pad_enable_select;" + text[header + 2:end]
+            + " assign %s = %s;\n" % (enable_net, pad_net) + text[end:])
+    with open(path, "w") as handle:
+        handle.write(text)
+    return enable_net.strip()
+
+
 def expect_fail(arguments):
-    """Both negative cases, simulated side by side. Each must fail in its own way."""
+    """The three negative cases, two at a time. Each must fail in its own way."""
     chains = read_listing(arguments.chains)
     chain_dir = os.path.join(arguments.build, "broken_chain")
     stagger_dir = os.path.join(arguments.build, "bypassed_stagger")
-    for directory in (chain_dir, stagger_dir):
+    enable_dir = os.path.join(arguments.build, "pad_enable")
+    for directory in (chain_dir, stagger_dir, enable_dir):
         os.makedirs(directory, exist_ok=True)
     broken = os.path.join(chain_dir, "broken.v")
     skipped = broken_chain_netlist(arguments.netlist, chains, arguments.break_chain, broken)
     bypassed = os.path.join(stagger_dir, "bypassed.v")
     rewired = bypassed_stagger_netlist(arguments.netlist, bypassed)
+    pad_enable = os.path.join(enable_dir, "pad_enable.v")
+    enable_net = pad_enable_netlist(arguments.netlist, pad_enable)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
         chain_run = pool.submit(flush, broken, arguments.chains, chain_dir, arguments.seed, arguments.margin,
                                 arguments.timeout)
         stagger_run = pool.submit(flush, bypassed, arguments.chains, stagger_dir, arguments.seed,
                                   arguments.margin, arguments.timeout)
+        enable_run = pool.submit(flush, pad_enable, arguments.chains, enable_dir, arguments.seed,
+                                 arguments.margin, arguments.timeout)
         chain_result = chain_run.result()
         stagger_result = stagger_run.result()
+        enable_result = enable_run.result()
 
     print("NEGATIVE CASE 1: chain %d without %s in its scan path"
           % (arguments.break_chain, skipped.replace("\\", "")))
@@ -407,7 +440,23 @@ def expect_fail(arguments):
     stagger_seen = not passed and any("rising edges" in failure for failure in failures)
     print("expected: FAIL with a wrong count of shift edges: %s\n" % ("seen" if stagger_seen else "NOT SEEN"))
 
-    return chain_seen and stagger_seen
+    # With the enables on the pad, test_se falling with the last shift edge at the pad reaches groups 1 to 3
+    # before their own last shift edge.
+    print("NEGATIVE CASE 3: scan enables driven by the test_se pad (%s), group multiplexers on the stagger"
+          " select flop" % enable_net)
+    passed, lines, failures, measured, expected = enable_result
+    print("\n".join(lines))
+    print("SCAN FLUSH %s" % ("PASS" if passed else "FAIL"))
+    _, captures, _, _ = schedule(max(sum(1 for element in elements if element[0] == "flop")
+                                     for elements in chains) + arguments.margin)
+    last_shift = captures[-1] - 1
+    late_chains = {int(failure.split()[1]) for failure in failures
+                   if "scan enable 0 at the edge of cycle %d," % last_shift in failure}
+    enable_seen = not passed and late_chains >= set(range(GROUPS, CHAINS))
+    print("expected: FAIL with the scan enable low at the last shift edge (cycle %d) of groups 1 to 3: %s\n"
+          % (last_shift, "seen" if enable_seen else "NOT SEEN"))
+
+    return chain_seen and stagger_seen and enable_seen
 
 
 def main():

@@ -33,7 +33,8 @@ slang:
 	yosys -q -l $(BUILD)/slang_recip.log -p "read_slang $(SOURCES) --top mpc_recip; hierarchy -check -top mpc_recip"
 
 # SIMULATION
-# Every lane count runs the same vectors; a run with one changed expected word must fail.
+# Every lane count runs the same vectors and prints the measured recurrence. A run with one changed expected
+# word must fail, and so must a run that bounds the recurrence at 13 cycles.
 test:
 	mkdir -p $(BUILD)
 	python3 make_vectors.py $(BUILD)/vectors.hex
@@ -42,12 +43,15 @@ test:
 	  $(VERILATOR) -GLANES=$$lanes -Mdir $(BUILD)/obj_$$lanes lane_tb.sv $(SOURCES) $(SRAM_MODEL) $(SRAM_CORE) \
 	    > $(BUILD)/build_$$lanes.log 2>&1 || { cat $(BUILD)/build_$$lanes.log; exit 1; }; \
 	  $(BUILD)/obj_$$lanes/Vlane_tb +vectors=$(BUILD)/vectors.hex > $(BUILD)/run_$$lanes.log 2>&1; \
-	  grep 'lane unit test\|passed\|FAIL' $(BUILD)/run_$$lanes.log | head -n 20; \
+	  grep 'lane unit test\|recurrence\|passed\|FAIL' $(BUILD)/run_$$lanes.log | head -n 20; \
 	  grep -q '^[1-9][0-9]* passed, 0 failed' $(BUILD)/run_$$lanes.log || { echo "FAILED: $$lanes lanes"; exit 1; }; \
 	done
 	! $(BUILD)/obj_3/Vlane_tb +vectors=$(BUILD)/vectors_corrupt.hex > $(BUILD)/run_corrupt.log 2>&1
 	grep -q '^FAIL .*stream 7 y' $(BUILD)/run_corrupt.log || { cat $(BUILD)/run_corrupt.log; echo "NOT DETECTED"; exit 1; }
 	echo "changed expected word detected"
+	! $(BUILD)/obj_3/Vlane_tb +vectors=$(BUILD)/vectors.hex +recurrence_limit=13 > $(BUILD)/run_limit.log 2>&1
+	grep -q '^FAIL .*recurrence of 14 cycles, above 13' $(BUILD)/run_limit.log || { cat $(BUILD)/run_limit.log; echo "NOT DETECTED"; exit 1; }
+	echo "recurrence above a bound of 13 detected"
 
 clean:
 	rm -rf $(BUILD)/obj_* $(BUILD)/*.log $(BUILD)/vectors*.hex

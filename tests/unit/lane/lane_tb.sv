@@ -281,12 +281,88 @@ module lane_tb;
     end
   end
 
+  // RECURRENCE
+  // For each stage update and each loop value (f, b, y, g), the cycle after the issue in which the slot
+  // register last showed a new value before the slot's next issue, plus one: the first issue cycle that could
+  // read it. A value that the update leaves as it was is not counted.
+  int absolute_cycle = 0;
+  int recurrence_limit = 14;
+  int recurrence_max [LANES][4];
+  int recurrence_samples [LANES];
+
+  always_ff @(posedge clk) begin
+    absolute_cycle <= absolute_cycle + 1;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : recurrence_watch
+    localparam int SLOTS = (STREAMS - lane + LANES - 1) / LANES;
+
+    logic [31:0] value [SLOTS][4];
+    logic [31:0] last_value [SLOTS][4];
+    int          shown [SLOTS][4];
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
+      assign value[slot] = '{lanes[lane].dut.slot_f[slot], lanes[lane].dut.slot_b[slot],
+                             lanes[lane].dut.slot_y[slot], {16'b0, lanes[lane].dut.slot_g[slot]}};
+    end
+
+    initial begin
+      recurrence_samples[lane] = 0;
+      for (int item = 0; item < 4; item++)
+        recurrence_max[lane][item] = 0;
+    end
+
+    always @(posedge clk) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int item = 0; item < 4; item++) begin
+          if (value[slot][item] !== last_value[slot][item])
+            shown[slot][item] = absolute_cycle;
+          last_value[slot][item] = value[slot][item];
+        end
+        for (int stage = 0; stage < STAGES; stage++) begin
+          if (normal_period && cycle == issue_cycle(lane, slot, stage) + ROUND_CYCLES - 1) begin
+            recurrence_samples[lane]++;
+            for (int item = 0; item < 4; item++)
+              if (shown[slot][item] > absolute_cycle - ROUND_CYCLES + 1
+                  && shown[slot][item] - (absolute_cycle - ROUND_CYCLES + 1) + 1 > recurrence_max[lane][item])
+                recurrence_max[lane][item] = shown[slot][item] - (absolute_cycle - ROUND_CYCLES + 1) + 1;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic report_recurrence();
+    int measured [4];
+    int samples;
+    int recurrence;
+    samples = 0;
+    measured = '{0, 0, 0, 0};
+    for (int lane = 0; lane < LANES; lane++) begin
+      samples += recurrence_samples[lane];
+      for (int item = 0; item < 4; item++)
+        if (recurrence_max[lane][item] > measured[item])
+          measured[item] = recurrence_max[lane][item];
+    end
+    recurrence = measured[0];
+    for (int item = 1; item < 4; item++)
+      if (measured[item] > recurrence)
+        recurrence = measured[item];
+    $display("recurrence: f %0d, b %0d, y %0d, g %0d cycles from the issue over %0d stage updates", measured[0],
+             measured[1], measured[2], measured[3], samples);
+    $display("FIGURE recurrence_cycles %0d", recurrence);
+    check(samples > 0 && recurrence > 0, "no stage update measured for the recurrence");
+    check(recurrence <= recurrence_limit,
+          $sformatf("recurrence of %0d cycles, above %0d", recurrence, recurrence_limit));
+  endtask
+
   // RUN
   initial begin
     string file;
     if (!$value$plusargs("vectors=%s", file)) begin
       file = "vectors.hex";
     end
+    void'($value$plusargs("recurrence_limit=%d", recurrence_limit));
     $readmemh(file, vectors);
     recip_count = int'(vectors[0]);
     period_count = int'(vectors[1]);
@@ -300,6 +376,7 @@ module lane_tb;
     running <= 1'b1;
     wait (period == period_count);
     @(posedge clk);
+    report_recurrence();
     $display("lane unit test, %0d lanes: %0d reciprocal operands, %0d sample periods", LANES, recip_count,
              period_count);
     $display("%0d passed, %0d failed", passed, failed);

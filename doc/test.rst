@@ -91,6 +91,12 @@ The routed-database ECO adds the lines to a database that lacks them.
        extra edge
    * - every chain shifts a pattern through, with random functional data at the flops' D pins
      - the scan flush simulation on the final netlist
+   * - on the RTL, each group mux selects the delayed clock in shift and ``clk`` in capture and functional mode,
+       with group g's edge g steps after ``clk`` in shift, entered from the pads
+     - the stagger bench ``mpc_stagger_tb`` with the clock mux model ``tb/sg13g2_mux2_2.v``, an extra bench of
+       sign-off that its mutants run also counts
+   * - ``test_se`` falling together with the last shift edge at the pad and rising with the capture edge
+     - the scan flush's last capture; a copy of the netlist whose scan enables follow the pad must fail it
 
 Resets
 ~~~~~~
@@ -137,8 +143,10 @@ Every MEN, functional and BIST, is low for at least three ``core_clk`` cycles on
 where the macro asks for one cycle. The sequencer keeps the functional MEN pins low for 16 cycles before
 ``start``, which also covers more than one ``iq_clk`` cycle for the input buffer's write port. Each wrapper checks
 the rule with assertions on ``bist_clk``: every MEN is low in the two cycles before and the two cycles after any
-``BIST_EN`` change. ``BIST_EN`` has no timing arc in the macro's Liberty, so this order is checked in simulation,
-not by timing.
+``BIST_EN`` change. The benches' SRAM model checks the macro's own rule at its pins, on every port clock, and
+also that the functional MEN pins stay low while ``BIST_EN`` is high. Sign-off's mutants run leaves the wrapper's
+assertions out but keeps the model. ``BIST_EN`` has no timing arc in the macro's Liberty, so this order is
+checked in simulation, not by timing.
 
 Comparator
 ~~~~~~~~~~
@@ -191,5 +199,6 @@ the input buffer was not handed over, its bit is masked to 0 and the sequencer r
    * - read latency of both ports, the comparator on both ports, the separate port A clock, MEN off in test mode,
        and the MEN-quiet assertions, each of which must fire on a deliberate breach
      - ``tests/unit/periph``, ``make test-sram``
-   * - BIST from the ring and from ``test_mbist`` in mid-traffic, with the MEN-quiet assertions active
+   * - BIST from the ring and from ``test_mbist`` in mid-traffic, with the MEN-quiet assertions and the SRAM
+       model's pin checks active
      - chip testbench, on RTL and on the final netlist

@@ -68,6 +68,10 @@ Checks
    * - BIST
      - ``out_valid`` low during the run, ``test_done`` and ``test_fail`` and ``STATUS`` as specified, a clear start
        afterwards
+   * - SRAM enables
+     - at every macro, each MEN low at the last edge of its clock before a ``BIST_EN`` change and at the first
+       edge after it, and the functional MEN pins low at every edge while ``BIST_EN`` is high; checked by the
+       bench's SRAM model at the macro pins (``tb/sram_2p_checked.v``), which the bench cannot see otherwise
 
 No output is judged before the first reset has acted, since gate-level runs start from random flops and memories.
 A watchdog ends a run after 2 ms of simulated time.
@@ -121,6 +125,70 @@ Runs
      -
 
 
+Stagger bench
+-------------
+
+``mpc_tb`` keeps the test pads low, so the second chip bench ``mpc_stagger_tb`` (``tb/mpc_stagger_tb.sv``, an
+extra bench of the sign-off configuration, run ``+test=stagger``) enters test mode from the pads and checks the
+four group clocks. It runs ``clk`` at the 40 ns test clock whatever ``+period_ns`` says, because group 3's stagger
+of about 6 ns must stay inside the high phase to be told apart. No pad shows a group clock on the RTL, so the
+bench hands the expected state to the clock mux model ``tb/sg13g2_mux2_2.v`` through the package
+``mpc_clock_check``, and the model checks the four ``gen_group[g].u_stagger_mux`` instances at every rising edge
+of their output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Rule at each group clock edge
+   * - aligned
+     - select 0, edge with the ``clk`` edge (functional mode after reset, capture, and functional mode again)
+   * - shift
+     - select 1, edge g steps of 1.98 ns after the ``clk`` edge, within a quarter step
+       (``tb/sg13g2_dlygate4sd3_1.v`` gives each gate 0.66 ns)
+
+The run holds functional mode for 4 cycles, capture for 2, then three shifts of 8 cycles with captures between
+them, in which ``test_se`` changes 10, 1 and 19 ns after the rising edge, and functional mode again. The expected
+state changes 30 ns after the edge at which the pads change, after the stagger select register has taken
+``test_se`` at group 3's falling edge. The run fails unless all 160 edges (40 per group) were checked and none was
+wrong. In sign-off's mutants run it catches ``stagger_select`` stuck at 0 (select 0 at the first shift edge) and
+the inverted input of the second stagger step (group 2 rising 23.96 ns after ``clk``), as the table of survivors
+below gives.
+
+Lane recurrence
+---------------
+
+The lane unit test (``tests/unit/lane``, ``make test``) measures the recurrence that the specification bounds at
+14 cycles. For every stage update it notes the last cycle before the slot's next issue in which each slot register
+(f, b, y and g) showed a new value, and counts from the issue to the cycle after it, which is the first issue
+cycle that could read the value. The test prints the largest count of each value and ``FIGURE
+recurrence_cycles``, and fails above 14 cycles or a bound given by ``+recurrence_limit``. On the working tree of
+commit de41e2b with this change, at two, three and four lanes over 114,240 stage updates each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Value
+     - Cycles
+     - Stage table
+   * - b
+     - 10
+     - b1 in the slot after 8
+   * - y
+     - 12
+     - y1 after 10
+   * - f
+     - 13
+     - f1 after 11
+   * - g
+     - 14
+     - ``g1`` written in 12, ready in 13
+
+The recurrence is therefore 14 cycles, set by the conversion factor. A run bounded at 13 cycles must fail, and
+does. The test counts only values that change, so a stage that leaves g as it was does not add a sample for g.
+
 Netlist simulations
 -------------------
 
@@ -140,8 +208,10 @@ other input pad (``rst_n``, ``iq_clk``, ``iq_frame``, ``iq_valid``, ``ring_clk``
 ``test_mbist``) takes a random value at a random time in every cycle. A run has:
 
 - a first load of random data, 32 shifts longer than the longest chain;
-- three captures, in each of which ``test_se`` falls and rises again one cycle later inside the high phase of
-  ``clk`` (5 and 1 ns, 1 and 5 ns, 19 and 19 ns after the rising edge), with eight shifts between them;
+- four captures, in each of which ``test_se`` falls and rises again one cycle later inside the high phase of
+  ``clk`` (5 and 1 ns, 1 and 5 ns, 19 and 19 ns, 0 and 0 ns after the rising edge), with eight shifts between
+  them. In the last one ``test_se`` falls together with the last shift edge at the pad and rises together with
+  the capture edge, while groups 1 to 3 still have their own edge ahead (review finding S1);
 - a last load as long as the first.
 
 .. list-table::
@@ -163,12 +233,15 @@ other input pad (``rst_n``, ``iq_clk``, ``iq_frame``, ``iq_valid``, ``ring_clk``
 
 The script prints each chain's expected and measured depth and ends with ``SCAN FLUSH PASS`` or
 ``SCAN FLUSH FAIL``. It exits non-zero on a failure and on anything that cannot run. With ``--expect-fail`` it
-simulates two broken copies of the netlist side by side and passes only if each fails in its own way:
+simulates three broken copies of the netlist, two at a time, and passes only if each fails in its own way:
 
 - one flop of chain 9 is left out of the scan path, so chain 9 alone is one cycle short;
 - the group multiplexers are selected by the ``test_se`` pad without the stagger select register, so a rise of
   ``test_se`` 1 ns after the clock edge gives groups 1 to 3 a second edge in that cycle (review finding R9).
   The data check cannot see this, because the extra edge only moves captured data. The edge count sees it.
+- every scan enable and clock-gate test enable follows the ``test_se`` pad, while the group multiplexers keep the
+  stagger select register (review finding S1). The scan enable is then low at the last shift edge of every
+  chain in groups 1 to 3 before the last capture, and the case passes only if all twelve chains show it.
 
 Chain 0 starts with the 18 falling-edge I registers of the IQ port, so it shifts one cycle fewer than it has
 flops. Test patterns must count its depth so.
@@ -216,6 +289,30 @@ The placed netlist of commit 7816ce8, written from ``3_place.odb``, with that ru
    * - ``xcheck.py --expect-fail``
      - fails
      - ``out_clk`` and ``out_frame`` unknown for 1,497 cycles, ``out_valid`` and ``out_d`` for 588
+
+Run 10's ECO netlist (``eco/6_final.v`` with that variant's chain listing), with the fourth capture, on the
+working tree of commit de41e2b with this change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Run
+     - Result
+     - Figures
+   * - ``scan_flush.py``
+     - PASS
+     - chains of 564 to 581 flops; depths 563 (chain 0) to 581, equal in both loads; one edge per cycle at all
+       36 pins, the scan enable high at every shift edge and low at the four capture edges; shift edges at 0,
+       2.01, 4.02 and 6.03 ns, capture at 0 ns; 1,261 cycles, 98 s of simulation
+   * - ``scan_flush.py --expect-fail``
+     - all three fail
+     - chain 9 alone measured 580 against 581; groups 1 to 3 with two edges in capture cycle 617; with the
+       enables on the pad, the enable low at the last shift edge before the fourth capture (cycle 646) at every
+       chain of groups 1 to 3, while every chain still shifts to its full depth
+
+The third case shows why the enable is watched at the flops as well as the data. Its loads pass, and only the
+enable at the last shift edge tells it apart.
 
 Neither simulates clock tree, wire or gate delays. Hold between groups, at the lockup latches and at the scan-out
 pads is left to static timing in the shift mode. Shift edges are counted at 36 clock pins, not at every flop, and
@@ -289,23 +386,56 @@ line, a segment off the grid, and a folder without a current file.
 Not covered
 -----------
 
-- The bench cannot see ``MEN`` or ``BIST_EN``. The quiet cycles around each ``BIST_EN`` change are held by the
-  assertions in ``mpc_sram_2p``.
+- The SRAM model checks MEN at one port clock edge on each side of a ``BIST_EN`` change, as the macro asks. The
+  sequencer's 16 quiet cycles before the run and after it are not checked at the pins, only the assertions in
+  ``mpc_sram_2p`` check two cycles on each side, and sign-off's mutants run leaves those assertions out.
+- The SRAM model reads the macro's pins alone. It cannot tell a functional read that the specification schedules
+  from one it does not, so an extra port A read in mid-traffic (outside BIST) is caught only where its data reach
+  a result.
 - A fault in the March test itself is not injected, so a failing macro and ``BIST_MAP`` bits other than the
   input buffer's are only checked at zero.
 - The soft resets act through the ring handshake, so the bench cannot place them in a chosen core cycle of the
   toggle synchronization. Only ``rst_n`` is swept cycle by cycle.
-- Scan and the stagger of the shift groups in shift mode are not in this bench. The RTL has no scan chain and
-  drives every ``out_d`` pad from the tied-off scan output in test mode. In the netlist the flops carry scan data
-  during shift. No pad therefore shows the stagger in a mode that the specification defines. The test-control
-  unit test with timed cells covers it, and the scan flush on the netlist below.
-- ``stagger_select`` stuck at 0 and an inverted input of the second stagger step change the group clocks in
-  shift mode only. On the RTL no pad shows the group clocks in any mode, so no chip bench can catch them, and
-  sign-off's mutants run flattens the chip, so the test-control unit test cannot stand in as an extra bench.
-  The unit test fails on both. The E-bank read enable of lane 1 and the output buffer's read enable stuck at 1
-  add reads on port A and hold MEN high across a ``BIST_EN`` change. The SRAM model loaded for every bench run
-  (``tb/sram_2p_checked.v``, the kit's behavioural core with the datasheet's rule checked at its pins) reports
-  a MEN that is high at the last edge of a port clock before a ``BIST_EN`` change or at the first edge after
-  it, so these two no longer rest on the wrapper's assertion, which mutant runs leave out.
+- Scan chains are not on the RTL, and ``out_d`` reads the tied-off scan output in test mode. The stagger bench
+  checks the group clocks in shift and capture through the clock mux model, and only the scan flush on the
+  netlist checks the chains. The stagger bench takes the group from the instance name, so on a netlist that
+  renames the multiplexers it checks no edge and fails on its edge count.
+- The stagger bench checks the group clocks at the model's 0.66 ns gate delay, one step of 1.98 ns. Step lengths
+  at the corners are left to static timing in the shift mode.
 - Board timing is modelled at the extreme delays only. Output timing against the 26 ns budget is left to static
   timing.
+
+Mutant survivors
+----------------
+
+The last CI run on commit a097b00 left four survivors of sign-off's mutants item. All four are caught on the
+working tree of commit de41e2b with the changes below (``signoff run signoff/mpc.toml --only
+lock,design,bench,coverage,mutants -j 2``). Every one of the 30 drawn mutants and the 20 control mutants is then
+caught, besides four that sign-off proved equivalent and replaced. At a release the extra bench does not count,
+and ``mpc_tb`` alone catches 28 of the 30 (93.3%), which still meets the bar of 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Mutant
+     - Effect
+     - Caught by
+   * - 15, the input of the second stagger step inverted
+     - groups 2 and 3 in antiphase in shift mode
+     - ``test=stagger`` of ``mpc_stagger_tb``
+   * - 17, ``stagger_select`` stuck at 0
+     - no stagger in shift mode
+     - ``test=stagger`` of ``mpc_stagger_tb``
+   * - 96, lane 1 ``energy_read`` stuck at 1
+     - E bank port A enabled in every cycle, BIST included
+     - ``test=bist``, SRAM model
+   * - 101, output buffer ``read_en`` stuck at 1
+     - output buffer port A enabled in every cycle, BIST included
+     - ``test=bist``, SRAM model
+
+The check that commit 9f03798 added to the SRAM model never fired under Verilator. It set a flag in an
+``always @(A_BIST_EN or B_BIST_EN)`` block with a plain sensitivity list and cleared it in the port clock
+processes, and the port clock processes never saw it set. Verilator probably took the block for combinational
+logic. With a ``$display`` added to that block, the same mutant runs failed. The model now compares ``BIST_EN`` with its own copy taken at
+each edge of the port clock, in one clocked process per port.

@@ -15,7 +15,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: ci place-repair synth floorplan place cts route final eco eco2 gds ci-place check-floorplan test-check-floorplan \
   check-scan test-check-scan handoff signoff own-checks test-check-gds check-route-layers test-check-route-layers \
-  utilization pinout check-pinout antenna-strict test-antenna-strict handoff-readback test-handoff-readback \
+  utilization pinout check-pinout antenna-strict test-antenna-strict handoff-readback test-handoff-readback ir-maps \
   cell-counts placed-image clean-flow
 
 # FLOW STAGES
@@ -189,6 +189,15 @@ pinout:
 
 check-pinout:
 	openroad -python -exit scripts/pinout.py --db $(ODB) --doc doc/pinout.rst --check
+
+# DROP MAPS
+# Pictures of sign-off's static IR drop for each rail, in the functional and the shift workload.
+ir-maps:
+	mkdir -p runs/img
+	for workload in mpc mpc-shift; do for net in VDD:1.2 VSS:0; do \
+	  $(PYTHON_EXE) scripts/ir_map.py --csv build/signoff/$$workload/ir/$${net%%:*}.voltage.csv \
+	    --supply $${net#*:} --nominal 1.2 --png runs/img/ir_$${workload}_$${net%%:*}.png || exit 1; \
+	done; done
 
 # STRICT ANTENNA CHECK
 # The kit's deck passes nets whose diode joins only on a higher metal, so a stricter copy of it is written into

@@ -16,7 +16,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 .PHONY: ci place-repair synth floorplan place cts route final eco eco2 gds ci-place check-floorplan test-check-floorplan \
   check-scan test-check-scan handoff signoff own-checks test-check-gds check-route-layers test-check-route-layers \
   utilization pinout check-pinout antenna-strict test-antenna-strict handoff-readback test-handoff-readback ir-maps \
-  cell-counts placed-image clean-flow
+  cell-counts placed-image routed-image clean-flow
 
 # FLOW STAGES
 synth floorplan place cts route:
@@ -264,6 +264,10 @@ cell-counts:
 placed-image:
 	env CHECK_ODB=$(ODB) IMAGE=$(IMAGE) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(CURDIR)/scripts/placed_image.tcl
+
+routed-image:
+	env CHECK_ODB=$(FINAL_ODB) IMAGE=$(CURDIR)/runs/img/routed.png IMAGE_ROUTING=1 IMAGE_PIXELS=1400 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(CURDIR)/scripts/placed_image.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

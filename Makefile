@@ -15,7 +15,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: ci place-repair synth floorplan place cts route final eco eco2 gds ci-place check-floorplan test-check-floorplan \
   check-scan test-check-scan handoff signoff own-checks test-check-gds check-route-layers test-check-route-layers \
-  utilization pinout check-pinout antenna-strict test-antenna-strict handoff-readback test-handoff-readback ir-maps \
+  utilization pinout check-pinout antenna-strict test-antenna-strict handoff-readback test-handoff-readback ir-maps bist-netlist \
   cell-counts placed-image routed-image clean-flow
 
 # FLOW STAGES
@@ -159,6 +159,7 @@ own-checks:
 	  env CLOCK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    CHECK_SDC=$(CURDIR)/constraints/capture.sdc $(OPENROAD) $(CURDIR)/scripts/clock_report.tcl || exit 1; \
 	done
+	$(MAKE) bist-netlist
 	$(MAKE) antenna-strict; status=$$?; $(MAKE) test-antenna-strict && exit $$status
 
 # ROUTING LAYERS
@@ -189,6 +190,12 @@ pinout:
 
 check-pinout:
 	openroad -python -exit scripts/pinout.py --db $(ODB) --doc doc/pinout.rst --check
+
+# MEMORY BIST OVER THE RING
+# The ring starts the BIST and reads it back, on the RTL and on a netlist, clean and with one stuck bit.
+BIST_NETLIST ?= $(ECO_RESULTS)/6_final.v
+bist-netlist:
+	$(PYTHON_EXE) scripts/bist_run.py --netlist $(BIST_NETLIST) --build build/bist
 
 # DROP MAPS
 # Pictures of sign-off's static IR drop for each rail, in the functional and the shift workload.

@@ -304,3 +304,166 @@ The limit is 2% static drop per rail at 1.25 times the heavier of the functional
 shift at 25 MHz. Drop is linear in current, so the sign-off bar is 1.6% at the simulated load, 19.2 mV at 1.2 V.
 Both workloads are analysed with current fed only at the supply pads. Current density on every segment of the grid
 must stay under 70% of the technology limit.
+
+Power and IR
+~~~~~~~~~~~~
+
+Every figure in this section is from run 10, the sign-off of the ECO database of commit 949be21. Power is computed
+by sign-off at the typical corner (``typ_1p20V_25C``, 1.2 V, 25 C) on the extracted parasitics, with the activity
+of two bench runs: the functional workload (``test=workload``, 128.4 us at the functional clocks) and the
+random-fill scan shift at 25 MHz (``test=shift``, 102.4 us). The activity comes from runs without cell delays, so
+glitch power is left out. The specification sets no power limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Functional (mW)
+     - Shift (mW)
+   * - clock network
+     - 91.41
+     - 16.78
+   * - sequential
+     - 60.67
+     - 18.99
+   * - combinational
+     - 31.83
+     - 10.60
+   * - SRAM macros
+     - 11.08
+     - 0.95
+   * - pads
+     - 6.58
+     - 15.54
+   * - total
+     - 201.57
+     - 62.86
+   * - leakage, included above
+     - 0.023
+     - 0.023
+
+The clock network and the flops take three quarters of the functional power, since no clock is gated. In shift the
+pads take a quarter, because the 16 scan outputs drive random data into 10 pF each.
+
+Static IR drop is analysed by sign-off for each rail with the instance powers above, fed only at the five supply
+pads of the rail, whose own current is left out. The drop scales with the load, so ``scripts/ir_map.py`` gives the
+drop at 1.25 times each load as well. The functional workload is the heavier, and at 1.25 times its load the drop
+is 1.614% on VDD and 1.532% on VSS, against the limit of 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 14 14 14 36
+
+   * - Workload
+     - Rail
+     - Worst drop
+     - Mean drop
+     - At 1.25 times the load
+     - Worst location (um)
+   * - functional
+     - VDD
+     - 15.5 mV, 1.291%
+     - 13.4 mV
+     - 1.614%
+     - ``fanout15284`` (1202.4, 1889.8)
+   * - functional
+     - VSS
+     - 14.7 mV, 1.226%
+     - 12.1 mV
+     - 1.532%
+     - ``clkbuf_leaf_306`` of lane 0's clock (1210.8, 1817.8)
+   * - shift
+     - VDD
+     - 3.79 mV, 0.316%
+     - 3.26 mV
+     - 0.395%
+     - ``clkbuf_5_6_0`` of lane 1's E bank clock (1470.0, 974.7)
+   * - shift
+     - VSS
+     - 3.48 mV, 0.290%
+     - 2.94 mV
+     - 0.363%
+     - ``clkbuf_leaf_306`` of lane 0's clock (1210.8, 1817.8)
+
+The functional worst points lie in the middle of band 0 at the west edge of the spine, in lane 0's logic, about
+0.85 mm from the nearest supply pads on the north side. The middle of band 1 comes close, as the maps show. The
+maps (``make ir-maps``) show the worst drop in each pixel, scaled to the worst drop of the map. Grey areas hold no
+supply terminal, and the SRAMs are among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Rail
+     - Functional
+     - Shift
+   * - VDD
+     - .. image:: ../runs/img/ir_mpc_VDD.png
+          :width: 100%
+     - .. image:: ../runs/img/ir_mpc-shift_VDD.png
+          :width: 100%
+   * - VSS
+     - .. image:: ../runs/img/ir_mpc_VSS.png
+          :width: 100%
+     - .. image:: ../runs/img/ir_mpc-shift_VSS.png
+          :width: 100%
+
+``scripts/current_density.py`` reads sign-off's current in every grid segment and via and divides it by the
+technology limit of the shape. The worst share per layer is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Layer
+     - VDD, functional
+     - VSS, functional
+     - VDD, shift
+     - VSS, shift
+   * - Metal1
+     - 73.3%
+     - 104.3%
+     - 17.4%
+     - 25.4%
+   * - Metal2
+     - 5.4%
+     - 7.5%
+     - 1.3%
+     - 1.8%
+   * - Metal3 to Metal5
+     - 22.1%
+     - 13.0%
+     - 5.4%
+     - 3.2%
+   * - TopMetal1
+     - 28.5%
+     - 56.8%
+     - 6.7%
+     - 13.9%
+   * - TopMetal2
+     - 11.4%
+     - 12.5%
+     - 2.7%
+     - 3.0%
+   * - Via1 to Via4
+     - 3.6%
+     - 4.7%
+     - 0.9%
+     - 1.1%
+   * - TopVia1
+     - 7.2%
+     - 7.1%
+     - 1.6%
+     - 1.7%
+   * - TopVia2
+     - 9.0%
+     - 10.0%
+     - 2.2%
+     - 2.4%
+
+The functional workload breaks the 70% limit on the Metal1 rails of both nets. The worst segment is a VSS rail
+beside the core ring at the east edge (2353.9, 865.6 um), which carries 0.459 mA in 0.44 um, and the worst VDD
+rail is at the west edge (362.8, 1580.0 um). In run 10 the rails drew their current from the core ring through
+the via stacks at their ends. The grid now ends the Metal1 rails short of the ring, so that they are fed from the
+straps. That grid has not been measured yet. Every other layer is under the limit in both workloads.

@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUI
   NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: ci place-repair synth floorplan place cts route final eco eco2 gds ci-place check-floorplan test-check-floorplan \
+.PHONY: ci place-repair synth floorplan place cts route final eco eco2 gds gds-finish ci-place check-floorplan test-check-floorplan \
   check-scan test-check-scan handoff signoff own-checks test-check-gds check-route-layers test-check-route-layers \
   utilization pinout check-pinout antenna-strict test-antenna-strict handoff-readback test-handoff-readback ir-maps bist-netlist \
   cell-counts placed-image routed-image clean-flow
@@ -56,6 +56,9 @@ eco2: eco
 CHIP_GDS = $(ECO_RESULTS)/mpc_chip.gds
 KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 gds: eco
+	$(MAKE) gds-finish
+
+gds-finish:
 	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd in_gds=$(ECO_RESULTS)/6_final.gds \
 	  -rd in_def=$(ECO_RESULTS)/6_final.def -rd out_gds=$(CHIP_GDS)
 	$(KLAYOUT_KIT) -r scripts/gds_finish.py -rd check_gds=$(CHIP_GDS) -rd in_def=$(ECO_RESULTS)/6_final.def

@@ -163,6 +163,25 @@ and from ``claim_wrong``::
 
    BENCH FAIL t=51087.3 ns BIST_MAP 0x0010, expected 0x0008
 
+Run 11
+------
+
+The same cases ran on run 11's ECO netlist (``eco/6_final.v`` of ``build/runB``, MD5 b1f6644754e1242905108d8ba513f85f) through
+``make bist-netlist``, three jobs, a netlist build of 697 s. Every case gave the result that it must, with the
+same maps as on run 10's netlist::
+
+   level    case                 must   bench       map  simulated us   wall s  result
+   netlist  pass_seed1           pass   PASS       0x00          51.1        8  ok
+   netlist  pass_seed2           pass   PASS       0x00          51.1        6  ok
+   netlist  pass_ones            pass   PASS       0x00          51.1        7  ok
+   netlist  stuck_lane1_e        pass   PASS       0x10          51.1        6  ok
+   netlist  stuck_output_buffer  pass   PASS       0x80          51.1        6  ok
+   netlist  claim_none           fail   FAIL       0x10          51.1        7  ok
+   netlist  claim_wrong          fail   FAIL       0x10          51.1        6  ok
+   BIST RUN PASS
+
+The four-state runs were not repeated on this netlist.
+
 Four-state simulation
 ---------------------
 

@@ -40,3 +40,11 @@ eco-run10b,2026-12-24,d5621c9,2,routed-database ECO B (stopped with ORD-2018 in 
 eco-run10c,2026-12-24,228d021,2,routed-database ECO C (stopped with signal 11 in repair_antennas),,,,,,,
 eco-run10,2026-12-24,949be21,2,routed-database ECO (own view; driver buffers; reloads),0.101,0.0,0.052,,0,,
 signoff-run10,2026-12-24,949be21,2,full sign-off after the ECO (func setup; worst hold),-0.604,-6.24,0.048,,0,1530495,
+route-run11a,2026-12-24,849f212,2,detailed route (stopped with DPL-0002 at the decap step; superseded),,,,,,,
+cts-run11,2026-12-24,de41e2b,2,clock tree + repair,0.544,0.0,0.051,,,,
+grt-run11,2026-12-24,de41e2b,2,global route + repair,0.340,0.0,0.050,0,,,
+route-run11,2026-12-24,de41e2b,2,detailed route,,,,,0,,
+finish-run11,2026-12-24,de41e2b,2,finish (flow extraction),0.66,0.0,,,,1534440,
+eco-before-run11,2026-12-24,de41e2b,2,ECO's view of sign-off's extraction before repair (func),0.176,0.0,-0.110,,,,
+eco-run11,2026-12-24,de41e2b,2,routed-database ECO (own two-corner view; func setup; func hold),-0.129,,0.051,,0,1546738,
+signoff-run11,2026-12-24,de41e2b,2,full sign-off after the ECO (func setup; worst hold),-1.084,-13.82,-0.022,,0,1546738,

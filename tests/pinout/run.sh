@@ -38,7 +38,7 @@ spoil() {
   fi
 }
 
-spoil coordinate '0,/^     - 2655\.000$/s//     - 2654.000/'
+spoil coordinate '0,/^     - ([0-9]+)\.000$/s//     - \1.500/'
 spoil swapped_bits 's/``out_d\[3\]``/``out_d[X]``/; s/``out_d\[4\]``/``out_d[3]``/; s/``out_d\[X\]``/``out_d[4]``/'
 spoil side '0,/^     - east$/s//     - west/'
 spoil missing_row '/^   \* - 65$/,$d'

@@ -308,7 +308,7 @@ must stay under 70% of the technology limit.
 Power and IR
 ~~~~~~~~~~~~
 
-Every figure in this section is from run 10, the sign-off of the ECO database of commit 949be21. Power is computed
+Every figure in this section is from run 11, the sign-off of the ECO database of commit de41e2b. Power is computed
 by sign-off at the typical corner (``typ_1p20V_25C``, 1.2 V, 25 C) on the extracted parasitics, with the activity
 of two bench runs: the functional workload (``test=workload``, 128.4 us at the functional clocks) and the
 random-fill scan shift at 25 MHz (``test=shift``, 102.4 us). The activity comes from runs without cell delays, so
@@ -322,26 +322,26 @@ glitch power is left out. The specification sets no power limit.
      - Functional (mW)
      - Shift (mW)
    * - clock network
-     - 91.41
-     - 16.78
+     - 90.82
+     - 16.65
    * - sequential
-     - 60.67
-     - 18.99
+     - 61.02
+     - 19.20
    * - combinational
-     - 31.83
-     - 10.60
+     - 31.14
+     - 10.39
    * - SRAM macros
-     - 11.08
-     - 0.95
+     - 11.07
+     - 0.94
    * - pads
-     - 6.58
-     - 15.54
+     - 6.57
+     - 15.78
    * - total
-     - 201.57
-     - 62.86
+     - 200.63
+     - 62.96
    * - leakage, included above
-     - 0.023
-     - 0.023
+     - 0.111
+     - 0.111
 
 The clock network and the flops take three quarters of the functional power, since no clock is gated. In shift the
 pads take a quarter, because the 16 scan outputs drive random data into 10 pF each.
@@ -349,7 +349,7 @@ pads take a quarter, because the 16 scan outputs drive random data into 10 pF ea
 Static IR drop is analysed by sign-off for each rail with the instance powers above, fed only at the five supply
 pads of the rail, whose own current is left out. The drop scales with the load, so ``scripts/ir_map.py`` gives the
 drop at 1.25 times each load as well. The functional workload is the heavier, and at 1.25 times its load the drop
-is 1.614% on VDD and 1.532% on VSS, against the limit of 2%.
+is 1.861% on VDD and 1.727% on VSS, against the limit of 2%.
 
 .. list-table::
    :header-rows: 1
@@ -363,31 +363,32 @@ is 1.614% on VDD and 1.532% on VSS, against the limit of 2%.
      - Worst location (um)
    * - functional
      - VDD
-     - 15.5 mV, 1.291%
-     - 13.4 mV
-     - 1.614%
-     - ``fanout15284`` (1202.4, 1889.8)
+     - 17.9 mV, 1.489%
+     - 15.2 mV
+     - 1.861%
+     - ``clkbuf_4_1_0`` of lane 1's clock (1487.8, 1104.3)
    * - functional
      - VSS
-     - 14.7 mV, 1.226%
-     - 12.1 mV
-     - 1.532%
-     - ``clkbuf_leaf_306`` of lane 0's clock (1210.8, 1817.8)
+     - 16.6 mV, 1.382%
+     - 13.6 mV
+     - 1.727%
+     - ``clkbuf_6_49_0`` of lane 0's BIST clock (1365.8, 1947.1)
    * - shift
      - VDD
-     - 3.79 mV, 0.316%
-     - 3.26 mV
-     - 0.395%
-     - ``clkbuf_5_6_0`` of lane 1's E bank clock (1470.0, 974.7)
+     - 4.37 mV, 0.364%
+     - 3.69 mV
+     - 0.455%
+     - ``clkbuf_4_1_0`` of lane 1's clock (1487.8, 1104.3)
    * - shift
      - VSS
-     - 3.48 mV, 0.290%
-     - 2.94 mV
-     - 0.363%
-     - ``clkbuf_leaf_306`` of lane 0's clock (1210.8, 1817.8)
+     - 3.95 mV, 0.329%
+     - 3.31 mV
+     - 0.411%
+     - ``clkbuf_leaf_311`` of lane 0's clock (1335.1, 1946.3)
 
-The functional worst points lie in the middle of band 0 at the west edge of the spine, in lane 0's logic, about
-0.85 mm from the nearest supply pads on the north side. The middle of band 1 comes close, as the maps show. The
+The worst points lie in the middle of the core's logic bands, about 1 mm from the nearest supply pads. Run 10
+read 1.291% on VDD, when the Metal1 rails still drew current from the core ring at their ends. With the rails fed
+from the straps alone, the worst drop is 2.4 mV higher and still within the limit. The
 maps (``make ir-maps``) show the worst drop in each pixel, scaled to the worst drop of the map. Grey areas hold no
 supply terminal, and the SRAMs are among them.
 
@@ -422,48 +423,46 @@ technology limit of the shape. The worst share per layer is:
      - VDD, shift
      - VSS, shift
    * - Metal1
-     - 73.3%
-     - 104.3%
-     - 17.4%
-     - 25.4%
-   * - Metal2
-     - 5.4%
-     - 7.5%
-     - 1.3%
-     - 1.8%
-   * - Metal3 to Metal5
-     - 22.1%
-     - 13.0%
-     - 5.4%
-     - 3.2%
-   * - TopMetal1
-     - 28.5%
-     - 56.8%
-     - 6.7%
+     - 59.9%
+     - 59.7%
      - 13.9%
+     - 13.7%
+   * - Metal2
+     - 1.8%
+     - 1.8%
+     - 0.4%
+     - 0.4%
+   * - Metal3 to Metal5
+     - 21.7%
+     - 13.8%
+     - 5.3%
+     - 3.4%
+   * - TopMetal1
+     - 29.2%
+     - 22.3%
+     - 6.9%
+     - 5.3%
    * - TopMetal2
-     - 11.4%
-     - 12.5%
-     - 2.7%
-     - 3.0%
-   * - Via1 to Via4
+     - 15.1%
+     - 17.4%
      - 3.6%
-     - 4.7%
+     - 4.2%
+   * - Via1 to Via4
+     - 4.5%
+     - 3.8%
+     - 1.0%
      - 0.9%
-     - 1.1%
    * - TopVia1
-     - 7.2%
-     - 7.1%
-     - 1.6%
-     - 1.7%
-   * - TopVia2
      - 9.0%
-     - 10.0%
-     - 2.2%
-     - 2.4%
+     - 5.2%
+     - 2.1%
+     - 1.3%
+   * - TopVia2
+     - 10.6%
+     - 12.6%
+     - 2.6%
+     - 3.1%
 
-The functional workload breaks the 70% limit on the Metal1 rails of both nets. The worst segment is a VSS rail
-beside the core ring at the east edge (2353.9, 865.6 um), which carries 0.459 mA in 0.44 um, and the worst VDD
-rail is at the west edge (362.8, 1580.0 um). In run 10 the rails drew their current from the core ring through
-the via stacks at their ends. The grid now ends the Metal1 rails short of the ring, so that they are fed from the
-straps. That grid has not been measured yet. Every other layer is under the limit in both workloads.
+Every layer is under the 70% limit in both workloads. The worst segment is a VDD Metal1 rail at
+(2304.5, 1436.4 um), which carries 0.264 mA in 0.44 um, against 104.3% on a VSS rail beside the core ring in
+run 10. The Metal1 rails now end short of the ring and draw their current from the straps only.

@@ -58,10 +58,10 @@ frozen RTL with the bench of the commit given.
 | busiest sample period | <= 240 cycles | 232 cycles | sign-off bench (`FIGURE frame_cycles`) | run 11 | de41e2b |
 | latency, west pad to east pad | constant, <= 960 cycles | 513 cycles, 512 at some `iq_clk` phases (below) | sign-off bench (`FIGURE latency_cycles`) | run 11 | de41e2b |
 | lane recurrence | <= 14 cycles | 14 cycles, set by the conversion factor g (f 13, y 12, b 10), at two to four lanes | lane unit test (`tests/unit/lane`) | RTL | f714737 |
-| scan chains | 16 chains, <= 30% of the flops per shift edge, lengths within 5% | 16 chains of 564 to 581 flops (3.0%), 24.6 to 25.3% of the flops per group edge | `make check-scan` | run 10 | 949be21 |
-| scan flush | every chain shifts its full depth | all 16 chains; group edges at 0, 2.01, 4.02 and 6.03 ns; scan enable low at the four capture edges, including the S1 case; the three broken netlists fail | `scripts/scan_flush.py` on the ECO netlist | run 10 | a15b8dc |
+| scan chains | 16 chains, <= 30% of the flops per shift edge, lengths within 5% | 16 chains of 564 to 581 flops (3.0%), 24.6 to 25.3% of the flops per group edge | `make check-scan` | run 11 | de41e2b |
+| scan flush | every chain shifts its full depth | all 16 chains; group edges at 0, 2.01, 4.02 and 6.03 ns; scan enable low at the four capture edges, including the S1 case; the three broken netlists fail | `scripts/scan_flush.py` on the ECO netlist | run 11 | de41e2b |
 | shift stagger | no group sees an extra edge in shift or capture | group multiplexer selects and edge times as expected in every state; catches mutants 15 and 17 | stagger bench (`tb/mpc_stagger_tb.sv`) in sign-off's bench | RTL | 8827b14 |
-| four-state reset | no unknown control output after reset | none in 1,500 cycles after the release | `scripts/xcheck.py` on the ECO netlist | run 10 | 949be21 |
+| four-state reset | no unknown control output after reset | none in 1,500 cycles after the release | `scripts/xcheck.py` on the ECO netlist | run 11 | de41e2b |
 | memory BIST over the ring, final netlist | a run started and read from the ring | all eight macros pass from two random starts and all ones; a stuck bit in lane 1 E or the output buffer is named alone; wrong claims are rejected. The four-state run (run 10 netlist) reads unknown fail flags (`runs/bist-netlist.rst`) | `scripts/bist_run.py` | run 11 | de41e2b |
 | core utilization at placement | 53% final; placement is reported | 47.85% (standard cells and macros over the core) | `scripts/utilization.tcl` | run 11 | de41e2b |
 | core utilization, final | 53% (the check allows 52 to 54%) | 52.27%, passes; fill and decap cells apart | `scripts/utilization.tcl` | run 11 | de41e2b |
@@ -71,11 +71,11 @@ frozen RTL with the bench of the commit given.
 | core supply pads | 5 VDD and 5 VSS | 5 VDD and 5 VSS: one each on the west, south and east, two each on the north | `scripts/pinout.py --check` | run 11 | 76e593f |
 | signal layers | Metal1 to Metal5 | no signal or clock wiring, via or port pin above Metal5 apart from the pads' own bond pad pins | routing layer check (`scripts/check_route_layers.tcl`) | run 11 | de41e2b |
 | static IR drop, functional workload | 2% per rail at 1.25 times the heavier workload (1.6% at the simulated load) | VDD 1.489% (17.9 mV), VSS 1.382% (16.6 mV); at 1.25 times this load 1.861% and 1.727% | sign-off ir, `scripts/ir_map.py` | run 11 | de41e2b |
-| static IR drop, shift workload | as functional | VDD 0.316% (3.79 mV), VSS 0.290% (3.48 mV) | `signoff/mpc-shift.toml` ir, `scripts/ir_map.py` | run 10 | 949be21 |
-| current density, functional workload | < 70% of the technology limit on every grid segment | 104.3% on a VSS Metal1 rail beside the core ring at the east edge, VDD Metal1 73.3%; fails | `scripts/current_density.py` | run 10 | 949be21 |
-| current density, shift workload | < 70% of the technology limit | 25.4% (VSS Metal1) | `scripts/current_density.py` | run 10 | 949be21 |
+| static IR drop, shift workload | as functional | VDD 0.364% (4.37 mV), VSS 0.329% (3.95 mV) | `signoff/mpc-shift.toml` ir, `scripts/ir_map.py` | run 11 | de41e2b |
+| current density, functional workload | < 70% of the technology limit on every grid segment | 59.9% on a VDD Metal1 rail, every layer under the limit (run 10: 104.3%) | `scripts/current_density.py` | run 11 | de41e2b |
+| current density, shift workload | < 70% of the technology limit | 13.9% (VDD Metal1) | `scripts/current_density.py` | run 11 | de41e2b |
 | power, functional workload | none in the specification | 200.6 mW at the typical corner | sign-off power | run 11 | de41e2b |
-| power, shift workload at 25 MHz | none in the specification | 62.9 mW at the typical corner | `signoff/mpc-shift.toml` power | run 10 | 949be21 |
+| power, shift workload at 25 MHz | none in the specification | 63.0 mW at the typical corner | `signoff/mpc-shift.toml` power | run 11 | de41e2b |
 | antennas | ratio <= 200 | 0 nets over | sign-off antenna | run 11 | de41e2b |
 | antennas, strict deck | ratio <= 200, and the check fails above 220 | passes: 8 items, all at 200.1 on one clock balance buffer (`clock_balance_u_test_ctrl_gen_group2_u_stagger_mux_u_cell_0_0`); the SRAM pins carry diodes | `scripts/antenna_strict.py` on the finished GDS | run 11 | de41e2b |
 | DRC | clean on the final GDS, seal ring and fill | 0 violations (591 KLayout rules with density); the seal ring, fill and labels pass `scripts/gds_finish.py` | sign-off drc | run 11 | de41e2b |
@@ -151,6 +151,13 @@ Open, each in `signoff/pending` where sign-off reports it:
   `runs/bist-netlist.rst`); silicon is not affected, and the RTL is unchanged
 - review finding R14 stays open for want of the receiver's input levels and the package inductance
 - the hand-off readback was run on run 10's views, not on run 11's
+- clock trees on the final database: group 2's registers spread 0.92 ns at the slow corner in capture mode
+  (run 10: 0.57 ns in group 2), after the ECO's clock relays; the group means lie 0.13 ns apart
+- `make signoff` was not run in one piece for run 11: sign-off's base extraction was stopped once its SPEFs were
+  written and the ECO, finished GDS, both sign-off configurations and the own checks were run by the same commands
+  in sequence; the own checks stopped at the pinout test's coordinate case, which was fixed, and the clock report,
+  the BIST run and the antenna parser's cases were then run alone; the strict antenna deck ran on the same finished
+  GDS beside sign-off (`build/antennaB2`, pass)
 
 ## Tools
 

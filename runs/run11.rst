@@ -119,6 +119,40 @@ them; slack and record fail and electrical stays open on its pending row::
      - 201.6 mW
      - 200.6 mW
 
+Own checks
+----------
+
+On the ECO database and its finished GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - finished GDS and its spoiled cases
+     - pass
+   * - scan chains
+     - pass, 16 chains of 564 to 581 flops, 24.6 to 25.3% of the flops per group edge
+   * - scan flush and its three broken netlists
+     - pass, and each broken netlist fails
+   * - four-state reset
+     - pass
+   * - current density
+     - functional 59.9%, shift 13.9% of the technology limit (limit 70%)
+   * - routing layers
+     - pass, and the lifted net fails
+   * - utilization
+     - 47.85% at placement, 52.27% final (53% +/- 1), and the 60% case fails
+   * - pinout
+     - pass; the spoiled coordinate case first failed to spoil run 11's pinout, since it edited a value of run
+       10's ring, and passes after the fix
+   * - clock report
+     - group trees spread 0.57, 0.34, 0.92 and 0.39 ns at the slow corner in capture mode, means 0.13 ns apart
+   * - memory BIST over the ring
+     - pass on the ECO netlist (``runs/bist-netlist.rst``)
+   * - strict antenna deck
+     - pass, worst 200.1 (8 items on one clock balance buffer), 2,554 s single-threaded
+
 Cause of the setup misses
 -------------------------
 

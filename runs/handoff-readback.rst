@@ -164,3 +164,38 @@ Not checked
 * The Liberty files are not byte-reproducible: the two arcs of a pin can come out in either order.
 * Only the figures of sign-off's run record were compared; the readback's own reports were not compared path by
   path with sign-off's.
+
+Run 11
+------
+
+``make handoff`` and ``make handoff-readback`` ran on run 11's ECO database and sign-off's extraction of it
+(work folder ``build/runB``, two threads). Every view loaded and every read passed. The slack equals sign-off's:
+
+.. list-table:: Worst slack, ns (setup / hold)
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - typ
+     - fast
+   * - func
+     - -1.084 / +0.119
+     - +1.902 / +0.101
+     - +3.802 / -0.022
+   * - bist
+     - -1.084 / +0.119
+     - +1.902 / +0.101
+     - +3.802 / -0.022
+   * - shift
+     - -0.381 / +0.276
+     - +3.588 / +0.101
+     - +3.359 / -0.022
+   * - capture
+     - +3.164 / +0.276
+     - +3.143 / +0.101
+     - +3.082 / -0.022
+
+The abstract is 2866.0 x 2866.0 um with 51 signal pins and the four supply pins, at each corner. Of 1,311
+unannotated drivers none reaches a core cell or an SRAM. The readback's failing cases were not run again on
+run 11's views.
+

@@ -109,7 +109,8 @@ back in the tool that consumes it (`runs/handoff-readback.rst`).
 | SPEF | `mpc_chip_slow.spef`, `mpc_chip_typ.spef`, `mpc_chip_fast.spef` | sign-off's extraction of the same database |
 | SDC | `mpc_chip_func.sdc`, `mpc_chip_bist.sdc`, `mpc_chip_shift.sdc`, `mpc_chip_capture.sdc` | `constraints/MODE.sdc` with the files that it sources written in place |
 
-Run 10's views read back with the same worst slack as sign-off: func -0.604 ns, worst hold +0.048 ns.
+Run 11's views read back with the same worst slack as sign-off: func -1.084 ns, worst hold -0.022 ns
+(`runs/handoff-readback.rst`).
 
 ## Closed and open
 
@@ -150,7 +151,7 @@ Open, each in `signoff/pending` where sign-off reports it:
 - the first BIST after reset reads unknown fail flags in four-state simulation (`bist_expect` has no reset;
   `runs/bist-netlist.rst`); silicon is not affected, and the RTL is unchanged
 - review finding R14 stays open for want of the receiver's input levels and the package inductance
-- the hand-off readback was run on run 10's views, not on run 11's
+- the hand-off readback's failing cases ran on run 10's views only
 - clock trees on the final database: group 2's registers spread 0.92 ns at the slow corner in capture mode
   (run 10: 0.57 ns in group 2), after the ECO's clock relays; the group means lie 0.13 ns apart
 - `make signoff` was not run in one piece for run 11: sign-off's base extraction was stopped once its SPEFs were

@@ -27,8 +27,9 @@ final:
 	env ECO_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) $(CURDIR)/flow/eco_supplies.tcl
 
 # ROUTED-DATABASE ECO
-# Sign-off extracts the routed database's parasitics, on which flow/eco_timing.tcl repairs it; the flow's final
-# report and GDS steps then continue in a variant of its own. A second round (eco2) repairs the first round's
+# Sign-off extracts the routed database's parasitics, on which flow/eco_timing.tcl repairs it in two sessions
+# of one corner each (setup and slew at the slow corner, then hold at the fast one); the flow's final report and
+# GDS steps then continue in a variant of its own. A second round (eco2) repairs the first round's
 # database on its own extraction, which gives the first round's new nets their wires; it is not yet part of
 # the GDS.
 # $(1): the variant repaired, $(2): the variant written
@@ -37,8 +38,11 @@ define eco_round
 	  --out $(FLOW_BUILD)/parasitics/$(2)
 	mkdir -p $(RESULTS_ROOT)/$(2)
 	cd $(RESULTS_ROOT)/$(1) && cp 6_1_fill.sdc scan_chains.txt sram_clocks.txt $(RESULTS_ROOT)/$(2)/
-	env ECO_IN_ODB=$(RESULTS_ROOT)/$(1)/6_final.odb ECO_SPEF_DIR=$(FLOW_BUILD)/parasitics/$(2)/parasitics \
-	  $(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	env ECO_PASS=setup ECO_IN_ODB=$(RESULTS_ROOT)/$(1)/6_final.odb ECO_SPEF_DIR=$(FLOW_BUILD)/parasitics/$(2)/parasitics \
+	  $(ORFS) FLOW_VARIANT=$(2) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_setup
+	test -f $(RESULTS_ROOT)/$(2)/6_eco_setup.odb
+	env ECO_PASS=hold ECO_IN_ODB=$(RESULTS_ROOT)/$(2)/6_eco_setup.odb ECO_SPEF_DIR=$(FLOW_BUILD)/parasitics/$(2)/parasitics \
+	  $(ORFS) FLOW_VARIANT=$(2) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_hold
 	test -f $(RESULTS_ROOT)/$(2)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(2) do-6_report
 	$(ORFS) FLOW_VARIANT=$(2) do-gds

@@ -316,16 +316,31 @@ so it finds its parts beside the file that the flow names in ``FLOW_SDC``. After
 the same file again, so the port budgets and bounds then see the built tree.
 
 The flow repairs the functional mode only. After detailed routing, ``make eco`` (``flow/eco_timing.tcl``) reads
-the sign-off modes themselves, on the parasitics that sign-off extracts from the routed database. It first gives
-each chain's scan input its delay line, removes series chains of four or more of the flow's repair buffers (run
-8 had one of 51 buffers, 6.2 ns, on a lane path), puts a buffer at the clock pad's core edge, gives the
-falling-edge IQ registers a clock branch of their own and puts a clock relay before registers whose clock slew
-exceeds 0.18 ns at the slow corner. It then repairs slew, capacitance, setup and hold in the functional mode,
-setup and hold in shift mode, which settles the scan input delay against each group's stagger, setup and hold in
-capture mode, and the functional mode once more, so that a capture-mode hold buffer on a functional path is
-checked against the functional setup and the crossing bounds. Each repair pass is followed by a fresh load of
-its mode: the timer is cleared and the mode's constraints and parasitics are read again. Every mode is reported
-once more at the end.
+the sign-off modes themselves, on the parasitics that sign-off extracts from the routed database, in two
+sessions with one corner loaded in each, as sign-off judges a mode. With both corners in one session a generated
+clock's latency mixes them: run 11's ECO read shift hold at -7.60 ns before repair, added hold cells that
+sign-off's one-corner view did not need, and one of them, on the BIST pattern trunk, cost the functional mode
+1.08 ns of setup at sign-off.
+
+The setup pass, at the slow corner, first gives each chain's scan input its delay line, removes series chains of
+four or more of the flow's repair buffers (run 8 had one of 51 buffers, 6.2 ns, on a lane path), puts a buffer at
+the clock pad's core edge, gives the falling-edge IQ registers a clock branch of their own and puts a clock relay
+before registers whose clock slew exceeds 0.18 ns at the slow corner. It then repairs slew and capacitance in the
+functional mode and setup in the functional, shift and capture modes, and records each endpoint's worst setup
+slack over the four modes.
+
+The hold pass, at the fast corner, repairs hold in the functional, BIST, shift and capture modes. Each endpoint
+under the 0.05 ns margin takes delay cells at its own pin, one at a time, so that every hold cell drives that one
+pin and none sits on a net that other endpoints share. The cell is the smallest (``sg13g2_buf_2``,
+``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``) whose delay covers what is short, within the endpoint's setup
+allowance: its setup slack from the setup pass less 0.1 ns, at 2.4 times the delay that the cell adds at the fast
+corner (the kit's slow over fast delay for these cells is 2.1 to 2.2). An endpoint that the allowance cannot
+cover is listed in the log. Shift-mode hold repair settles the scan input delay against each group's stagger,
+and capture-mode hold repair gives each rising-edge IQ register its own line of delay cells behind its pad,
+while the falling-edge register on the same pad keeps the undelayed net. Every mode is reported once more at
+the end of each pass. The hold pass then legalizes new and resized cells, routes again the nets that either pass
+changed, and fills the database. Each repair is followed by a fresh load of its mode: the timer is cleared and
+the mode's constraints and parasitics are read again.
 
 Nets that the repair adds or changes lose their extraction until the next one and carry an estimated wire
 capacitance instead: the half perimeter of their pins times 0.172 fF/um for setup and 0.135 fF/um for hold,
@@ -340,12 +355,8 @@ extraction; the GDS, the hand-off and sign-off read the first round.
 The falling-edge IQ registers have only 4 ns from the tester's input delay to the falling edge in capture mode.
 Run 8 left five delay cells between each ``iq_d`` pad and both IQ registers, put there for the capture hold of
 the rising-edge registers, and capture setup failed by 2.7 ns. The ECO therefore takes every falling-edge IQ
-register back onto its pad's net, before repair and again after capture hold repair; delay cells left without
-loads are removed after the last repair. Hold repair left the rising-edge registers about 3 ns short in capture
-mode without inserting a cell (RSZ-0064), so each of them then takes a line of delay cells of its own, one cell
-at a time until its hold slack reaches the margin; this is checked again on a fresh load once the falling-edge
-registers have left the hold cells, which are then lighter and faster (capture hold -0.31 ns in run 10's first
-ECO).
+register back onto its pad's net before repair; since the hold cells sit at each register's own pin, the
+falling-edge registers stay there. Delay cells left without loads are removed after the last repair.
 
 The clock pad's falling edge is about a nanosecond slower than its rising one at the slow corner, so the
 falling-edge IQ registers arrived 1.41 ns after the mean clock arrival at the port registers in capture mode (run

@@ -1,22 +1,35 @@
 # ROUTED-DATABASE TIMING ECO
-# Repairs the routed database on the parasitics that sign-off extracted from it, one mode at a time: slew,
-# capacitance, setup and hold in the functional mode, setup and hold in shift and capture modes, then the
-# functional mode again. Before that, each scan input gets the delay line that its shift group needs
-# (scan_in_delay.tcl), series chains of the flow's repair buffers are removed, the clock pad gets a buffer of
-# its own, the falling-edge IQ registers get a short clock branch and slow register clocks get a relay. Only
-# new and resized cells move, and only the nets whose pins changed or moved lose their wires and are routed
-# again. New and changed nets carry an estimated wire capacitance in place of their extraction (WIRE
-# LOADS below), so a second round on the first round's database and its own extraction finds what their wires
-# really cost.
+# Repairs the routed database on the parasitics that sign-off extracted from it, in two sessions, each with one
+# corner loaded, as sign-off judges each mode. With both corners in one session a generated clock's latency
+# mixes them: run 11's ECO read shift hold at -7.60 ns before repair, put hold cells on paths that sign-off
+# found clean, and one of them (a sg13g2_dlygate4sd3_1 on the BIST pattern trunk, 258 fF) cost the functional
+# mode 1.08 ns of setup at sign-off, while a real hold miss of 22 ps stayed unseen.
 #
-# Run by 'make eco' through the flow's 'run' target, so that the flow's libraries and corners are loaded.
-#   ECO_IN_ODB    routed database (the base variant's 6_final.odb, or an earlier round's)
-#   ECO_SPEF_DIR  sign-off's parasitics of that database, one SPEF for each corner
-#   ECO_MODES     modes in the order repaired (default: func shift capture func). The functional mode comes
-#                 first, so that the test modes' hold buffers see its setup repair, and last again, so that a hold
-#                 buffer of capture mode on a functional path (the crossings are synchronous in capture) is
-#                 checked against the functional setup and the crossing bounds.
-# Writes RESULTS_DIR/6_1_fill.odb, from which the flow's final report and GDS steps continue.
+#   ECO_PASS=setup, with the slow corner alone: each scan input gets the delay line that its shift group needs
+#   (scan_in_delay.tcl), series chains of the flow's repair buffers are removed, the clock pad gets a buffer of
+#   its own, the falling-edge IQ registers get a short clock branch and slow register clocks get a relay; then
+#   slew, capacitance and setup are repaired by mode. The pass writes 6_eco_setup.odb, unlegalized and with
+#   the old wires, the state of the base database (eco_state.tcl) and each endpoint's worst setup slack over
+#   the modes (eco_setup_slack.tcl).
+#   ECO_PASS=hold, with the fast corner alone, on the setup pass's database: hold is repaired by mode with
+#   delay cells that each drive one endpoint only, within that endpoint's setup slack from the setup pass
+#   (HOLD REPAIR below). Then new and resized cells are legalized, the changed nets routed again, and the
+#   database filled.
+#
+# Only new and resized cells move, and only the nets whose pins changed or moved since the base database lose
+# their wires and are routed again. New and changed nets carry an estimated wire capacitance in place of their
+# extraction (WIRE LOADS below), so a second round on the first round's database and its own extraction finds
+# what their wires really cost.
+#
+# Run by 'make eco' through the flow's 'run' target, with CORNERS set to the pass's corner, so that the flow's
+# libraries of that corner alone are loaded.
+#   ECO_PASS      setup or hold
+#   ECO_IN_ODB    the database repaired: the routed database (the base variant's 6_final.odb, or an earlier
+#                 round's) in the setup pass, the setup pass's 6_eco_setup.odb in the hold pass
+#   ECO_SPEF_DIR  sign-off's parasitics of the routed database, one SPEF for each corner
+#   ECO_MODES     modes in the order repaired (default: func shift capture in the setup pass, func bist shift
+#                 capture in the hold pass)
+# The hold pass writes RESULTS_DIR/6_1_fill.odb, from which the flow's final report and GDS steps continue.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -26,14 +39,25 @@ source $::env(FLOW_DIR_PROJECT)/split_net.tcl
 source $::env(FLOW_DIR_PROJECT)/buffer_chains.tcl
 
 set ::eco_constraints [file normalize $::env(FLOW_DIR_PROJECT)/../constraints]
-set ::eco_spef [dict create slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef \
-  fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef]
-set ::eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : {func shift capture func}}]
-# Setup is repaired in these modes, hold in every mode. Capture mode is among them: the tester's input budget
+set ::eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : ""}]
+set ::eco_corner $::env(CORNERS)
+if {$::eco_pass ni {setup hold}} {
+  utl::error FLW 141 "eco: ECO_PASS is '$::eco_pass', not setup or hold"
+}
+if {$::eco_corner ne [dict get {setup slow hold fast} $::eco_pass]} {
+  utl::error FLW 142 "eco: the $::eco_pass pass needs CORNERS=[dict get {setup slow hold fast} $::eco_pass], not\
+    '$::eco_corner'"
+}
+set ::eco_spef [dict get [dict create slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef \
+  fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef] $::eco_corner]
+set ::eco_default_modes [dict get {setup {func shift capture} hold {func bist shift capture}} $::eco_pass]
+set ::eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : $::eco_default_modes}]
+set ::eco_state $::env(RESULTS_DIR)/eco_state.tcl
+set ::eco_setup_slack $::env(RESULTS_DIR)/eco_setup_slack.tcl
+# Setup is repaired in every mode of the setup pass. Capture mode is among them: the tester's input budget
 # against the falling-edge IQ registers (4 ns to the falling edge) binds there and nowhere else. Shift mode is
 # among them since run 9, where the shift hold cells on a scan input cost the half-cycle path into a
 # falling-edge IQ register its setup (-0.512 ns at sign-off).
-set ::eco_setup_modes [expr {[info exists ::env(ECO_SETUP_MODES)] ? $::env(ECO_SETUP_MODES) : {func shift capture}}]
 set ::eco_loaded 0
 set block [ord::get_db_block]
 
@@ -109,21 +133,44 @@ proc eco_load_mode {mode} {
   set ::eco_loaded 1
   read_sdc $::eco_constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  source $::env(LAYER_PARASITICS_FILE)
+  eco_layer_rc
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
   set changed [eco_changed_nets]
-  dict for {corner spef} $::eco_spef {
-    if {![file exists $spef]} {
-      eco_fail "no parasitics at $spef"
-    }
-    if {[dict size $changed] > 0} {
-      set spef [eco_spef_without $spef $changed $corner]
-    }
-    read_spef -corner $corner $spef
+  set spef $::eco_spef
+  if {![file exists $spef]} {
+    eco_fail "no parasitics at $spef"
   }
+  if {[dict size $changed] > 0} {
+    set spef [eco_spef_without $spef $changed $::eco_corner]
+  }
+  read_spef $spef
   eco_wire_loads
+}
+
+# The flow's fitted wire RC (LAYER_PARASITICS_FILE), for the loaded corner alone: a line that names the other
+# corner would stop the session, since that corner is not defined in it. Every other line is kept; a command
+# that the file does not use stops the script rather than pass unread.
+proc eco_layer_rc {} {
+  set in [open $::env(LAYER_PARASITICS_FILE) r]
+  set kept 0
+  foreach line [split [read $in] "\n"] {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^set_(layer|wire)_rc .*-corner (\S+)} $line -> _ corner]} {
+      eco_fail "unexpected line in $::env(LAYER_PARASITICS_FILE): $line"
+    }
+    if {$corner eq $::eco_corner} {
+      eval $line
+      incr kept
+    }
+  }
+  close $in
+  if {$kept == 0} {
+    eco_fail "no wire RC for the $::eco_corner corner in $::env(LAYER_PARASITICS_FILE)"
+  }
 }
 
 # WIRE LOADS OF CHANGED NETS
@@ -556,99 +603,241 @@ proc eco_fall_clock_branch {} {
     multiplexer; [llength $inverters] leaf inverters and $removed leaf buffers removed"
 }
 
-# IQ HOLD DELAY LINES
-# In capture mode the rising-edge IQ registers need about 3 ns of delay after the iq_d pads at the fast corner,
-# and repair_timing -hold inserted none there in the first run of this script (RSZ-0064, 2.9 ns short). Each
-# register still short of the margin takes a line of delay cells of its own, one cell at a time, so that the
-# falling-edge register on the same pad keeps the undelayed net.
-set ::eco_hold_delay_master sg13g2_dlygate4sd3_1
-set ::eco_hold_delay_max 12
+# HOLD REPAIR
+# Each endpoint short of the hold margin at the fast corner takes delay cells at its own pin (insert_buffer
+# -load_pins with that pin alone), one at a time, so that a hold cell drives one load and never a net that
+# other endpoints share: run 11's repair_timing -hold put a sg13g2_dlygate4sd3_1 ahead of a BIST pattern bit's
+# whole fanout trunk (258 fF, 1.74 ns at the slow corner). The cell is the smallest of the list below whose
+# fast delay covers what is short, within what the endpoint's setup slack allows: its worst setup slack over
+# the modes at the slow corner, from the setup pass, less the setup margin, at ECO_SLOW_FAST_RATIO times the
+# delay that the cell added at the fast corner. The ratio comes from the kit's Liberty: the slow over the fast
+# delay of these cells at 0.1 ns input slew and light loads is 2.2 (sg13g2_dlygate4sd1_1, sd2_1, sd3_1) to 2.1
+# (sg13g2_buf_2), and 2.4 leaves room for the heavier load of a long wire. An endpoint that the allowance
+# cannot cover is listed in the log and left short.
+# The fast delays are the kit's at 0.1 ns input slew and the load of one gate.
+set ::eco_hold_margin 0.05
+set ::eco_hold_setup_margin 0.1
+set ::eco_hold_cells {sg13g2_buf_2 0.07 sg13g2_dlygate4sd1_1 0.15 sg13g2_dlygate4sd2_1 0.19 sg13g2_dlygate4sd3_1 0.32}
+set ::eco_hold_cells_max 16
+set ::eco_slow_fast_ratio [expr {[info exists ::env(ECO_SLOW_FAST_RATIO)] ? $::env(ECO_SLOW_FAST_RATIO) : 2.4}]
+# The setup pass lists every endpoint with a setup check in some mode (the bound is beyond the test clock's
+# period): run 12's first hold pass, whose list stopped at 3 ns, gave the scan inputs and the rising-edge IQ
+# registers 3 ns of slack where they had over 20, and left them short of hold. An endpoint not listed has no
+# setup check in any mode, and only the cell count bounds its delay.
+set ::eco_setup_slack_bound 1000.0
 
-proc eco_iq_hold_delay {} {
-  set added 0
-  foreach pin [get_pins {u_core.u_iq_port.write_data*/D}] {
-    for {set cells 0} {$cells < $::eco_hold_delay_max} {incr cells} {
-      set slack [get_property $pin slack_min]
-      if {![string is double -strict $slack] || $slack >= 0.05} {
-        break
+# Each endpoint's worst setup slack over the modes, at the loaded (slow) corner, for the hold pass.
+proc eco_write_setup_slack {modes} {
+  set slacks [dict create]
+  foreach mode $modes {
+    eco_load_mode $mode
+    eco_report "$mode final"
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $::eco_setup_slack_bound] {
+      set pin [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {![string is double -strict $slack]} {
+        eco_fail "setup slack '$slack' at $pin in $mode mode"
       }
-      insert_buffer -buffer_cell $::eco_hold_delay_master -load_pins $pin -buffer_name eco_iq_hold \
-        -net_name eco_iq_hold
-      incr added
-    }
-    if {$cells == $::eco_hold_delay_max} {
-      puts "eco: [get_full_name $pin] still short of hold after $cells delay cells"
+      if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+        dict set slacks $pin $slack
+      }
     }
   }
-  puts "eco: $added delay cells on the rising-edge IQ inputs"
+  set out [open $::eco_setup_slack w]
+  puts $out "# Written by flow/eco_timing.tcl (setup pass): worst setup slack of each endpoint over $modes, slow corner"
+  puts $out [list set ::eco_setup_slacks $slacks]
+  close $out
+  puts "eco: setup slack of [dict size $slacks] endpoints written"
 }
 
-# BEFORE
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+proc eco_hold_repair {mode} {
+  set added 0
+  set short {}
+  set ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $::eco_hold_margin]
+  # Pins are kept as objects: a name with brackets, given back to get_pins, is read as a pattern.
+  set pins [dict create]
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    dict set pins [get_full_name $pin] $pin
+  }
+  puts "eco: $mode: [dict size $pins] endpoints under the hold margin"
+  dict for {name pin} $pins {
+    if {[$pin is_top_level_port]} {
+      lappend short "$name (a port)"
+      continue
+    }
+    if {![dict exists $::eco_hold_budget $name]} {
+      set setup [expr {[dict exists $::eco_setup_slacks $name] ? [dict get $::eco_setup_slacks $name] \
+        : $::eco_setup_slack_bound}]
+      if {![dict exists $::eco_setup_slacks $name]} {
+        puts "eco: $mode: $name has no setup check"
+      }
+      dict set ::eco_hold_budget $name [expr {($setup - $::eco_hold_setup_margin) / $::eco_slow_fast_ratio}]
+    }
+    for {set cells 0} {$cells < $::eco_hold_cells_max} {incr cells} {
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack]} {
+        eco_fail "hold slack '$slack' at $name in $mode mode"
+      }
+      set need [expr {$::eco_hold_margin - $slack}]
+      if {$need <= 0} {
+        break
+      }
+      set budget [dict get $::eco_hold_budget $name]
+      set chosen ""
+      foreach {master delay} $::eco_hold_cells {
+        if {$delay > $budget} {
+          break
+        }
+        set chosen $master
+        if {$delay >= $need} {
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        break
+      }
+      insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+      set gained [expr {[get_property $pin slack_min] - $slack}]
+      dict set ::eco_hold_budget $name [expr {$budget - max($gained, 0.0)}]
+      incr added
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack < $::eco_hold_margin} {
+      lappend short [format "%s (%.3f ns, %d cells, %.3f ns of fast delay left in its setup allowance)" \
+        $name $slack $cells [dict get $::eco_hold_budget $name]]
+    }
+  }
+  puts "eco: $mode: $added hold cells at [dict size $pins] endpoints, [llength $short] left under the margin"
+  foreach line $short {
+    puts "eco: $mode: short of hold: $line"
+  }
 }
-log_cmd remove_fillers
-set ::signatures_before [eco_net_signatures $block]
-set ::wires_before [eco_net_signatures $block 0]
+
+# The nets whose pins changed or moved since the base database, by their database names.
+proc eco_changed_db_nets {} {
+  set changed {}
+  dict for {name pins} [eco_net_signatures [ord::get_db_block] 0] {
+    if {![dict exists $::wires_before $name] || [dict get $::wires_before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# BASE STATE
+# The setup pass records the routed database's cells and nets before any edit; the hold pass compares
+# against it, to legalize and route again what either pass changed.
+set block [ord::get_db_block]
+if {$::eco_pass eq "setup"} {
+  set ::cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::cells_before [$inst getName] [[$inst getMaster] getName]
+  }
+  log_cmd remove_fillers
+  set ::signatures_before [eco_net_signatures $block]
+  set ::wires_before [eco_net_signatures $block 0]
+  set out [open $::eco_state w]
+  puts $out "# Written by flow/eco_timing.tcl (setup pass): cells and nets of $::env(ECO_IN_ODB) before the ECO"
+  puts $out [list set ::cells_before $::cells_before]
+  puts $out [list set ::signatures_before $::signatures_before]
+  puts $out [list set ::wires_before $::wires_before]
+  close $out
+} else {
+  foreach file [list $::eco_state $::eco_setup_slack] {
+    if {![file exists $file]} {
+      eco_fail "no $file from the setup pass"
+    }
+    source $file
+  }
+  set ::eco_hold_budget [dict create]
+}
+
+if {$::eco_pass eq "setup"} {
+  # SCAN INPUT DELAY (scan_in_delay.tcl), unless the database has it already.
+  source $::env(FLOW_DIR_PROJECT)/scan.tcl
+  source $::env(FLOW_DIR_PROJECT)/scan_in_delay.tcl
+  if {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] scan_in_delay_*]] == 0} {
+    scan_in_delay
+  }
+
+  # STRUCTURAL EDITS
+  # The clock relays need the functional timing, so that mode is loaded for them and loaded again before repair.
+  eco_iq_fall_direct
+  remove_buffer_chains
+  eco_clock_pad_buffer
+  eco_fall_clock_branch
+  eco_load_mode func
+  eco_clock_relays
+
+  # SETUP REPAIR BY MODE
+  foreach mode $::eco_modes {
+    eco_load_mode $mode
+    eco_report "$mode before"
+    # Each pass is repeated once on a fresh load of the mode. A net that a pass has changed keeps its old
+    # extraction in the timer until then (the extraction loses only the pins that left it, so a buffered driver
+    # still sees the whole wire); the reload drops it and gives the net its estimated wire instead.
+    # The driver buffers and the second repair_design come in the first functional pass only.
+    if {$mode eq "func" && ![info exists ::eco_func_done]} {
+      log_cmd repair_design -verbose
+      eco_load_mode $mode
+      eco_driver_buffers
+      eco_load_mode $mode
+      log_cmd repair_design -verbose
+      eco_load_mode $mode
+      set ::eco_func_done 1
+    } elseif {$mode eq "func"} {
+      log_cmd repair_design -verbose
+    }
+    log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+    eco_load_mode $mode
+    log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+    eco_report "$mode after"
+  }
+  eco_remove_unloaded
+  # Every mode once more, for the record and the hold pass's setup allowances.
+  eco_write_setup_slack {func bist shift capture}
+  log_cmd write_db $::env(RESULTS_DIR)/6_eco_setup.odb
+  exit
+}
+
+# HOLD PASS
+# The incremental global route starts from the routed database's guides, and reroutes at its end a net whose
+# pins changed while it ran. The nets that the setup pass changed therefore leave their pins before it starts and
+# take them back once it runs. Touched in place (each pin taken off and put back after the start), they kept
+# their old guides: run 12's first hold pass routed two iq_d pad nets without their new falling-edge register
+# pins, and the detailed router reached those pins across two SRAMs on Metal5 (56 shorts with the SRAM straps).
 source $::env(FLOW_DIR_PROJECT)/route_layers.tcl
-log_cmd global_route -start_incremental
-
-# SCAN INPUT DELAY (scan_in_delay.tcl), unless the database has it already.
-source $::env(FLOW_DIR_PROJECT)/scan.tcl
-source $::env(FLOW_DIR_PROJECT)/scan_in_delay.tcl
-if {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] scan_in_delay_*]] == 0} {
-  scan_in_delay
+set pins_off {}
+foreach name [eco_changed_db_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    lappend pins_off [list $iterm $net]
+    $iterm disconnect
+  }
 }
+log_cmd global_route -start_incremental
+set nets_on [dict create]
+foreach pin $pins_off {
+  lassign $pin iterm net
+  $iterm connect $net
+  dict set nets_on [$net getName] 1
+}
+puts "eco: [dict size $nets_on] nets of the setup pass ([llength $pins_off] pins) marked for routing"
 
-# STRUCTURAL EDITS
-# The clock relays need the functional timing, so that mode is loaded for them and loaded again before repair.
-eco_iq_fall_direct
-remove_buffer_chains
-eco_clock_pad_buffer
-eco_fall_clock_branch
-eco_load_mode func
-eco_clock_relays
-
-# REPAIR BY MODE
 foreach mode $::eco_modes {
   eco_load_mode $mode
   eco_report "$mode before"
-  # Each pass is repeated once on a fresh load of the mode. A net that a pass has changed keeps its old
-  # extraction in the timer until then (the extraction loses only the pins that left it, so a buffered driver
-  # still sees the whole wire); the reload drops it and gives the net its estimated wire instead.
-  # The driver buffers and the second repair_design come in the first functional pass only. In the last pass,
-  # after the test modes' hold cells, a second repair_design stopped with ORD-2018 (run 10).
-  if {$mode eq "func" && ![info exists ::eco_func_done]} {
-    log_cmd repair_design -verbose
-    eco_load_mode $mode
-    eco_driver_buffers
-    eco_load_mode $mode
-    log_cmd repair_design -verbose
-    eco_load_mode $mode
-    set ::eco_func_done 1
-  } elseif {$mode eq "func"} {
-    log_cmd repair_design -verbose
-  }
-  if {$mode in $::eco_setup_modes} {
-    log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-    eco_load_mode $mode
-    log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-    eco_load_mode $mode
-  }
-  log_cmd repair_timing -hold -hold_margin 0.05 -verbose
-  if {$mode eq "capture"} {
-    eco_iq_hold_delay
-  }
+  eco_hold_repair $mode
+  # The new nets now carry their estimated wires.
+  eco_load_mode $mode
+  eco_hold_repair $mode
   eco_report "$mode after"
-  # Taken off the hold cells that capture repair put behind their pads, the falling-edge registers leave those
-  # cells lighter and faster: run 10's first ECO database missed capture hold by 0.31 ns at iq_d[3] so. The
-  # rising-edge registers' delay lines are therefore checked again once the mode is loaded afresh.
-  if {$mode eq "capture"} {
-    eco_iq_fall_direct 0
-    eco_load_mode $mode
-    eco_iq_hold_delay
-  }
 }
 
 # Every mode once more, after all repair, for the record.
@@ -664,7 +853,7 @@ eco_remove_unloaded
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+  if {[dict exists $::cells_before $name] && [dict get $::cells_before $name] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
@@ -672,14 +861,14 @@ foreach inst [$block getInsts] {
 }
 set added 0
 set resized 0
-dict for {name master} $cells_before {
+dict for {name master} $::cells_before {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
     incr resized
   }
 }
 foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
+  if {![dict exists $::cells_before [$inst getName]]} {
     incr added
   }
 }

@@ -922,4 +922,6 @@ log_cmd filler_placement $::env(FILL_CELLS)
 source $::env(FLOW_DIR_PROJECT)/connect_supplies.tcl
 check_placement -verbose
 
+source $::env(FLOW_DIR_PROJECT)/unique_names.tcl
+unique_net_names
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -7,8 +7,8 @@ the status pads are on the north side, and test control is on the south side. Th
 system designer needs. The pads, frames and registers are specified in the interface note, and the pinout lists
 every pad with its bond pad position, as generated from the routed database.
 
-Figures marked "run 10" come from the sign-off of run 10 on its ECO database (ECO at commit 949be21, RTL at
-7816ce8). The design is not signed off (see Known limitations).
+Figures marked "run 12" come from the sign-off of run 12 on its ECO database (ECO at commit 0432701, flow at
+de41e2b, RTL at 7816ce8). The design is not signed off (see Known limitations).
 
 Supplies and power-up
 ---------------------
@@ -129,8 +129,8 @@ Board timing
 
 Every budget counts at the chip's pins from the clock edge at its own pin (the specification, section Timing
 constraints). The constraints assume a board drive with a 1 ns transition on every input and a 10 pF load on every
-output. The last column gives run 10's worst functional-mode slack at the pins over the three corners, beyond the
-budget.
+output. The last column gives run 12's worst functional-mode slack at the pins over the three corners, beyond the
+budget, as ``scripts/port_slack.py`` reads it from sign-off's tables.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ budget.
      - ``iq_clk`` rising and falling
      - 2 to 24 ns
      - I changes 2 to 24 ns after the rising edge and Q 2 to 24 ns after the falling edge
-     - 19.79 / 0.50
+     - 22.03 / 0.01
    * - ``iq_frame``, ``iq_valid``
      - ``iq_clk`` rising
      - 2 to 24 ns
@@ -155,37 +155,37 @@ budget.
      - ``out_clk`` rising
      - valid 26 ns before the edge
      - the DSP captures on the rising edge of ``out_clk``, into 10 pF
-     - 6.82 / 5.59
+     - 6.77 / 6.44
    * - ``ring_sel``, ``ring_di``
      - ``ring_clk`` rising
      - 0 to 45 ns
      - change at most 45 ns after a rising edge, held through it
-     - 44.57 / 1.61
+     - 46.87 / 0.85
    * - ``ring_do``
      - ``ring_clk`` rising
      - 45 ns
      - valid 45 ns before the rising edge on which the board samples it
-     - 44.52 / 2.41
+     - 44.37 / 2.46
    * - ``rst_n``, ``test_mbist``
      - none
      - asynchronous
      - synchronized inside; ``test_mbist`` acts on its rising edge
-     - 0.57 against a 7.23 ns bound
+     - 1.46 against a 7.23 ns bound
    * - ``stat_lock``, ``stat_alarm``, ``test_done``, ``test_fail``
      - none
      - levels
      - read at leisure
-     - 9.78 against a 20 ns bound
+     - 10.64 against a 20 ns bound
    * - every pad but ``clk`` and ``test_mode``
      - ``test_clk`` rising
      - 0 to 16 ns
      - scan modes only: inputs change at most 16 ns after the edge, outputs are valid 16 ns before the next
      - not listed here
 
-The IQ hold slack is small, so the 2 ns minimum delay of the tuner's data after each ``iq_clk`` edge is a real
+The IQ hold slack is small (8 ps at ``iq_d[0]`` into its falling-edge register, slow corner), so the 2 ns minimum delay of the tuner's data after each ``iq_clk`` edge is a real
 requirement. The output bits change in three groups, one, two and three core cycles after the core edge that
 raises ``out_clk``: ``out_frame``, ``out_valid`` and ``out_d[3:0]``, then ``out_d[9:4]``, then ``out_d[15:10]``.
-The output hold check is timed to 0 ns at the pins. Run 10 shows at least 5.59 ns of hold there (``out_d[2]``,
+The output hold check is timed to 0 ns at the pins. Run 12 shows at least 6.44 ns of hold there (``out_valid``,
 slow corner), so a DSP whose hold time is below that needs nothing from the board's routing.
 
 Test modes
@@ -437,18 +437,14 @@ Known limitations
 -----------------
 
 The design is not signed off. These points stand in the project's pending list or are otherwise open, with the
-figures of run 10.
+figures of run 12.
 
-- Functional and BIST setup miss by 0.604 ns at the slow corner (1.08 V, 125 C), so 138.24 MHz is not yet met
-  there. Shift, capture and hold are met in every mode and corner.
-- 8 slew and 10 capacitance pins inside the core exceed the Liberty limits at the slow corner.
-- The current density on a ``VSS`` Metal1 rail beside the core ring reaches 104.3% of the technology limit under
-  the functional workload, against 70% allowed.
-- The kit's antenna deck, made strict about diodes, finds four gates inside the output buffer SRAM and two
-  standard-cell gates above a ratio of 200.
+- Setup and hold are met in every mode and corner, but the worst functional hold slack is 19 fs at the fast
+  corner, with no margin beyond the 50 ps uncertainty that the constraints already hold.
+- The ``iq_d[14]`` pad's core-side output reaches 1.248 ns of slew at the slow corner against the pad's 1.2 ns
+  limit, and one inverter inside the core drives 315.8 fF against 300 fF.
 - Simultaneous switching at the east pads is only estimated (above).
 - The order of every SRAM's enables around a BIST start is held by testbench assertions, not by timing, since the
   macro's Liberty has no arc on ``BIST_EN``.
 - The status and BIST result outputs are asynchronous levels, bounded only to the pads.
-- The supply pad instance names of run 10 do not follow the sides they sit on. The pinout takes the side from the
-  pad's position and gives the instance name as it stands.
+

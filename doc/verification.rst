@@ -314,6 +314,13 @@ working tree of commit de41e2b with this change:
 The third case shows why the enable is watched at the flops as well as the data. Its loads pass, and only the
 enable at the last shift edge tells it apart.
 
+Run 12's ECO netlist (``eco/6_final.v`` of ``build/runB``, MD5 7cd62a7f8da03c38ef8ecd3c774408a7, after the
+net names were made apart from the cell names), on the working tree of commit 0432701: ``scan_flush.py`` passes,
+all 16 chains of 564 to 581 flops at their full depth, shift edges at 0, 2.01, 4.02 and 6.03 ns and capture at
+0 ns, 1,261 cycles in 84 s of simulation; ``--expect-fail`` sees all three broken copies fail; ``xcheck.py``
+passes with no unknown output in 1,500 cycles, and its negative case fails with ``out_clk`` unknown. Before the
+rename, Icarus refused the same netlist, since 485 hold cells' nets carried their cells' names.
+
 Neither simulates clock tree, wire or gate delays. Hold between groups, at the lockup latches and at the scan-out
 pads is left to static timing in the shift mode. Shift edges are counted at 36 clock pins, not at every flop, and
 captured values are not compared with a reference. The reset check is one run from an unknown start at one

@@ -216,3 +216,21 @@ Not covered
   ``test_mbist`` and a run with ``iq_clk`` stopped are in the chip testbench (``+test=bist``,
   ``+test=iqstop``), not here.
 - The first run after reset fails in four-state simulation, as described above.
+
+Run 12
+------
+
+The same cases ran on run 12's ECO netlist (``eco/6_final.v`` of ``build/runB``, MD5
+7cd62a7f8da03c38ef8ecd3c774408a7) through ``make bist-netlist``, at commit 0432701, beside sign-off. The netlist
+build took 701 s; every case gave the result it must::
+
+  netlist  pass_seed1           pass   PASS       0x00          51.1        6  ok
+  netlist  pass_seed2           pass   PASS       0x00          51.1        6  ok
+  netlist  pass_ones            pass   PASS       0x00          51.1        7  ok
+  netlist  stuck_lane1_e        pass   PASS       0x10          51.1        7  ok
+  netlist  stuck_output_buffer  pass   PASS       0x80          51.1        8  ok
+  netlist  claim_none           fail   FAIL       0x10          51.1        7  ok
+  netlist  claim_wrong          fail   FAIL       0x10          51.1        7  ok
+  BIST RUN PASS
+
+The four-state run was not repeated on run 12's netlist.

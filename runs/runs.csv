@@ -48,3 +48,6 @@ finish-run11,2026-12-24,de41e2b,2,finish (flow extraction),0.66,0.0,,,,1534440,
 eco-before-run11,2026-12-24,de41e2b,2,ECO's view of sign-off's extraction before repair (func),0.176,0.0,-0.110,,,,
 eco-run11,2026-12-24,de41e2b,2,routed-database ECO (own two-corner view; func setup; func hold),-0.129,,0.051,,0,1546738,
 signoff-run11,2026-12-24,de41e2b,2,full sign-off after the ECO (func setup; worst hold),-1.084,-13.82,-0.022,,0,1546738,
+eco-setup-run12,2026-12-24,0432701,2,ECO setup pass (own view of sign-off's base extraction; slow corner; func setup),0.176,0.0,,,,,
+eco-hold-run12,2026-12-24,0432701,2,ECO hold pass (own view; fast corner; worst hold over the modes after repair),,,0.051,,0,,
+signoff-run12,2026-12-24,0432701,2,full sign-off after the ECO (func setup slow; worst hold fast),0.135,0.0,0.000019,,0,1544014,105093

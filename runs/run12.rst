@@ -213,7 +213,29 @@ On the ECO database, its netlist and its finished GDS, at commit 0432701:
      - pass; the netlist without three resets fails
    * - memory BIST over the ring
      - pass on the ECO netlist (``runs/bist-netlist.rst``)
-@@OWNMORE@@
+   * - finished GDS and its spoiled cases
+     - pass
+   * - scan chains and the broken chain
+     - pass, 16 chains of 564 to 581 flops, 24.6 to 25.3% of the flops per group edge; the broken database fails
+   * - current density
+     - functional 62.4% (VDD Metal1 at (528, 1270) um, beside lane 1's reflection SRAM), shift 15.4% of the
+       technology limit (limit 70%; run 11: 59.9% and 13.9%)
+   * - routing layers
+     - pass, and the lifted net fails
+   * - utilization
+     - 47.85% at placement, 52.21% final (53% +/- 1), and the 60% case fails
+   * - pinout and its spoiled cases
+     - pass
+   * - clock report, capture mode
+     - group trees spread 0.57, 0.31, 0.90 and 0.39 ns at the slow corner, means 0.125 ns apart; 0.38, 0.18,
+       0.60 and 0.25 ns at the fast corner
+   * - strict antenna deck and its parser's cases
+     - pass, worst 200.1 (8 items on one clock balance buffer), 2,439 s single-threaded
+
+The shift configuration (``signoff run signoff/mpc-shift.toml --only power,ir``, ``build/signoff/mpc-shift``)
+gives 62.9 mW at the typical corner and a drop of 0.357% on VDD and 0.328% on VSS. The own checks ran by the
+commands of ``make own-checks`` (``build/runB-go4.sh``, not committed): the netlist checks and the strict antenna
+deck beside sign-off, the others after it.
 
 Not done
 --------

@@ -59,26 +59,26 @@ again on run 12. Rows marked RTL were measured on the frozen RTL with the bench 
 | busiest sample period | <= 240 cycles | 232 cycles | sign-off bench (`FIGURE frame_cycles`) | run 12 | 0432701 |
 | latency, west pad to east pad | constant, <= 960 cycles | 513 cycles, 512 at some `iq_clk` phases (below) | sign-off bench (`FIGURE latency_cycles`) | run 12 | 0432701 |
 | lane recurrence | <= 14 cycles | 14 cycles, set by the conversion factor g (f 13, y 12, b 10), at two to four lanes | lane unit test (`tests/unit/lane`) | RTL | f714737 |
-| scan chains | 16 chains, <= 30% of the flops per shift edge, lengths within 5% | 16 chains of 564 to 581 flops (3.0%), 24.6 to 25.3% of the flops per group edge | `make check-scan` | run 11 | de41e2b |
+| scan chains | 16 chains, <= 30% of the flops per shift edge, lengths within 5% | 16 chains of 564 to 581 flops (3.0%), 24.6 to 25.3% of the flops per group edge | `make check-scan` | run 12 | 0432701 |
 | scan flush | every chain shifts its full depth | all 16 chains; scan enable low at the four capture edges, including the S1 case; the three broken netlists fail | `scripts/scan_flush.py` on the ECO netlist | run 12 | 0432701 |
 | shift stagger | no group sees an extra edge in shift or capture | group multiplexer selects and edge times as expected in every state; catches mutants 15 and 17 | stagger bench (`tb/mpc_stagger_tb.sv`) in sign-off's bench | RTL | 8827b14 |
 | four-state reset | no unknown control output after reset | none in 1,500 cycles after the release; the netlist without three resets fails | `scripts/xcheck.py` on the ECO netlist | run 12 | 0432701 |
 | memory BIST over the ring, final netlist | a run started and read from the ring | all eight macros pass from two random starts and all ones; a stuck bit in lane 1 E or the output buffer is named alone; wrong claims are rejected. The four-state run (run 10 netlist) reads unknown fail flags (`runs/bist-netlist.rst`) | `scripts/bist_run.py` | run 12 | 0432701 |
-| core utilization at placement | 53% final; placement is reported | 47.85% (standard cells and macros over the core) | `scripts/utilization.tcl` | run 11 | de41e2b |
-| core utilization, final | 53% (the check allows 52 to 54%) | 52.27%, passes; fill and decap cells apart | `scripts/utilization.tcl` | run 11 | de41e2b |
-| core size | square, sized for 53% | 2105.28 x 2105.46 um (4.43 mm2), from a cell growth of 1.47 | `scripts/utilization.tcl`, sign-off layout | run 11 | de41e2b |
+| core utilization at placement | 53% final; placement is reported | 47.85% (standard cells and macros over the core; run 11's placement) | `scripts/utilization.tcl` | run 12 | 0432701 |
+| core utilization, final | 53% (the check allows 52 to 54%) | 52.21%, passes; fill and decap cells apart; the 60% case fails | `scripts/utilization.tcl` | run 12 | 0432701 |
+| core size | square, sized for 53% | 2105.28 x 2105.46 um (4.43 mm2), from a cell growth of 1.47 | `scripts/utilization.tcl`, sign-off layout | run 12 | 0432701 |
 | die size | set by the core unless the pad ring needs more; die area goal 8.30e6 um2 | 2866 x 2866 um, 8.21e6 um2, meets the goal | `scripts/utilization.tcl`, sign-off goals | run 12 | 0432701 |
-| pads per side | west and east 19 signal pads, 1 VDD and 1 VSS each; ring, clock, reset and status on the north; test control on the south | west and east 21 each as specified; north 14 (8 signal, 2 VDD, 2 VSS, IOVDD, IOVSS); south 9 (5 signal, VDD, VSS, IOVDD, IOVSS); 65 pads (`doc/pinout.rst`) | `scripts/pinout.py --check` | run 11 | 76e593f |
-| core supply pads | 5 VDD and 5 VSS | 5 VDD and 5 VSS: one each on the west, south and east, two each on the north | `scripts/pinout.py --check` | run 11 | 76e593f |
-| signal layers | Metal1 to Metal5 | no signal or clock wiring, via or port pin above Metal5 apart from the pads' own bond pad pins | routing layer check (`scripts/check_route_layers.tcl`) | run 11 | de41e2b |
+| pads per side | west and east 19 signal pads, 1 VDD and 1 VSS each; ring, clock, reset and status on the north; test control on the south | west and east 21 each as specified; north 14 (8 signal, 2 VDD, 2 VSS, IOVDD, IOVSS); south 9 (5 signal, VDD, VSS, IOVDD, IOVSS); 65 pads (`doc/pinout.rst`) | `scripts/pinout.py --check` | run 12 | 0432701 |
+| core supply pads | 5 VDD and 5 VSS | 5 VDD and 5 VSS: one each on the west, south and east, two each on the north | `scripts/pinout.py --check` | run 12 | 0432701 |
+| signal layers | Metal1 to Metal5 | no signal or clock wiring, via or port pin above Metal5 apart from the pads' own bond pad pins; the lifted net fails | routing layer check (`scripts/check_route_layers.tcl`) | run 12 | 0432701 |
 | static IR drop, functional workload | 2% per rail at 1.25 times the heavier workload (1.6% at the simulated load) | VDD 1.482% (17.8 mV), VSS 1.380% (16.6 mV); at 1.25 times this load 1.853% and 1.725% | sign-off ir | run 12 | 0432701 |
-| static IR drop, shift workload | as functional | VDD 0.364% (4.37 mV), VSS 0.329% (3.95 mV) | `signoff/mpc-shift.toml` ir, `scripts/ir_map.py` | run 11 | de41e2b |
-| current density, functional workload | < 70% of the technology limit on every grid segment | 59.9% on a VDD Metal1 rail, every layer under the limit (run 10: 104.3%) | `scripts/current_density.py` | run 11 | de41e2b |
-| current density, shift workload | < 70% of the technology limit | 13.9% (VDD Metal1) | `scripts/current_density.py` | run 11 | de41e2b |
+| static IR drop, shift workload | as functional | VDD 0.357% (4.28 mV), VSS 0.328% (3.94 mV) | `signoff/mpc-shift.toml` ir | run 12 | 0432701 |
+| current density, functional workload | < 70% of the technology limit on every grid segment | 62.4% on a VDD Metal1 rail at (528, 1270) um, every layer under the limit (run 11: 59.9%) | `scripts/current_density.py` | run 12 | 0432701 |
+| current density, shift workload | < 70% of the technology limit | 15.4% (VDD Metal1) | `scripts/current_density.py` | run 12 | 0432701 |
 | power, functional workload | none in the specification | 200.4 mW at the typical corner | sign-off power | run 12 | 0432701 |
-| power, shift workload at 25 MHz | none in the specification | 63.0 mW at the typical corner | `signoff/mpc-shift.toml` power | run 11 | de41e2b |
+| power, shift workload at 25 MHz | none in the specification | 62.9 mW at the typical corner | `signoff/mpc-shift.toml` power | run 12 | 0432701 |
 | antennas | ratio <= 200 | 0 nets over | sign-off antenna | run 12 | 0432701 |
-| antennas, strict deck | ratio <= 200, and the check fails above 220 | passes: 8 items, all at 200.1 on one clock balance buffer (`clock_balance_u_test_ctrl_gen_group2_u_stagger_mux_u_cell_0_0`); the SRAM pins carry diodes | `scripts/antenna_strict.py` on the finished GDS | run 11 | de41e2b |
+| antennas, strict deck | ratio <= 200, and the check fails above 220 | passes: 8 items, all at 200.1 on one clock balance buffer (`clock_balance_u_test_ctrl_gen_group2_u_stagger_mux_u_cell_0_0`); the SRAM pins carry diodes | `scripts/antenna_strict.py` on the finished GDS | run 12 | 0432701 |
 | DRC | clean on the final GDS, seal ring and fill | 0 violations (591 KLayout rules with density); the seal ring, fill and labels pass `scripts/gds_finish.py` | sign-off drc | run 12 | 0432701 |
 | LVS | clean on the whole filled chip, every pad port labelled | pass: 423,745 instances, 103,583 nets, 55 ports | sign-off lvs | run 12 | 0432701 |
 | equivalence, structure, crossings | clean | pass | sign-off | run 12 | 0432701 |

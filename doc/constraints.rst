@@ -339,7 +339,12 @@ cover is listed in the log. Shift-mode hold repair settles the scan input delay 
 and capture-mode hold repair gives each rising-edge IQ register its own line of delay cells behind its pad,
 while the falling-edge register on the same pad keeps the undelayed net. Every mode is reported once more at
 the end of each pass. The hold pass then legalizes new and resized cells, routes again the nets that either pass
-changed, and fills the database. Each repair is followed by a fresh load of its mode: the timer is cleared and
+changed, and fills the database. The incremental global route reroutes only nets whose pin positions change
+while it runs, so the nets that the setup pass changed leave their pins before it starts and take them back
+after; touched in place, two ``iq_d`` pad nets kept their old guides in run 12's second attempt and the detailed
+router crossed two SRAMs on Metal5. Before the database is written, a net that carries the name of a cell is
+renamed (``flow/unique_names.tcl``), since ``insert_buffer`` numbers cells and nets apart and Verilog keeps
+both in one name space. Each repair is followed by a fresh load of its mode: the timer is cleared and
 the mode's constraints and parasitics are read again.
 
 Nets that the repair adds or changes lose their extraction until the next one and carry an estimated wire

@@ -138,8 +138,10 @@ test-handoff-readback:
 
 # SIGN-OFF AND THE PROJECT'S OWN CHECKS
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds
-	signoff run signoff/mpc.toml -D flow=$(FLOW_BUILD) -j $(NUM_CORES) --out build/signoff/mpc
+	signoff run signoff/mpc.toml -D flow=$(FLOW_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/mpc
 	signoff run signoff/mpc-shift.toml -D flow=$(FLOW_BUILD) --only power,ir -j $(NUM_CORES) \
 	  --out build/signoff/mpc-shift
 	$(MAKE) own-checks

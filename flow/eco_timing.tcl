@@ -7,8 +7,8 @@
 #
 #   ECO_PASS=setup, with the slow corner alone: each scan input gets the delay line that its shift group needs
 #   (scan_in_delay.tcl), series chains of the flow's repair buffers are removed, the clock pad gets a buffer of
-#   its own, the falling-edge IQ registers get a short clock branch and slow register clocks get a relay; then
-#   slew, capacitance and setup are repaired by mode. The pass writes 6_eco_setup.odb, unlegalized and with
+#   its own, the IQ data pads drive a buffer each, the falling-edge IQ registers get a short clock branch and
+#   slow register clocks get a relay; then slew, capacitance and setup are repaired by mode. The pass writes 6_eco_setup.odb, unlegalized and with
 #   the old wires, the state of the base database (eco_state.tcl) and each endpoint's worst setup slack over
 #   the modes (eco_setup_slack.tcl).
 #   ECO_PASS=hold, with the fast corner alone, on the setup pass's database: hold is repaired by mode with
@@ -365,6 +365,29 @@ proc eco_iq_fall_direct {{remove 1}} {
   puts "eco: $moved falling-edge IQ registers moved onto their pad nets, $removed delay cells removed"
 }
 
+# The IQ data pads drive one buffer each at their core edge, which takes the pad net's loads and its wire: with
+# the falling-edge register on the pad net, the weak pad output drove wire to registers on both sides of the
+# die, and sign-off found 1.248 ns of slew at u_pad_iq_d_14/p2c against the limit of 1.2 ns in run 12 (4 ps
+# over on one such pad in run 11). The buffer adds delay to the IQ input paths, whose setup slack is over 20 ns
+# in the functional mode and whose hold slack into the falling-edge registers was 8 ps in run 12.
+set ::eco_iq_pad_buffer_master sg13g2_buf_8
+
+proc eco_iq_pad_buffers {} {
+  set block [ord::get_db_block]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set pad [$block findInst u_pad_iq_d_$bit]
+    if {$pad eq "NULL"} {
+      eco_fail "no pad for iq_d\[$bit\]"
+    }
+    set net [[$pad findITerm p2c] getNet]
+    if {[llength [split_net_loads $net]] == 0} {
+      eco_fail "the iq_d\[$bit\] pad drives no cell"
+    }
+    split_net_isolate $net $::eco_iq_pad_buffer_master eco_iq_pad_$bit
+  }
+  puts "eco: 16 IQ data pads drive a buffer each at their core edge"
+}
+
 # Buffers and delay cells whose output net has no other pin, after the last repair. One whose net still holds
 # antenna diodes stays: with such diodes destroyed, repair_antennas stopped with signal 11 (run 10). The clock
 # tree's dummy loads (clkload*), whose outputs are open by design, stay too.
@@ -615,7 +638,9 @@ proc eco_fall_clock_branch {} {
 # (sg13g2_buf_2), and 2.4 leaves room for the heavier load of a long wire. An endpoint that the allowance
 # cannot cover is listed in the log and left short.
 # The fast delays are the kit's at 0.1 ns input slew and the load of one gate.
-set ::eco_hold_margin 0.05
+# The margin is 0.08 ns: with 0.05 ns, run 12's ECO read +0.051 ns after repair and sign-off +0.000019 ns at
+# reflection_bank.u_sram/B_DIN[3], where the rerouted nets' extraction took what the estimate had given.
+set ::eco_hold_margin 0.08
 set ::eco_hold_setup_margin 0.1
 set ::eco_hold_cells {sg13g2_buf_2 0.07 sg13g2_dlygate4sd1_1 0.15 sg13g2_dlygate4sd2_1 0.19 sg13g2_dlygate4sd3_1 0.32}
 set ::eco_hold_cells_max 16
@@ -767,6 +792,7 @@ if {$::eco_pass eq "setup"} {
   # The clock relays need the functional timing, so that mode is loaded for them and loaded again before repair.
   eco_iq_fall_direct
   remove_buffer_chains
+  eco_iq_pad_buffers
   eco_clock_pad_buffer
   eco_fall_clock_branch
   eco_load_mode func
@@ -780,16 +806,19 @@ if {$::eco_pass eq "setup"} {
     # extraction in the timer until then (the extraction loses only the pins that left it, so a buffered driver
     # still sees the whole wire); the reload drops it and gives the net its estimated wire instead.
     # The driver buffers and the second repair_design come in the first functional pass only.
+    # Drivers keep 20% of their slew and capacitance limits, as in the flow, for the wire that the hold pass's
+    # reroute adds: run 12's sg13g2_inv_1 _175404_ reached 315.8 fF against 300 fF at sign-off, after repair
+    # that had kept it under the limit itself.
     if {$mode eq "func" && ![info exists ::eco_func_done]} {
-      log_cmd repair_design -verbose
+      log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
       eco_load_mode $mode
       eco_driver_buffers
       eco_load_mode $mode
-      log_cmd repair_design -verbose
+      log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
       eco_load_mode $mode
       set ::eco_func_done 1
     } elseif {$mode eq "func"} {
-      log_cmd repair_design -verbose
+      log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
     }
     log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
     eco_load_mode $mode

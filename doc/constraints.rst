@@ -324,20 +324,26 @@ sign-off's one-corner view did not need, and one of them, on the BIST pattern tr
 
 The setup pass, at the slow corner, first gives each chain's scan input its delay line, removes series chains of
 four or more of the flow's repair buffers (run 8 had one of 51 buffers, 6.2 ns, on a lane path), puts a buffer at
-the clock pad's core edge, gives the falling-edge IQ registers a clock branch of their own and puts a clock relay
-before registers whose clock slew exceeds 0.18 ns at the slow corner. It then repairs slew and capacitance in the
-functional mode and setup in the functional, shift and capture modes, and records each endpoint's worst setup
-slack over the four modes.
+the clock pad's core edge and at each IQ data pad's core edge, gives the falling-edge IQ registers a clock branch
+of their own and puts a clock relay before registers whose clock slew exceeds 0.18 ns at the slow corner. It then
+repairs slew and capacitance in the functional mode, keeping 20% of each limit as the flow does, and setup in the
+functional, shift and capture modes, and records each endpoint's worst setup slack over the four modes. The IQ
+pad buffers take the wire that the falling-edge registers add to the pad nets (run 12: 1.248 ns of slew at the
+``iq_d[14]`` pad output against its limit of 1.2 ns), at a cost in delay that the IQ input paths have to spare
+(over 20 ns of setup in the functional mode). The margin on slew and capacitance leaves room for what the hold
+pass's reroute adds: run 12's setup pass had kept an ``sg13g2_inv_1`` under 300 fF, and after the reroute
+sign-off read 315.8 fF on it.
 
 The hold pass, at the fast corner, repairs hold in the functional, BIST, shift and capture modes. Each endpoint
-under the 0.05 ns margin takes delay cells at its own pin, one at a time, so that every hold cell drives that one
+under the 0.08 ns margin takes delay cells at its own pin, one at a time, so that every hold cell drives that one
 pin and none sits on a net that other endpoints share. The cell is the smallest (``sg13g2_buf_2``,
 ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``) whose delay covers what is short, within the endpoint's setup
 allowance: its setup slack from the setup pass less 0.1 ns, at 2.4 times the delay that the cell adds at the fast
 corner (the kit's slow over fast delay for these cells is 2.1 to 2.2). An endpoint that the allowance cannot
-cover is listed in the log. Shift-mode hold repair settles the scan input delay against each group's stagger,
+cover is listed in the log. The margin was 0.05 ns in run 12, whose hold pass read +0.051 ns after repair where
+sign-off's extraction read +0.000019 ns at an SRAM data input. Shift-mode hold repair settles the scan input delay against each group's stagger,
 and capture-mode hold repair gives each rising-edge IQ register its own line of delay cells behind its pad,
-while the falling-edge register on the same pad keeps the undelayed net. Every mode is reported once more at
+while the falling-edge register on the same pad stays on the pad buffer's net. Every mode is reported once more at
 the end of each pass. The hold pass then legalizes new and resized cells, routes again the nets that either pass
 changed, and fills the database. The incremental global route reroutes only nets whose pin positions change
 while it runs, so the nets that the setup pass changed leave their pins before it starts and take them back

@@ -28,10 +28,10 @@ final:
 
 # ROUTED-DATABASE ECO
 # Sign-off extracts the routed database's parasitics, on which flow/eco_timing.tcl repairs it in two sessions
-# of one corner each (setup and slew at the slow corner, then hold at the fast one); the flow's final report and
-# GDS steps then continue in a variant of its own. A second round (eco2) repairs the first round's
-# database on its own extraction, which gives the first round's new nets their wires; it is not yet part of
-# the GDS.
+# of one corner each (setup and slew at the slow corner, then hold at the fast one), and flow/eco_antenna.tcl puts
+# a diode beside each gate input that the antenna checker still names; the flow's final report and GDS steps then
+# continue in a variant of its own. A second round (eco2) repairs the first round's database on its own
+# extraction, which gives the first round's new nets their wires; it is not yet part of the GDS.
 # $(1): the variant repaired, $(2): the variant written
 define eco_round
 	signoff run signoff/mpc.toml -D variant=$(1) -D flow=$(FLOW_BUILD) --only parasitics -j $(NUM_CORES) \
@@ -43,6 +43,10 @@ define eco_round
 	test -f $(RESULTS_ROOT)/$(2)/6_eco_setup.odb
 	env ECO_PASS=hold ECO_IN_ODB=$(RESULTS_ROOT)/$(2)/6_eco_setup.odb ECO_SPEF_DIR=$(FLOW_BUILD)/parasitics/$(2)/parasitics \
 	  $(ORFS) FLOW_VARIANT=$(2) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_hold
+	test -f $(RESULTS_ROOT)/$(2)/6_1_fill.odb
+	mv $(RESULTS_ROOT)/$(2)/6_1_fill.odb $(RESULTS_ROOT)/$(2)/6_eco_hold.odb
+	env ECO_IN_ODB=$(RESULTS_ROOT)/$(2)/6_eco_hold.odb \
+	  $(ORFS) FLOW_VARIANT=$(2) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_6_eco_antenna
 	test -f $(RESULTS_ROOT)/$(2)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(2) do-6_report
 	$(ORFS) FLOW_VARIANT=$(2) do-gds

@@ -353,6 +353,14 @@ renamed (``flow/unique_names.tcl``), since ``insert_buffer`` numbers cells and n
 both in one name space. Each repair is followed by a fresh load of its mode: the timer is cleared and
 the mode's constraints and parasitics are read again.
 
+The hold pass ends with up to three rounds of ``repair_antennas`` and detailed routing. ``repair_antennas`` places
+its diode by the global route's view of a net, which can name another gate than the routed wire does: in run 13
+its last two rounds put diodes beside one fanout buffer of the ``iq_d[6]`` pad buffer's net, while the routed
+Metal4 wire to the other, a millimetre away, stayed at a cumulative ratio of 360 against 200. A last stage
+(``flow/eco_antenna.tcl``) therefore reads the checker's report of the routed database, puts an
+``sg13g2_antennanp`` beside each gate input that it names, routes those nets again and fills the database; it
+fails if a violation is left after two rounds.
+
 Nets that the repair adds or changes lose their extraction until the next one and carry an estimated wire
 capacitance instead: the half perimeter of their pins times 0.172 fF/um for setup and 0.135 fF/um for hold,
 scaled up by 8% for each pin beyond three, figures that ``scripts/wire_cap_fit.tcl`` measured on sign-off's

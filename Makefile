@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUI
   NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: ci place-repair synth floorplan place cts route final eco eco2 gds gds-finish ci-place check-floorplan test-check-floorplan \
+.PHONY: ci place-repair synth floorplan place cts route final eco eco-signoff eco2 gds gds-finish ci-place check-floorplan test-check-floorplan \
   check-scan test-check-scan handoff signoff own-checks test-check-gds check-route-layers test-check-route-layers \
   utilization pinout check-pinout antenna-strict test-antenna-strict handoff-readback test-handoff-readback ir-maps bist-netlist \
   cell-counts placed-image routed-image clean-flow
@@ -56,6 +56,24 @@ endef
 eco: final
 	$(call eco_round,base,eco)
 
+# ECO FROM SIGN-OFF'S FIGURES
+# Sign-off's slack and electrical groups on the ECO database (an --only run, so no sign-off) give the hold
+# endpoints and capacitance pins that the ECO's own view missed; flow/eco_signoff.tcl repairs them on its
+# database, the antenna stage follows, and the final report and GDS steps run again.
+SIGNOFF_ECO = $(FLOW_BUILD)/signoff-eco
+eco-signoff: eco
+	signoff run signoff/mpc.toml -D flow=$(FLOW_BUILD) --only slack,electrical -j $(NUM_CORES) --out $(SIGNOFF_ECO)
+	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_eco_timing.odb
+	env ECO_IN_ODB=$(ECO_RESULTS)/6_eco_timing.odb ECO_SIGNOFF=$(SIGNOFF_ECO) \
+	  $(ORFS) FLOW_VARIANT=eco CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_signoff.tcl RUN_LOG_NAME_STEM=5_7_eco_signoff
+	test -f $(ECO_RESULTS)/6_eco_signoff.odb
+	env ECO_IN_ODB=$(ECO_RESULTS)/6_eco_signoff.odb \
+	  $(ORFS) FLOW_VARIANT=eco CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_8_eco_antenna
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	env ECO_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) $(CURDIR)/flow/eco_supplies.tcl
+
 eco2: eco
 	$(call eco_round,eco,eco2)
 
@@ -63,7 +81,7 @@ eco2: eco
 # Seal ring, metal and front-end fill, and the pad port labels on the flow's GDS.
 CHIP_GDS = $(ECO_RESULTS)/mpc_chip.gds
 KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-gds: eco
+gds: eco-signoff
 	$(MAKE) gds-finish
 
 gds-finish:

@@ -361,6 +361,15 @@ Metal4 wire to the other, a millimetre away, stayed at a cumulative ratio of 360
 ``sg13g2_antennanp`` beside each gate input that it names, routes those nets again and fills the database; it
 fails if a violation is left after two rounds.
 
+The ECO's own view still differs from sign-off's extraction of the repaired database: in run 13 the hold pass
+read +0.080 ns after repair, and sign-off read -0.052 ns in the functional mode and -0.086 ns in shift and
+capture at the fast corner, at sequencer registers loaded from the IQ buffer and the discriminator, and 301.4 fF
+on an ``sg13g2_inv_1`` whose loads had taken hold cells. ``make eco-signoff`` therefore runs sign-off's slack and
+electrical groups on the ECO database and gives their tables to ``flow/eco_signoff.tcl``: each endpoint under
+0.05 ns of hold in any mode at the fast or typical corner takes one delay cell at its pin, chosen as in the hold
+pass within its setup slack at the slow corner, and each driver of a pin over its capacitance or slew limit
+takes the next size of its cell. The antenna stage and the final report and GDS steps follow.
+
 Nets that the repair adds or changes lose their extraction until the next one and carry an estimated wire
 capacitance instead: the half perimeter of their pins times 0.172 fF/um for setup and 0.135 fF/um for hold,
 scaled up by 8% for each pin beyond three, figures that ``scripts/wire_cap_fit.tcl`` measured on sign-off's

@@ -5,12 +5,13 @@ patience = 4
 # FILES
 # Files, corners, macros and modes are those of the functional configuration and change with it.
 [vars]
+variant = "eco"
 flow = "build/flow"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/mpc_chip/base/1_2_yosys.v"
-odb = "$flow/results/ihp-sg13g2/mpc_chip/eco/6_final.odb"
-gds = "$flow/results/ihp-sg13g2/mpc_chip/eco/mpc_chip.gds"
+odb = "$flow/results/ihp-sg13g2/mpc_chip/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/mpc_chip/$variant/mpc_chip.gds"
 
 # POWER
 # The window holds the random loads only, without the reset and the entry into shift mode.

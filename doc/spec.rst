@@ -308,7 +308,7 @@ must stay under 70% of the technology limit.
 Power and IR
 ~~~~~~~~~~~~
 
-Every figure in this section is from run 11, the sign-off of the ECO database of commit de41e2b. Power is computed
+Every figure in this section is from run 13, the sign-off of the ECO database of commit f24bb75 (variant ``ecob``). Power is computed
 by sign-off at the typical corner (``typ_1p20V_25C``, 1.2 V, 25 C) on the extracted parasitics, with the activity
 of two bench runs: the functional workload (``test=workload``, 128.4 us at the functional clocks) and the
 random-fill scan shift at 25 MHz (``test=shift``, 102.4 us). The activity comes from runs without cell delays, so
@@ -322,23 +322,23 @@ glitch power is left out. The specification sets no power limit.
      - Functional (mW)
      - Shift (mW)
    * - clock network
-     - 90.82
-     - 16.65
+     - 90.79
+     - 16.64
    * - sequential
      - 61.02
-     - 19.20
+     - 19.21
    * - combinational
-     - 31.14
-     - 10.39
+     - 31.07
+     - 10.35
    * - SRAM macros
      - 11.07
      - 0.94
    * - pads
-     - 6.57
-     - 15.78
+     - 6.56
+     - 15.76
    * - total
-     - 200.63
-     - 62.96
+     - 200.51
+     - 62.91
    * - leakage, included above
      - 0.111
      - 0.111
@@ -349,7 +349,7 @@ pads take a quarter, because the 16 scan outputs drive random data into 10 pF ea
 Static IR drop is analysed by sign-off for each rail with the instance powers above, fed only at the five supply
 pads of the rail, whose own current is left out. The drop scales with the load, so ``scripts/ir_map.py`` gives the
 drop at 1.25 times each load as well. The functional workload is the heavier, and at 1.25 times its load the drop
-is 1.861% on VDD and 1.727% on VSS, against the limit of 2%.
+is 1.853% on VDD and 1.725% on VSS, against the limit of 2%.
 
 .. list-table::
    :header-rows: 1
@@ -363,28 +363,28 @@ is 1.861% on VDD and 1.727% on VSS, against the limit of 2%.
      - Worst location (um)
    * - functional
      - VDD
-     - 17.9 mV, 1.489%
-     - 15.2 mV
-     - 1.861%
-     - ``clkbuf_4_1_0`` of lane 1's clock (1487.8, 1104.3)
+     - 17.8 mV, 1.483%
+     - 15.4 mV
+     - 1.853%
+     - (1488.2, 1905.1)
    * - functional
      - VSS
-     - 16.6 mV, 1.382%
-     - 13.6 mV
-     - 1.727%
-     - ``clkbuf_6_49_0`` of lane 0's BIST clock (1365.8, 1947.1)
+     - 16.6 mV, 1.380%
+     - 13.7 mV
+     - 1.725%
+     - (1359.4, 1946.7)
    * - shift
      - VDD
-     - 4.37 mV, 0.364%
-     - 3.69 mV
-     - 0.455%
-     - ``clkbuf_4_1_0`` of lane 1's clock (1487.8, 1104.3)
+     - 4.29 mV, 0.357%
+     - 3.73 mV
+     - 0.447%
+     - (1628.2, 1058.4)
    * - shift
      - VSS
-     - 3.95 mV, 0.329%
-     - 3.31 mV
+     - 3.94 mV, 0.329%
+     - 3.32 mV
      - 0.411%
-     - ``clkbuf_leaf_311`` of lane 0's clock (1335.1, 1946.3)
+     - (1359.4, 1946.7)
 
 The worst points lie in the middle of the core's logic bands, about 1 mm from the nearest supply pads. Run 10
 read 1.291% on VDD, when the Metal1 rails still drew current from the core ring at their ends. With the rails fed
@@ -423,17 +423,17 @@ technology limit of the shape. The worst share per layer is:
      - VDD, shift
      - VSS, shift
    * - Metal1
-     - 59.9%
-     - 59.7%
-     - 13.9%
-     - 13.7%
+     - 62.0%
+     - 58.8%
+     - 14.4%
+     - 14.6%
    * - Metal2
      - 1.8%
      - 1.8%
      - 0.4%
      - 0.4%
    * - Metal3 to Metal5
-     - 21.7%
+     - 21.6%
      - 13.8%
      - 5.3%
      - 3.4%
@@ -448,9 +448,9 @@ technology limit of the shape. The worst share per layer is:
      - 3.6%
      - 4.2%
    * - Via1 to Via4
-     - 4.5%
-     - 3.8%
-     - 1.0%
+     - 4.6%
+     - 3.7%
+     - 1.1%
      - 0.9%
    * - TopVia1
      - 9.0%
@@ -459,10 +459,10 @@ technology limit of the shape. The worst share per layer is:
      - 1.3%
    * - TopVia2
      - 10.6%
-     - 12.6%
+     - 12.5%
      - 2.6%
-     - 3.1%
+     - 3.0%
 
 Every layer is under the 70% limit in both workloads. The worst segment is a VDD Metal1 rail at
-(2304.5, 1436.4 um), which carries 0.264 mA in 0.44 um, against 104.3% on a VSS rail beside the core ring in
+(527.6, 1436.4 um), which carries 0.273 mA in 0.44 um, against 104.3% on a VSS rail beside the core ring in
 run 10. The Metal1 rails now end short of the ring and draw their current from the straps only.

@@ -51,3 +51,13 @@ signoff-run11,2026-12-24,de41e2b,2,full sign-off after the ECO (func setup; wors
 eco-setup-run12,2026-12-24,0432701,2,ECO setup pass (own view of sign-off's base extraction; slow corner; func setup),0.176,0.0,,,,,
 eco-hold-run12,2026-12-24,0432701,2,ECO hold pass (own view; fast corner; worst hold over the modes after repair),,,0.051,,0,,
 signoff-run12,2026-12-24,0432701,2,full sign-off after the ECO (func setup slow; worst hold fast),0.135,0.0,0.000019,,0,1544014,105093
+cts-run13,2026-12-25,5af7f76,2,clock tree + repair,0.544,0.0,0.051,,,2272170,
+grt-run13,2026-12-25,5af7f76,2,global route + repair,0.349,0.0,0.046,0,,2304270,
+route-run13,2026-12-25,5af7f76,2,detailed route,,,,,0,,
+finish-run13,2026-12-25,5af7f76,2,finish (flow extraction),0.66,0.0,-0.049,,,2304570,
+eco-setup-run13,2026-12-25,012fb03,2,ECO setup pass (own view of sign-off's base extraction; slow corner; func setup),0.176,0.0,,,,,
+eco-hold-run13,2026-12-25,012fb03,2,ECO hold pass (own view; fast corner; worst hold over the modes after repair),,,0.080,,0,,
+signoff-eco-run13,2026-12-25,012fb03,2,sign-off after the ECO (func setup slow; worst hold fast; 1 antenna net; 1 capacitance pin),0.113,0.0,-0.086,,0,,
+eco-antenna-run13,2026-12-25,f24bb75,2,antenna stage (one diode; variant ecoa),,,,,0,,
+eco-signoff-run13,2026-12-25,f24bb75,2,ECO from sign-off's tables (20 hold cells; one inv resized; variant ecob),,,,,0,,
+signoff-run13,2026-12-25,f24bb75,2,full sign-off of the final database (variant ecob; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275

@@ -8,83 +8,88 @@ two-port 256x32 SRAMs and 65 pads.
 
 ![routed layout](runs/img/routed.png)
 
-The picture is the routed chip of run 12 after the routed-database ECO (`runs/run12.rst`, flow at commit
-de41e2b, ECO at 0432701, RTL of 7816ce8), drawn by `make routed-image`: the pad ring, the eight SRAMs in their
+The picture is the routed chip of run 13, the signed-off database (`runs/run13.rst`, variant `ecob`, scripts of
+commit f24bb75, RTL of 7816ce8), drawn by `make routed-image`: the pad ring, the eight SRAMs in their
 four tiers, the standard cells and the signal wiring on Metal2 to Metal5, with the top-metal supplies dimmed and
 filler cells hidden.
 
 ## Status
 
-The design is **not signed off**. Run 12 repaired run 11's routed database again with the routed-database ECO in
-two sessions of one corner each (`runs/run12.rst`), and `signoff run signoff/mpc.toml --record` on the result
-(`build/signoff/mpc`, ECO at commit 0432701) gave `SIGNOFF FAIL`: 27 groups pass, DRC and LVS on the finished GDS
-among them. Setup and hold are met in every mode and corner (func setup +0.135 ns at the slow corner, worst hold
-+0.000019 ns at the fast corner), and the slack and record groups failed only because their pending rows had
-nothing left to excuse; those rows are removed. What stays open is electrical: one slew pin (the `iq_d[14]` pad
-output, 1.248 ns against 1.2 ns) and one capacitance pin (315.8 fF against 300 fF) at the slow corner, on the
-pending list. With the rows removed, everything that failed stands on the pending list, which sign-off reports as
-`SIGNOFF OPEN`; sign-off was not run again to show it. The RTL is frozen at commit 7816ce8; later RTL changes need a reason from a report, a review
-or a failing test.
+The chip is **signed off at `mpc`**: `signoff run signoff/mpc.toml --record` on run 13's final database
+(`build/signoff/mpc`, variant `ecob`, scripts of commit f24bb75) gave `SIGNOFF PASS mpc: 29 passed`, with
+`signoff/pending` empty. Setup and hold are met in every mode and corner (func +0.112 ns at the slow corner,
+worst hold +0.022 ns at the fast corner in shift and capture), no slew or capacitance pin is over, and DRC, LVS,
+antennas, IR and gate-level simulation pass on the finished GDS. The shift configuration
+(`signoff/mpc-shift.toml --only power,ir`) gives 62.9 mW and 0.357% of drop, and every own check passes
+(`runs/run13.rst`).
+
+Run 13 started on an empty build folder of a new machine as one `make signoff`, which rebuilt the chip through
+synthesis, the flow, the ECO, the GDS and a first sign-off. That sign-off failed on one antenna net, 20 hold
+endpoints (worst -0.086 ns) and one capacitance pin, and two scripted stages on the routed database
+(`flow/eco_antenna.tcl`, `flow/eco_signoff.tcl`) then ran by hand in variants of their own before the second,
+passing sign-off. `make eco-signoff` now runs those stages in sequence, but the whole sequence has not yet run
+under one `make` (below). The RTL is frozen at commit 7816ce8; later RTL changes need a reason from a report, a
+review or a failing test.
 
 Each row below is one target of the specification, or one bar of sign-off where the specification leaves it to
-the tools. The run column names the build that was measured. Run 12 is run 11's routed base database (flow at
-de41e2b, work folder `build/runB`) repaired by the ECO at 0432701, with the project's checks of the commit that
-adds this table; run 11 is the same flow with the ECO at de41e2b. Rows still marked run 11 were not measured
-again on run 12. Rows marked RTL were measured on the frozen RTL with the bench of the commit given.
+the tools. The run column names the build that was measured. Run 13 is the rebuild from an empty build folder, its final
+database made by the scripts of commit f24bb75 (variant `ecob`), measured by sign-off and by the project's
+checks of the commit that adds this table. Rows marked RTL were measured on the frozen RTL with the bench of the
+commit given.
 
 | Target | Limit | Measured | Measured by | Run | Commit |
 |---|---|---|---|---|---|
-| core clock | 138.24 MHz (7.2338 ns) from the `clk` pad, slow corner, 3% setup uncertainty | constrained at 7.2338 ns in func and bist; setup met at every corner: +0.135 ns slow, +2.927 ns typical, +4.421 ns fast | sign-off sdc, slack | run 12 | 0432701 |
-| setup, func | WNS >= 0 at the slow corner, 5% OCV | +0.135 ns, met (`slot_at[1][2]` to `ladder_write_data[23]` in lane 1); the ECO's setup pass read +0.176 ns | sign-off slack | run 12 | 0432701 |
-| setup, bist | WNS >= 0 at the slow corner | +0.135 ns, met, the same path | sign-off slack | run 12 | 0432701 |
-| setup, shift at 25 MHz | WNS >= 0 at the slow corner | +3.781 ns, met (`iq_d[0]` to the falling-edge IQ register's scan input); +3.312 ns at the fast corner | sign-off slack | run 12 | 0432701 |
-| setup, capture | WNS >= 0 at the slow corner | +3.632 ns, met | sign-off slack | run 12 | 0432701 |
-| hold, func | >= 0 at every corner, 50 ps uncertainty | +0.000019 ns (fast), met with no margin, at lane 1's reflection SRAM `B_DIN[3]`; the ECO's hold pass read +0.051 ns on its wire estimate | sign-off slack | run 12 | 0432701 |
-| hold, bist | >= 0 at every corner | +0.000019 ns (fast), the same endpoint | sign-off slack | run 12 | 0432701 |
-| hold, shift | >= 0 at every corner | +0.010 ns (fast), met, `error[0][2]` to `load_e[2]` in the sequencer | sign-off slack | run 12 | 0432701 |
-| hold, capture | >= 0 at every corner | +0.010 ns (fast), met, the same endpoint | sign-off slack | run 12 | 0432701 |
-| slew and capacitance, func | Liberty's limits at every corner | 1 slew pin over at the slow corner, the `iq_d[14]` pad output (`u_pad_iq_d_14/p2c` 1.248 ns against 1.2 ns); 1 capacitance pin over, `_175404_/Y` (`sg13g2_inv_1`) 315.8 fF against 300 fF | sign-off electrical | run 12 | 0432701 |
-| slew and capacitance, bist | Liberty's limits at every corner | as func | sign-off electrical | run 12 | 0432701 |
-| slew and capacitance, shift | Liberty's limits at every corner | as func | sign-off electrical | run 12 | 0432701 |
-| slew and capacitance, capture | Liberty's limits at every corner | as func | sign-off electrical | run 12 | 0432701 |
-| clock pin slew | <= 150 ps at the typical corner | 115.9 ps in every mode | sign-off clocks | run 12 | 0432701 |
-| port skew, func | port registers within 3% of the period or 500 ps of the mean arrival, the larger | `core_clk` 0.214 ns of 0.5 ns, `iq_clk` 0.684 of 3.255 ns, `ring_clk` 0.022 of 3.0 ns | sign-off clocks | run 12 | 0432701 |
-| port skew, bist | as func | as func | sign-off clocks | run 12 | 0432701 |
-| port skew, shift | as func, 1.2 ns for every group clock | 0.044 to 0.174 ns on the four group clocks, 0.780 ns on the IQ registers' clock | sign-off clocks | run 12 | 0432701 |
-| port skew, capture | 1.2 ns | 1.012 ns, at the falling-edge IQ registers | sign-off clocks | run 12 | 0432701 |
-| IQ input, west | 16-bit DDR, 2 to 24 ns after each `iq_clk` edge (`constraints/iq.sdc`) | setup +22.025 ns, hold +0.008 ns beyond the budget (`iq_d[0]` into its falling-edge register, slow corner), worst of three corners | sign-off slack, `scripts/port_slack.py` | run 12 | 0432701 |
-| output, east | valid 26 ns before the `out_clk` rising edge into 10 pF (`constraints/out.sdc`) | setup +6.773 ns, hold +6.437 ns | sign-off slack, `scripts/port_slack.py` | run 12 | 0432701 |
-| register ring, north | 45 ns input and output delay on `ring_clk` (`constraints/ring.sdc`) | inputs +46.874 / +0.849 ns, `ring_do` +44.374 / +2.457 ns (setup / hold) | sign-off slack, `scripts/port_slack.py` | run 12 | 0432701 |
-| test ports in shift and capture | 16 ns in the 40 ns tester cycle (`constraints/tester.sdc`) | shift: inputs +3.312 / +0.087 ns, outputs +4.561 / +3.100 ns; capture: inputs +3.255 / +0.047 ns, outputs +12.837 / +3.099 ns (setup / hold, worst corner) | sign-off slack, `scripts/port_slack.py` | run 12 | 0432701 |
-| busiest sample period | <= 240 cycles | 232 cycles | sign-off bench (`FIGURE frame_cycles`) | run 12 | 0432701 |
-| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles, 512 at some `iq_clk` phases (below) | sign-off bench (`FIGURE latency_cycles`) | run 12 | 0432701 |
+| core clock | 138.24 MHz (7.2338 ns) from the `clk` pad, slow corner, 3% setup uncertainty | constrained at 7.2338 ns in func and bist; setup met at every corner: +0.112 ns slow, +2.923 ns typical, +4.388 ns fast | sign-off sdc, slack | run 13 | f24bb75 |
+| setup, func | WNS >= 0 at the slow corner, 5% OCV | +0.112 ns, met; the ECO's setup pass read +0.176 ns | sign-off slack | run 13 | f24bb75 |
+| setup, bist | WNS >= 0 at the slow corner | +0.112 ns, met | sign-off slack | run 13 | f24bb75 |
+| setup, shift at 25 MHz | WNS >= 0 at the slow corner | +3.869 ns slow, +3.330 ns at the fast corner, met | sign-off slack | run 13 | f24bb75 |
+| setup, capture | WNS >= 0 at the slow corner | +3.789 ns slow, +3.299 ns fast, met | sign-off slack | run 13 | f24bb75 |
+| hold, func | >= 0 at every corner, 50 ps uncertainty | +0.031 ns (fast), met | sign-off slack | run 13 | f24bb75 |
+| hold, bist | >= 0 at every corner | +0.031 ns (fast), met | sign-off slack | run 13 | f24bb75 |
+| hold, shift | >= 0 at every corner | +0.022 ns (fast), met | sign-off slack | run 13 | f24bb75 |
+| hold, capture | >= 0 at every corner | +0.022 ns (fast), met | sign-off slack | run 13 | f24bb75 |
+| slew and capacitance, func | Liberty's limits at every corner | none over (the 24 output pads into the board's 10 pF are judged against their delay tables) | sign-off electrical | run 13 | f24bb75 |
+| slew and capacitance, bist | Liberty's limits at every corner | none over | sign-off electrical | run 13 | f24bb75 |
+| slew and capacitance, shift | Liberty's limits at every corner | none over | sign-off electrical | run 13 | f24bb75 |
+| slew and capacitance, capture | Liberty's limits at every corner | none over | sign-off electrical | run 13 | f24bb75 |
+| clock pin slew | <= 150 ps at the typical corner | 115.9 ps in every mode | sign-off clocks | run 13 | f24bb75 |
+| port skew, func | port registers within 3% of the period or 500 ps of the mean arrival, the larger | `core_clk` 0.215 ns of 0.5 ns, `iq_clk` 0.682 of 3.255 ns, `ring_clk` 0.022 of 3.0 ns | sign-off clocks | run 13 | f24bb75 |
+| port skew, bist | as func | as func | sign-off clocks | run 13 | f24bb75 |
+| port skew, shift | as func, 1.2 ns for every group clock | 0.042 to 0.169 ns on the four group clocks, 0.778 ns on the IQ registers' clock | sign-off clocks | run 13 | f24bb75 |
+| port skew, capture | 1.2 ns | 1.008 ns, at the falling-edge IQ registers | sign-off clocks | run 13 | f24bb75 |
+| IQ input, west | 16-bit DDR, 2 to 24 ns after each `iq_clk` edge (`constraints/iq.sdc`) | setup +22.472 ns, hold +0.056 ns beyond the budget (`iq_d[0]`, slow corner), worst of three corners | sign-off slack, `scripts/port_slack.py` | run 13 | f24bb75 |
+| output, east | valid 26 ns before the `out_clk` rising edge into 10 pF (`constraints/out.sdc`) | setup +6.773 ns, hold +6.437 ns | sign-off slack, `scripts/port_slack.py` | run 13 | f24bb75 |
+| register ring, north | 45 ns input and output delay on `ring_clk` (`constraints/ring.sdc`) | inputs +46.943 / +0.926 ns, `ring_do` +44.448 / +2.427 ns (setup / hold) | sign-off slack, `scripts/port_slack.py` | run 13 | f24bb75 |
+| test ports in shift and capture | 16 ns in the 40 ns tester cycle (`constraints/tester.sdc`) | shift: inputs +3.330 / +0.068 ns, outputs +4.562 / +3.093 ns; capture: inputs +3.299 / +0.054 ns, outputs +12.849 / +3.093 ns (setup / hold, worst corner) | sign-off slack, `scripts/port_slack.py` | run 13 | f24bb75 |
+| busiest sample period | <= 240 cycles | 232 cycles | sign-off bench (`FIGURE frame_cycles`) | run 13 | f24bb75 |
+| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles, 512 at some `iq_clk` phases (below) | sign-off bench (`FIGURE latency_cycles`) | run 13 | f24bb75 |
 | lane recurrence | <= 14 cycles | 14 cycles, set by the conversion factor g (f 13, y 12, b 10), at two to four lanes | lane unit test (`tests/unit/lane`) | RTL | f714737 |
-| scan chains | 16 chains, <= 30% of the flops per shift edge, lengths within 5% | 16 chains of 564 to 581 flops (3.0%), 24.6 to 25.3% of the flops per group edge | `make check-scan` | run 12 | 0432701 |
-| scan flush | every chain shifts its full depth | all 16 chains; scan enable low at the four capture edges, including the S1 case; the three broken netlists fail | `scripts/scan_flush.py` on the ECO netlist | run 12 | 0432701 |
+| scan chains | 16 chains, <= 30% of the flops per shift edge, lengths within 5% | 16 chains of 564 to 581 flops (3.0%), 24.6 to 25.3% of the flops per group edge | `make check-scan` | run 13 | f24bb75 |
+| scan flush | every chain shifts its full depth | all 16 chains; scan enable low at the four capture edges, including the S1 case; the three broken netlists fail | `scripts/scan_flush.py` on the final netlist | run 13 | f24bb75 |
 | shift stagger | no group sees an extra edge in shift or capture | group multiplexer selects and edge times as expected in every state; catches mutants 15 and 17 | stagger bench (`tb/mpc_stagger_tb.sv`) in sign-off's bench | RTL | 8827b14 |
-| four-state reset | no unknown control output after reset | none in 1,500 cycles after the release; the netlist without three resets fails | `scripts/xcheck.py` on the ECO netlist | run 12 | 0432701 |
-| memory BIST over the ring, final netlist | a run started and read from the ring | all eight macros pass from two random starts and all ones; a stuck bit in lane 1 E or the output buffer is named alone; wrong claims are rejected. The four-state run (run 10 netlist) reads unknown fail flags (`runs/bist-netlist.rst`) | `scripts/bist_run.py` | run 12 | 0432701 |
-| core utilization at placement | 53% final; placement is reported | 47.85% (standard cells and macros over the core; run 11's placement) | `scripts/utilization.tcl` | run 12 | 0432701 |
-| core utilization, final | 53% (the check allows 52 to 54%) | 52.21%, passes; fill and decap cells apart; the 60% case fails | `scripts/utilization.tcl` | run 12 | 0432701 |
-| core size | square, sized for 53% | 2105.28 x 2105.46 um (4.43 mm2), from a cell growth of 1.47 | `scripts/utilization.tcl`, sign-off layout | run 12 | 0432701 |
-| die size | set by the core unless the pad ring needs more; die area goal 8.30e6 um2 | 2866 x 2866 um, 8.21e6 um2, meets the goal | `scripts/utilization.tcl`, sign-off goals | run 12 | 0432701 |
-| pads per side | west and east 19 signal pads, 1 VDD and 1 VSS each; ring, clock, reset and status on the north; test control on the south | west and east 21 each as specified; north 14 (8 signal, 2 VDD, 2 VSS, IOVDD, IOVSS); south 9 (5 signal, VDD, VSS, IOVDD, IOVSS); 65 pads (`doc/pinout.rst`) | `scripts/pinout.py --check` | run 12 | 0432701 |
-| core supply pads | 5 VDD and 5 VSS | 5 VDD and 5 VSS: one each on the west, south and east, two each on the north | `scripts/pinout.py --check` | run 12 | 0432701 |
-| signal layers | Metal1 to Metal5 | no signal or clock wiring, via or port pin above Metal5 apart from the pads' own bond pad pins; the lifted net fails | routing layer check (`scripts/check_route_layers.tcl`) | run 12 | 0432701 |
-| static IR drop, functional workload | 2% per rail at 1.25 times the heavier workload (1.6% at the simulated load) | VDD 1.482% (17.8 mV), VSS 1.380% (16.6 mV); at 1.25 times this load 1.853% and 1.725% | sign-off ir | run 12 | 0432701 |
-| static IR drop, shift workload | as functional | VDD 0.357% (4.28 mV), VSS 0.328% (3.94 mV) | `signoff/mpc-shift.toml` ir | run 12 | 0432701 |
-| current density, functional workload | < 70% of the technology limit on every grid segment | 62.4% on a VDD Metal1 rail at (528, 1270) um, every layer under the limit (run 11: 59.9%) | `scripts/current_density.py` | run 12 | 0432701 |
-| current density, shift workload | < 70% of the technology limit | 15.4% (VDD Metal1) | `scripts/current_density.py` | run 12 | 0432701 |
-| power, functional workload | none in the specification | 200.4 mW at the typical corner | sign-off power | run 12 | 0432701 |
-| power, shift workload at 25 MHz | none in the specification | 62.9 mW at the typical corner | `signoff/mpc-shift.toml` power | run 12 | 0432701 |
-| antennas | ratio <= 200 | 0 nets over | sign-off antenna | run 12 | 0432701 |
-| antennas, strict deck | ratio <= 200, and the check fails above 220 | passes: 8 items, all at 200.1 on one clock balance buffer (`clock_balance_u_test_ctrl_gen_group2_u_stagger_mux_u_cell_0_0`); the SRAM pins carry diodes | `scripts/antenna_strict.py` on the finished GDS | run 12 | 0432701 |
-| DRC | clean on the final GDS, seal ring and fill | 0 violations (591 KLayout rules with density); the seal ring, fill and labels pass `scripts/gds_finish.py` | sign-off drc | run 12 | 0432701 |
-| LVS | clean on the whole filled chip, every pad port labelled | pass: 423,745 instances, 103,583 nets, 55 ports | sign-off lvs | run 12 | 0432701 |
-| equivalence, structure, crossings | clean | pass | sign-off | run 12 | 0432701 |
-| bench on RTL and netlists | every run passes | every run on the RTL and on the synthesized and final netlists, the stagger bench included (gatesim 20 of 20) | sign-off bench, gatesim | run 12 | 0432701 |
-| bench coverage | 90% of lines and branches | lines 99.61%, branches 98.73% | sign-off coverage | run 12 | 0432701 |
-| mutants | 85% of the drawn mutants and 70% of the control mutants caught | all drawn and all control mutants with the stagger bench; 93.3% and 100% by the chip bench alone | sign-off mutants | run 12 | 0432701 |
+| four-state reset | no unknown control output after reset | none in 1,500 cycles after the release; the netlist without three resets fails | `scripts/xcheck.py` on the final netlist | run 13 | f24bb75 |
+| memory BIST over the ring, final netlist | a run started and read from the ring | all eight macros pass from two random starts and all ones; a stuck bit in lane 1 E or the output buffer is named alone; wrong claims are rejected. The four-state run (run 10 netlist) reads unknown fail flags (`runs/bist-netlist.rst`) | `scripts/bist_run.py` | run 13 | f24bb75 |
+| core utilization at placement | 53% final; placement is reported | 47.85% (standard cells and macros over the core) | `scripts/utilization.tcl` | run 13 | f24bb75 |
+| core utilization, final | 53% (the check allows 52 to 54%) | 52.26%, passes; fill and decap cells apart; the 60% case fails | `scripts/utilization.tcl` | run 13 | f24bb75 |
+| core size | square, sized for 53% | 2105.28 x 2105.46 um (4.43 mm2), from a cell growth of 1.47 | `scripts/utilization.tcl`, sign-off layout | run 13 | f24bb75 |
+| die size | set by the core unless the pad ring needs more; die area goal 8.30e6 um2 | 2866 x 2866 um, 8.21e6 um2, meets the goal | `scripts/utilization.tcl`, sign-off goals | run 13 | f24bb75 |
+| pads per side | west and east 19 signal pads, 1 VDD and 1 VSS each; ring, clock, reset and status on the north; test control on the south | west and east 21 each as specified; north 14 (8 signal, 2 VDD, 2 VSS, IOVDD, IOVSS); south 9 (5 signal, VDD, VSS, IOVDD, IOVSS); 65 pads (`doc/pinout.rst`) | `scripts/pinout.py --check` | run 13 | f24bb75 |
+| core supply pads | 5 VDD and 5 VSS | 5 VDD and 5 VSS: one each on the west, south and east, two each on the north | `scripts/pinout.py --check` | run 13 | f24bb75 |
+| signal layers | Metal1 to Metal5 | no signal or clock wiring, via or port pin above Metal5 apart from the pads' own bond pad pins; the lifted net fails | routing layer check (`scripts/check_route_layers.tcl`) | run 13 | f24bb75 |
+| static IR drop, functional workload | 2% per rail at 1.25 times the heavier workload (1.6% at the simulated load) | VDD 1.483% (17.8 mV), VSS 1.380% (16.6 mV); at 1.25 times this load 1.853% and 1.725% | sign-off ir | run 13 | f24bb75 |
+| static IR drop, shift workload | as functional | VDD 0.357% (4.29 mV), VSS 0.329% (3.94 mV) | `signoff/mpc-shift.toml` ir | run 13 | f24bb75 |
+| current density, functional workload | < 70% of the technology limit on every grid segment | 62.0% on a VDD Metal1 rail at (527.6, 1436.4) um, every layer under the limit | `scripts/current_density.py` | run 13 | f24bb75 |
+| current density, shift workload | < 70% of the technology limit | 14.6% (VSS Metal1) | `scripts/current_density.py` | run 13 | f24bb75 |
+| power, functional workload | none in the specification | 200.5 mW at the typical corner | sign-off power | run 13 | f24bb75 |
+| power, shift workload at 25 MHz | none in the specification | 62.9 mW at the typical corner | `signoff/mpc-shift.toml` power | run 13 | f24bb75 |
+| antennas | ratio <= 200 | 0 nets over | sign-off antenna | run 13 | f24bb75 |
+| antennas, strict deck | ratio <= 200, and the check fails above 220 | passes: 8 items, all at 200.1 on one clock balance buffer (`clock_balance_u_test_ctrl_gen_group2_u_stagger_mux_u_cell_0_0`); the SRAM pins carry diodes | `scripts/antenna_strict.py` on the finished GDS | run 13 | f24bb75 |
+| DRC | clean on the final GDS, seal ring and fill | 0 violations; the seal ring, fill and labels pass `scripts/gds_finish.py` | sign-off drc | run 13 | f24bb75 |
+| LVS | clean on the whole filled chip, every pad port labelled | pass (24 of 24 items) | sign-off lvs | run 13 | f24bb75 |
+| equivalence, structure, crossings | clean | pass | sign-off | run 13 | f24bb75 |
+| bench on RTL and netlists | every run passes | every run on the RTL and on the synthesized and final netlists, the stagger bench included (gatesim 20 of 20) | sign-off bench, gatesim | run 13 | f24bb75 |
+| bench coverage | 90% of lines and branches | lines 99.61%, branches 98.73% | sign-off coverage | run 13 | f24bb75 |
+| mutants | 85% of the drawn mutants and 70% of the control mutants caught | all drawn and all control mutants with the stagger bench; 93.3% and 100% by the chip bench alone | sign-off mutants | run 13 | f24bb75 |
 
 The specification sets no limit on power. The figures are sign-off's, at the typical corner with the activity of
 the bench's workload and shift runs, and the breakdown is in the specification, section Power and IR.
@@ -111,23 +116,30 @@ back in the tool that consumes it (`runs/handoff-readback.rst`).
 | SDC | `mpc_chip_func.sdc`, `mpc_chip_bist.sdc`, `mpc_chip_shift.sdc`, `mpc_chip_capture.sdc` | `constraints/MODE.sdc` with the files that it sources written in place |
 
 Run 11's views read back with the same worst slack as sign-off: func -1.084 ns, worst hold -0.022 ns
-(`runs/handoff-readback.rst`).
+(`runs/handoff-readback.rst`). The views of run 13 were not built.
 
 ## Closed and open
 
-Closed in this revision (run 12):
+Closed in this revision (run 13):
 
-- setup and hold in every mode and corner: func and bist +0.135 ns at the slow corner (run 11 -1.084 ns), shift
-  +3.781 ns (run 11 -0.381 ns), worst hold +0.000019 ns at the fast corner (run 11 -0.022 ns). The ECO now judges
-  each mode with one corner loaded, setup and slew at the slow corner and hold at the fast one, and every hold
-  cell drives one endpoint within that endpoint's setup slack (486 cells, none on a shared net)
-- the ECO's incremental global route reroutes the nets that its setup pass changed (their pins leave before the
-  route starts), and its nets no longer take the names of cells (`flow/unique_names.tcl`)
-- `runs/signoff.csv` holds run 12's figures (`--record`), and the record group's pending row is removed
-- port budgets are read from sign-off's tables by `scripts/port_slack.py`, for the README and the integration notes
+- sign-off: `SIGNOFF PASS mpc` on run 13's final database with `signoff/pending` empty (`runs/run13.rst`); power
+  and IR of the shift configuration pass as well
+- electrical: the IQ data pads drive a buffer each at their core edge (run 12's pad output at 1.248 ns is gone),
+  the ECO keeps 20% of the slew and capacitance limits, and the inverter that the hold cells loaded to 301.4 fF
+  was resized from sign-off's own report
+- hold on sign-off's extraction: `flow/eco_signoff.tcl` repairs the endpoints under 0.05 ns in sign-off's own
+  tables (20 cells in run 13; worst hold now +0.022 ns, from -0.086 ns)
+- antennas: `flow/eco_antenna.tcl` puts a diode beside each gate input that the checker still names after the
+  ECO's routing (one net in run 13, at 360 against 200)
+- the chip was rebuilt on a new machine from an empty build folder (run 13): synthesis to the routed database in
+  71 minutes, and the base flow repeats run 11's figures
+- the specification's section Power and IR and the drop maps give run 13's figures
 
-Closed in run 11 and still standing:
+Closed in earlier runs and still standing:
 
+- the ECO judges each mode with one corner loaded, setup and slew at the slow corner and hold at the fast one,
+  and every hold cell drives one endpoint within that endpoint's setup slack; its incremental global route
+  reroutes the nets that its setup pass changed, and its nets take no cell's name (`flow/unique_names.tcl`)
 - flow estimates against sign-off: the wire RC by layer is fitted to sign-off's extraction
   (`runs/rc-correlation.rst`); timing-driven placement is on (`runs/place-tdp.rst`)
 - utilization: the core is sized from the measured cell growth; the die meets the goal of 8.30e6 um2
@@ -136,28 +148,24 @@ Closed in run 11 and still standing:
 - the locked top layer is TopMetal2, and the routing layer check holds signal wiring to Metal1 to Metal5
 - supply pad instance names follow their sides; the pinout is generated and checked (`doc/pinout.rst`)
 - every drawn and control mutant is caught; the S1 scan flush case is built; the lane recurrence is 14 cycles
-- hand-off views are built and read back (`runs/handoff-readback.rst`, on run 11's views)
+- port budgets are read from sign-off's tables by `scripts/port_slack.py`
 - integration notes (`doc/integration.rst`) and an estimate of simultaneous switching at the east pads (R14)
 
-Open, each in `signoff/pending` where sign-off reports it:
+Open:
 
-- electrical: the `iq_d[14]` pad output drives its net at 1.248 ns against the pad's 1.2 ns limit, since the ECO
-  puts the falling-edge IQ register on the pad's net, across the die from the pad, and buffers no pad output; and
-  `_175404_/Y`, an `sg13g2_inv_1`, drives 315.8 fF against 300 fF (cause not traced). The next ECO round is to
-  buffer both
-- hold margin: the ECO's hold pass read +0.051 ns on its estimated wires, and sign-off's extraction reads
-  +0.000019 ns at the worst endpoint; a second ECO round on the ECO's own extraction (`make eco2`) was not run
-- the chip was not rebuilt from an empty build folder by one `make signoff`: run 12 reuses run 11's routed base
-  database and sign-off's extraction of it, and ran the ECO, GDS, sign-off and own checks by the same commands in
-  sequence (`runs/run12.rst`)
-- release 1.0 is not declared: no clean rebuild, no `--release` run, and the design is not signed off
+- one `make signoff` from an empty build folder has not yet given the signed-off database by itself: run 13's
+  `make signoff` stopped at its first sign-off (one antenna net, 20 hold endpoints, one capacitance pin), and the
+  two stages that closed them ran by hand in variants `ecoa` and `ecob`. `make eco-signoff` now runs them in
+  sequence in the `eco` variant, at the cost of a second extraction; that sequence has not run under `make`
+- release 1.0 is not declared: it asks for that one clean `make signoff`
+- the ECO's own view still differs from sign-off's extraction by up to 0.17 ns of hold, which the stage from
+  sign-off's tables absorbs; the hold pass judges no capacitance
 - the clock-tree settings of `runs/clock-skew.rst` are not in the flow
 - the first BIST after reset reads unknown fail flags in four-state simulation (`bist_expect` has no reset;
   `runs/bist-netlist.rst`); silicon is not affected, and the RTL is unchanged
 - review finding R14 stays open for want of the receiver's input levels and the package inductance
-- the hand-off views were built and read back on run 11's database, not on run 12's
-- the specification's section Power and IR gives run 11's figures; run 12's functional power and drop differ by
-  under 1% (200.4 mW, VDD 1.482%)
+- the hand-off views were built and read back on run 11's database, not on run 13's
+- the integration notes' port slacks are run 12's
 
 ## Tools
 

@@ -7,8 +7,8 @@ the status pads are on the north side, and test control is on the south side. Th
 system designer needs. The pads, frames and registers are specified in the interface note, and the pinout lists
 every pad with its bond pad position, as generated from the routed database.
 
-Figures marked "run 12" come from the sign-off of run 12 on its ECO database (ECO at commit 0432701, flow at
-de41e2b, RTL at 7816ce8). The design is not signed off (see Known limitations).
+Slack figures come from the sign-off of run 13 on its final database (scripts of commit f24bb75, RTL at
+7816ce8), which gave SIGNOFF PASS at ``mpc``; figures still marked "run 12" were not measured again.
 
 Supplies and power-up
 ---------------------
@@ -129,7 +129,7 @@ Board timing
 
 Every budget counts at the chip's pins from the clock edge at its own pin (the specification, section Timing
 constraints). The constraints assume a board drive with a 1 ns transition on every input and a 10 pF load on every
-output. The last column gives run 12's worst functional-mode slack at the pins over the three corners, beyond the
+output. The last column gives run 13's worst functional-mode slack at the pins over the three corners, beyond the
 budget, as ``scripts/port_slack.py`` reads it from sign-off's tables.
 
 .. list-table::
@@ -145,7 +145,7 @@ budget, as ``scripts/port_slack.py`` reads it from sign-off's tables.
      - ``iq_clk`` rising and falling
      - 2 to 24 ns
      - I changes 2 to 24 ns after the rising edge and Q 2 to 24 ns after the falling edge
-     - 22.03 / 0.01
+     - 22.47 / 0.06
    * - ``iq_frame``, ``iq_valid``
      - ``iq_clk`` rising
      - 2 to 24 ns
@@ -160,32 +160,32 @@ budget, as ``scripts/port_slack.py`` reads it from sign-off's tables.
      - ``ring_clk`` rising
      - 0 to 45 ns
      - change at most 45 ns after a rising edge, held through it
-     - 46.87 / 0.85
+     - 46.94 / 0.93
    * - ``ring_do``
      - ``ring_clk`` rising
      - 45 ns
      - valid 45 ns before the rising edge on which the board samples it
-     - 44.37 / 2.46
+     - 44.45 / 2.43
    * - ``rst_n``, ``test_mbist``
      - none
      - asynchronous
      - synchronized inside; ``test_mbist`` acts on its rising edge
-     - 1.46 against a 7.23 ns bound
+     - 1.38 against a 7.23 ns bound
    * - ``stat_lock``, ``stat_alarm``, ``test_done``, ``test_fail``
      - none
      - levels
      - read at leisure
-     - 10.64 against a 20 ns bound
+     - 10.60 against a 20 ns bound
    * - every pad but ``clk`` and ``test_mode``
      - ``test_clk`` rising
      - 0 to 16 ns
      - scan modes only: inputs change at most 16 ns after the edge, outputs are valid 16 ns before the next
      - not listed here
 
-The IQ hold slack is small (8 ps at ``iq_d[0]`` into its falling-edge register, slow corner), so the 2 ns minimum delay of the tuner's data after each ``iq_clk`` edge is a real
+The IQ hold slack is small (56 ps at ``iq_d[0]``, slow corner, run 13), so the 2 ns minimum delay of the tuner's data after each ``iq_clk`` edge is a real
 requirement. The output bits change in three groups, one, two and three core cycles after the core edge that
 raises ``out_clk``: ``out_frame``, ``out_valid`` and ``out_d[3:0]``, then ``out_d[9:4]``, then ``out_d[15:10]``.
-The output hold check is timed to 0 ns at the pins. Run 12 shows at least 6.44 ns of hold there (``out_valid``,
+The output hold check is timed to 0 ns at the pins. Run 13 shows at least 6.44 ns of hold there (``out_valid``,
 slow corner), so a DSP whose hold time is below that needs nothing from the board's routing.
 
 Test modes
@@ -436,13 +436,10 @@ wire and ``ring_do`` switching, on a line that is not sampled at that time.
 Known limitations
 -----------------
 
-The design is not signed off. These points stand in the project's pending list or are otherwise open, with the
-figures of run 12.
+The design is signed off at ``mpc`` (run 13). These points stay open, with the figures of run 13.
 
-- Setup and hold are met in every mode and corner, but the worst functional hold slack is 19 fs at the fast
-  corner, with no margin beyond the 50 ps uncertainty that the constraints already hold.
-- The ``iq_d[14]`` pad's core-side output reaches 1.248 ns of slew at the slow corner against the pad's 1.2 ns
-  limit, and one inverter inside the core drives 315.8 fF against 300 fF.
+- Setup and hold are met in every mode and corner, with 22 ps of hold beyond the 50 ps uncertainty at the worst
+  endpoint (shift and capture, fast corner) and 31 ps in the functional mode.
 - Simultaneous switching at the east pads is only estimated (above).
 - The order of every SRAM's enables around a BIST start is held by testbench assertions, not by timing, since the
   macro's Liberty has no arc on ``BIST_EN``.

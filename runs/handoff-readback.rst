@@ -199,3 +199,38 @@ The abstract is 2866.0 x 2866.0 um with 51 signal pins and the four supply pins,
 unannotated drivers none reaches a core cell or an SRAM. The readback's failing cases were not run again on
 run 11's views.
 
+
+Run 13
+------
+
+``make handoff`` and ``make handoff-readback`` (one thread, ``ECO_RESULTS`` set to run 13's final variant
+``ecob``) built the views of the signed-off database from sign-off's SPEFs of it (``build/signoff/mpc``), and read
+each back. Every session passed, with sign-off's slacks (setup / hold, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - typical
+     - fast
+   * - func
+     - +0.112 / +0.056
+     - +2.923 / +0.160
+     - +4.388 / +0.031
+   * - bist
+     - +0.112 / +0.056
+     - +2.923 / +0.160
+     - +4.434 / +0.031
+   * - shift
+     - +3.869 / +0.331
+     - +3.548 / +0.148
+     - +3.330 / +0.022
+   * - capture
+     - +3.789 / +0.331
+     - +3.498 / +0.148
+     - +3.299 / +0.022
+
+No failing endpoint in any session. The abstract is 2866.0 x 2866.0 um with 51 signal pins and the four supply
+pins at each corner, and each Liberty lists the supply pins as inputs. Of 1,311 unannotated drivers none
+reaches a core cell or an SRAM.

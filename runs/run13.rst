@@ -225,6 +225,5 @@ Not done
 - One ``make signoff`` did not give this database by itself: the antenna stage and the stage from sign-off's
   tables ran by hand after the first sign-off, in variants ``ecoa`` and ``ecob``. ``make eco-signoff`` runs the
   same scripts in sequence in the ``eco`` variant, but that sequence has not run under ``make``.
-- The hand-off views of this database were not built or read back.
 - No second ECO round (``make eco2``) ran; the clock-tree settings proposed by the clock skew run record were not
   in this run.

@@ -115,8 +115,9 @@ back in the tool that consumes it (`runs/handoff-readback.rst`).
 | SPEF | `mpc_chip_slow.spef`, `mpc_chip_typ.spef`, `mpc_chip_fast.spef` | sign-off's extraction of the same database |
 | SDC | `mpc_chip_func.sdc`, `mpc_chip_bist.sdc`, `mpc_chip_shift.sdc`, `mpc_chip_capture.sdc` | `constraints/MODE.sdc` with the files that it sources written in place |
 
-Run 11's views read back with the same worst slack as sign-off: func -1.084 ns, worst hold -0.022 ns
-(`runs/handoff-readback.rst`). The views of run 13 were not built.
+Run 13's views (built with `ECO_RESULTS` set to its final variant `ecob`) read back with sign-off's slacks in
+every mode and corner: func +0.112 ns setup at the slow corner, worst hold +0.022 ns at the fast corner
+(`runs/handoff-readback.rst`).
 
 ## Closed and open
 
@@ -134,6 +135,7 @@ Closed in this revision (run 13):
 - the chip was rebuilt on a new machine from an empty build folder (run 13): synthesis to the routed database in
   71 minutes, and the base flow repeats run 11's figures
 - the specification's section Power and IR and the drop maps give run 13's figures
+- hand-off views of run 13 are built and read back with sign-off's slacks (`runs/handoff-readback.rst`)
 
 Closed in earlier runs and still standing:
 
@@ -164,7 +166,6 @@ Open:
 - the first BIST after reset reads unknown fail flags in four-state simulation (`bist_expect` has no reset;
   `runs/bist-netlist.rst`); silicon is not affected, and the RTL is unchanged
 - review finding R14 stays open for want of the receiver's input levels and the package inductance
-- the hand-off views were built and read back on run 11's database, not on run 13's
 - the integration notes' port slacks are run 12's
 
 ## Tools

@@ -235,5 +235,5 @@ No failing endpoint in any session. The abstract is 2866.0 x 2866.0 um with 51 s
 pins at each corner, and each Liberty lists the supply pins as inputs. Of 1,311 unannotated drivers none
 reaches a core cell or an SRAM.
 
-``make test-handoff-readback`` on run 13's views passed: each failing case (a view missing, a LEF pin removed,
-``out_clk`` timed from itself, a Liberty arc spoiled, the SPEF of the ECO's input database) was rejected.
+``make test-handoff-readback`` on run 13's views passed: each of its four failing cases (a SPEF missing, a LEF
+pin removed, a Liberty arc spoiled, the SPEF of the ECO's input database) was rejected.

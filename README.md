@@ -166,7 +166,6 @@ Open:
 - the first BIST after reset reads unknown fail flags in four-state simulation (`bist_expect` has no reset;
   `runs/bist-netlist.rst`); silicon is not affected, and the RTL is unchanged
 - review finding R14 stays open for want of the receiver's input levels and the package inductance
-- the integration notes' port slacks are run 12's
 
 ## Tools
 

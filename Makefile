@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUI
   NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: ci place-repair synth floorplan place cts route final eco eco-signoff eco2 gds gds-finish ci-place check-floorplan test-check-floorplan \
+.PHONY: ci place-repair synth floorplan place cts route final eco eco-signoff eco-signoff-stages signoff-run eco2 gds gds-finish ci-place check-floorplan test-check-floorplan \
   check-scan test-check-scan handoff signoff own-checks test-check-gds check-route-layers test-check-route-layers \
   utilization pinout check-pinout antenna-strict test-antenna-strict handoff-readback test-handoff-readback ir-maps bist-netlist \
   cell-counts placed-image routed-image clean-flow
@@ -60,9 +60,16 @@ eco: final
 # Sign-off's slack and electrical groups on the ECO database (an --only run, so no sign-off) give the hold
 # endpoints and capacitance pins that the ECO's own view missed; flow/eco_signoff.tcl repairs them on its
 # database, the antenna stage follows, and the final report and GDS steps run again.
+# That run is expected to give SIGNOFF FAIL (exit 1) when misses remain; only an error (exit 2) or missing
+# tables stop the chain. eco-signoff-stages continues from its tables.
 SIGNOFF_ECO = $(FLOW_BUILD)/signoff-eco
 eco-signoff: eco
-	signoff run signoff/mpc.toml -D flow=$(FLOW_BUILD) --only slack,electrical -j $(NUM_CORES) --out $(SIGNOFF_ECO)
+	status=0; signoff run signoff/mpc.toml -D flow=$(FLOW_BUILD) --only slack,electrical -j $(NUM_CORES) \
+	  --out $(SIGNOFF_ECO) || status=$$?; test $$status -le 1
+	test -s $(SIGNOFF_ECO)/report.json && test -d $(SIGNOFF_ECO)/timing
+	$(MAKE) eco-signoff-stages
+
+eco-signoff-stages:
 	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_eco_timing.odb
 	env ECO_IN_ODB=$(ECO_RESULTS)/6_eco_timing.odb ECO_SIGNOFF=$(SIGNOFF_ECO) \
 	  $(ORFS) FLOW_VARIANT=eco CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_signoff.tcl RUN_LOG_NAME_STEM=5_7_eco_signoff
@@ -163,6 +170,9 @@ FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: gds
+	$(MAKE) signoff-run
+
+signoff-run:
 	signoff run signoff/mpc.toml -D flow=$(FLOW_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/mpc
 	signoff run signoff/mpc-shift.toml -D flow=$(FLOW_BUILD) --only power,ir -j $(NUM_CORES) \
 	  --out build/signoff/mpc-shift

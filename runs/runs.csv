@@ -61,3 +61,11 @@ signoff-eco-run13,2026-12-25,012fb03,2,sign-off after the ECO (func setup slow; 
 eco-antenna-run13,2026-12-25,f24bb75,2,antenna stage (one diode; variant ecoa),,,,,0,,
 eco-signoff-run13,2026-12-25,f24bb75,2,ECO from sign-off's tables (20 hold cells; one inv resized; variant ecob),,,,,0,,
 signoff-run13,2026-12-25,f24bb75,2,full sign-off of the final database (variant ecob; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275
+cts-run14,2026-12-25,0e5b071,2,clock tree + repair,0.544,0.0,,,,,
+grt-run14,2026-12-25,0e5b071,2,global route + repair,0.349,0.0,0.046,0,,2304270,
+finish-run14,2026-12-25,0e5b071,2,finish (flow extraction),0.660,0.0,-0.049,,,2304570,
+eco-setup-run14,2026-12-25,0e5b071,2,ECO setup pass (own view of sign-off's base extraction; slow corner; func setup),0.176,0.0,,,,,
+eco-hold-run14,2026-12-25,0e5b071,2,ECO hold pass (own view; fast corner; worst hold over the modes after repair),,,0.080,,0,,
+signoff-eco-run14,2026-12-25,0e5b071,2,sign-off slack and electrical on the ECO database (worst hold fast; 1 capacitance pin),,,-0.086,,,,
+eco-signoff-run14,2026-12-25,1353ce6,2,ECO from sign-off's tables under make (20 hold cells; one inv resized; variant eco),,,,,0,,
+release-run14,2026-12-25,1353ce6,2,release sign-off of the final database (variant eco; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275

@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUI
   NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: ci place-repair synth floorplan place cts route final eco eco-signoff eco-signoff-stages signoff-run eco2 gds gds-finish ci-place check-floorplan test-check-floorplan \
+.PHONY: ci place-repair synth floorplan place cts route final eco eco-signoff eco-signoff-stages signoff-run signoff-configs own-checks-db own-checks-antenna own-checks-ir eco2 gds gds-finish ci-place check-floorplan test-check-floorplan \
   check-scan test-check-scan handoff signoff own-checks test-check-gds check-route-layers test-check-route-layers \
   utilization pinout check-pinout antenna-strict test-antenna-strict handoff-readback test-handoff-readback ir-maps bist-netlist \
   cell-counts placed-image routed-image clean-flow
@@ -172,36 +172,53 @@ SIGNOFF_FLAGS ?=
 signoff: gds
 	$(MAKE) signoff-run
 
+# The sign-off of the chip and then the shift configuration's power and IR run at NUM_CORES threads; beside them
+# run the strict antenna deck (one klayout thread, 45 minutes in run 14) and the own checks that need no IR drop
+# (35 minutes). Run serially, the tail of run 14 would have taken two and a half hours, which with the flow and
+# the ECO passes the six hours that a session may run. The checks beside the sign-off carry a raised
+# out-of-memory score, so that under memory pressure the kernel stops one of them, not the sign-off. Current
+# density reads both IR results and runs last.
+SIDE = choom -n 500 --
 signoff-run:
+	$(MAKE) --output-sync=target -j 3 signoff-configs own-checks-antenna own-checks-db
+	$(MAKE) own-checks-ir
+
+signoff-configs:
 	signoff run signoff/mpc.toml -D flow=$(FLOW_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/mpc
 	signoff run signoff/mpc-shift.toml -D flow=$(FLOW_BUILD) --only power,ir -j $(NUM_CORES) \
 	  --out build/signoff/mpc-shift
-	$(MAKE) own-checks
 
-own-checks:
-	$(MAKE) test-check-gds
-	$(MAKE) check-scan ODB=$(FINAL_ODB)
-	$(MAKE) test-check-scan ODB=$(FINAL_ODB)
-	$(PYTHON_EXE) scripts/scan_flush.py --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_RESULTS)/scan_chains.txt
-	$(PYTHON_EXE) scripts/scan_flush.py --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_RESULTS)/scan_chains.txt \
-	  --expect-fail
-	$(PYTHON_EXE) scripts/xcheck.py --netlist $(ECO_RESULTS)/6_final.v
-	$(PYTHON_EXE) scripts/xcheck.py --netlist $(ECO_RESULTS)/6_final.v --expect-fail
+# Run alone (without -j), the own checks go one after the other.
+own-checks: own-checks-db own-checks-antenna own-checks-ir
+
+own-checks-db:
+	$(SIDE) $(MAKE) test-check-gds
+	$(SIDE) $(MAKE) check-scan ODB=$(FINAL_ODB)
+	$(SIDE) $(MAKE) test-check-scan ODB=$(FINAL_ODB)
+	$(SIDE) $(PYTHON_EXE) scripts/scan_flush.py --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_RESULTS)/scan_chains.txt
+	$(SIDE) $(PYTHON_EXE) scripts/scan_flush.py --netlist $(ECO_RESULTS)/6_final.v \
+	  --chains $(ECO_RESULTS)/scan_chains.txt --expect-fail
+	$(SIDE) $(PYTHON_EXE) scripts/xcheck.py --netlist $(ECO_RESULTS)/6_final.v
+	$(SIDE) $(PYTHON_EXE) scripts/xcheck.py --netlist $(ECO_RESULTS)/6_final.v --expect-fail
+	$(SIDE) $(PYTHON_EXE) scripts/current_density.py --self-test
+	$(SIDE) $(MAKE) check-route-layers ODB=$(FINAL_ODB)
+	$(SIDE) $(MAKE) test-check-route-layers ODB=$(FINAL_ODB)
+	$(SIDE) $(MAKE) utilization ODB=$(FINAL_ODB)
+	$(SIDE) $(MAKE) check-pinout ODB=$(FINAL_ODB)
+	$(SIDE) bash tests/pinout/run.sh $(FINAL_ODB)
+	for corner in slow fast; do \
+	  env CLOCK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    CHECK_SDC=$(CURDIR)/constraints/capture.sdc $(SIDE) $(OPENROAD) $(CURDIR)/scripts/clock_report.tcl || exit 1; \
+	done
+	$(SIDE) $(MAKE) bist-netlist
+
+own-checks-antenna:
+	$(SIDE) $(MAKE) antenna-strict; status=$$?; $(SIDE) $(MAKE) test-antenna-strict && exit $$status
+
+own-checks-ir:
 	$(PYTHON_EXE) scripts/current_density.py --ir build/signoff/mpc/ir --db $(FINAL_ODB) --work build/current_density/mpc
 	$(PYTHON_EXE) scripts/current_density.py --ir build/signoff/mpc-shift/ir --db $(FINAL_ODB) \
 	  --work build/current_density/mpc-shift
-	$(PYTHON_EXE) scripts/current_density.py --self-test
-	$(MAKE) check-route-layers ODB=$(FINAL_ODB)
-	$(MAKE) test-check-route-layers ODB=$(FINAL_ODB)
-	$(MAKE) utilization ODB=$(FINAL_ODB)
-	$(MAKE) check-pinout ODB=$(FINAL_ODB)
-	bash tests/pinout/run.sh $(FINAL_ODB)
-	for corner in slow fast; do \
-	  env CLOCK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	    CHECK_SDC=$(CURDIR)/constraints/capture.sdc $(OPENROAD) $(CURDIR)/scripts/clock_report.tcl || exit 1; \
-	done
-	$(MAKE) bist-netlist
-	$(MAKE) antenna-strict; status=$$?; $(MAKE) test-antenna-strict && exit $$status
 
 # ROUTING LAYERS
 # Signal and clock wiring stays on Metal1 to Metal5; only the pad cells' own pins reach the top metals.

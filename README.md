@@ -198,8 +198,8 @@ the whole chip with scan (`make ci-place`), the floorplan and scan checks, `sign
 database, and the failing cases of both checks.
 
 The whole chip is rebuilt and judged with `make signoff`: flow, supply ECO, routed-database ECO, finished GDS,
-`signoff/mpc.toml` and the shift configuration's power and IR, and then the project's own checks on the final
-database (`make own-checks`):
+`signoff/mpc.toml` and then the shift configuration's power and IR, with the project's own checks on the final
+database beside them (`make own-checks`; current density, which reads both IR results, runs last):
 
 - the finished GDS check's spoiled cases
 - the scan check and its broken chain

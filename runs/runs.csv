@@ -69,3 +69,11 @@ eco-hold-run14,2026-12-25,0e5b071,2,ECO hold pass (own view; fast corner; worst 
 signoff-eco-run14,2026-12-25,0e5b071,2,sign-off slack and electrical on the ECO database (worst hold fast; 1 capacitance pin),,,-0.086,,,,
 eco-signoff-run14,2026-12-25,1353ce6,2,ECO from sign-off's tables under make (20 hold cells; one inv resized; variant eco),,,,,0,,
 release-run14,2026-12-25,1353ce6,2,release sign-off of the final database (variant eco; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275
+cts-run15,2026-12-25,4e418a1,2,clock tree + repair (database identical to run 14's),0.544,0.0,,,,,
+grt-run15,2026-12-25,4e418a1,2,global route + repair,0.349,0.0,0.046,0,,2304270,
+finish-run15,2026-12-25,4e418a1,2,finish (flow extraction),0.660,0.0,-0.049,,,2304570,
+eco-setup-run15,2026-12-25,4e418a1,2,ECO setup pass (own view of sign-off's base extraction; slow corner; func setup),0.176,0.0,,,,,
+eco-hold-run15,2026-12-25,4e418a1,2,ECO hold pass (own view; fast corner; worst hold over the modes after repair),,,0.080,,0,,
+signoff-eco-run15,2026-12-25,4e418a1,2,sign-off slack and electrical on the ECO database (worst hold fast; 1 capacitance pin),,,-0.086,,,,
+eco-signoff-run15,2026-12-25,4e418a1,2,ECO from sign-off's tables under make (20 hold cells; one inv resized; variant eco),,,,,0,,
+signoff-run15,2026-12-25,d17b29d,2,make signoff's sign-off of the final database from an empty folder (variant eco; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275

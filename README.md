@@ -30,6 +30,14 @@ capacitance pin is over, and DRC, LVS, antennas, IR, gate-level simulation and t
 `runs/signoff.csv` pass on the finished GDS. The shift configuration (`signoff/mpc-shift.toml --only power,ir`)
 gives 62.9 mW and 0.357% of drop, and every own check passes.
 
+Run 15 (`runs/run15.rst`) is one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from an empty build folder
+that ran through without a stop in 5.6 hours (started at commit 4e418a1; its tail, the `signoff-run` target,
+read the Makefile of commit d17b29d, which runs the own checks beside the sign-off). It gave **`SIGNOFF PASS mpc:
+29 passed`** (not applicable: frozen, rebuilt, levels, faults, and record, which `--record` writes), the shift
+configuration's power and IR pass, and every own check passes. Its final database is byte-for-byte run 14's,
+and every figure equals run 14's; as it is not a release, its coverage counts the extra benches (lines 99.61%,
+branches 98.73%).
+
 Every figure that run 14 measured equals run 13's on the same scripts: the flow repeats run 13 step by step,
 the ECO and the stages add the same cells, and sign-off, the shift configuration, the hand-off readback and the
 own checks give the same numbers (`runs/run14.rst`). The table below names run 14 and commit 1353ce6 where run 14
@@ -127,7 +135,14 @@ spoiled cases are rejected.
 
 ## Closed and open
 
-Closed in this revision (run 14):
+Closed in this revision (run 15):
+
+- one `make signoff` from an empty build folder runs through without a stop (run 15, 5.6 hours), with SIGNOFF
+  PASS at `mpc`, the shift configuration's power and IR passing and every own check passing; the strict antenna
+  deck and the own checks that need no IR drop run beside the sign-off (commit d17b29d), which shortens the tail
+  from about 145 to 61 minutes
+
+Closed in run 14 and still standing:
 
 - release 1.0: run 14 rebuilt the chip from an empty build folder under `make`, and the release run of sign-off
   judged its final database (`runs/run14.rst`); every figure equals run 13's
@@ -165,11 +180,8 @@ Closed in earlier runs and still standing:
 
 Open:
 
-- one `make signoff` has not yet run through from an empty build folder without a stop: run 14's stopped at the
-  exit status of the intermediate sign-off run (fixed in commit 1353ce6) and its rest ran as `make` targets; the
-  final `signoff-run` target's sign-off was killed by the memory limit while the release run shared the machine,
-  so its shift configuration and own checks ran by their own commands beside the release run, and
-  `runs/signoff.csv` keeps run 13's figures (sign-off's record group compares within 2%; run 14's are equal)
+- `make signoff` from an empty folder takes 5.6 hours at 12 threads (run 15), so it must be started first in a
+  session; no release run was made of run 15's database, whose bytes equal run 14's release database
 - the ECO's own view still differs from sign-off's extraction by up to 0.17 ns of hold, which the stage from
   sign-off's tables absorbs; the hold pass judges no capacitance
 - the clock-tree settings of `runs/clock-skew.rst` are not in the flow

@@ -98,11 +98,13 @@ The chip has 65 pads. Every signal pad is a kit I/O cell, inputs ``sg13g2_IOPadI
    * - ``test_done``
      - south
      - out
-     - high once a BIST run has finished, until the next run starts or a reset
+     - low after reset, when no BIST run has finished, and high from the end of each run, the first included,
+       until the next run starts or a reset
    * - ``test_fail``
      - south
      - out
-     - result of the last BIST run, valid while ``test_done`` is high
+     - result of the last BIST run, valid while ``test_done`` is high, and low while ``test_done`` is low (after
+       reset and during a run)
 
 Core supply enters through five ``VDD`` and five ``VSS`` pads (one pair on west, east and south, two pairs on
 north). The pad ring has its own ``IOVDD`` and ``IOVSS`` pair on north and on south.
@@ -217,7 +219,7 @@ it was low. If ``ring_sel`` falls before the 24th bit, the transaction is droppe
      - ``STATUS``
      - ro
      - bit 0 lock, bit 1 alarm, bit 2 BIST busy, bit 3 BIST done, bit 4 BIST fail, bit 5 BIST ran without the
-       input buffer because ``iq_clk`` was stopped
+       input buffer because ``iq_clk`` was stopped. Bits 2 to 5 read 0 after reset.
    * - 0x03
      - ``FRAME_CYCLES``
      - ro
@@ -225,8 +227,8 @@ it was low. If ``ring_sel`` falls before the 24th bit, the transaction is droppe
    * - 0x04
      - ``BIST_MAP``
      - ro
-     - one bit per failing memory: lane k's R, E and L banks at bits 3k, 3k+1 and 3k+2, then the input buffer
-       and the output buffer
+     - one bit per memory that failed in the last run: lane k's R, E and L banks at bits 3k, 3k+1 and 3k+2, then
+       the input buffer and the output buffer. 0 after reset and during a run.
    * - 0x05
      - ``RELOCK_COUNT``
      - ro
@@ -249,6 +251,37 @@ chip starts the run at the next sample-period boundary. While not locked it star
 memories. The chip then clears its adaptive state, as after a reset, and relocks. If ``iq_clk`` is stopped the
 input buffer cannot be handed over. The run then tests the other memories and ends with ``test_fail`` high and
 ``STATUS`` bit 5 set.
+
+The BIST results read as below. A reset is ``rst_n`` or a core soft reset (``CONTROL`` bit 0), and each clears
+the result of the last run. The first run after a reset reports its result exactly as any later run does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 17 30 20
+
+   * - When
+     - ``test_done``
+     - ``test_fail``
+     - ``STATUS`` bits 2 to 5
+     - ``BIST_MAP``
+   * - after reset, before any run has finished
+     - 0
+     - 0
+     - all 0
+     - 0
+   * - during a run
+     - 0
+     - 0
+     - bit 2 (busy) 1, bits 3 to 5 0
+     - 0
+   * - after a run, the first after reset included
+     - 1
+     - 1 if a memory failed or the input buffer was left out
+     - bit 2 0, bit 3 (done) 1, bit 4 equal to ``test_fail``, bit 5 1 if the input buffer was left out
+     - the memories that failed in that run
+
+From release 1.1 the controller's expected word (``bist_expect``) is reset as well, so that the first run after
+reset also gives known flags in a four-state simulation.
 
 Resets
 ------

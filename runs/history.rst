@@ -1,0 +1,138 @@
+Run history from run 13 to run 15
+=================================
+
+Release 1.0 of Parnaiba-MPC is the final database of run 14 (variant ``eco``), made by the scripts of commit
+1353ce6 from the RTL of commit 7816ce8. Run 13 rebuilt the chip from an empty build folder and passed sign-off at
+``mpc``, run 14 made the release, and run 15 repeated it with one ``make signoff`` that ran through without a
+stop. These notes collect the status of the project after each of these runs. The records of runs 13, 14 and 15 hold the
+detail, and every figure below names the run that measured it.
+
+Release 1.0: run 14
+-------------------
+
+Run 14 rebuilt the chip from an empty build folder with ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record``.
+The chain ran synthesis, the flow, the ECO, the antenna stage, sign-off's slack and electrical groups on the ECO
+database, and the stage from sign-off's tables.
+
+``make`` stopped once, at the exit status of that intermediate sign-off run. The run ends in FAIL by design while
+misses remain. Commit 1353ce6 lets it pass on FAIL, and the rest of the chain then ran as its ``make`` targets
+(``eco-signoff-stages``, ``gds-finish``, ``signoff-run``) on what ``make signoff`` had built.
+
+The final sign-off run of ``signoff-run`` was killed by the machine's memory limit while a release run shared the
+machine. The release run, ``signoff run signoff/mpc.toml --release`` (``build/signoff/mpc-release``), judged the
+same final database. It gave ``SIGNOFF PASS mpc: 30 passed`` (not applicable: frozen, rebuilt, levels, faults),
+with ``signoff/pending`` empty, and release 1.0 is signed off at ``mpc``.
+
+In run 14 setup and hold are met in every mode and corner (func +0.112 ns at the slow corner, worst hold
++0.022 ns at the fast corner in shift and capture). No slew or capacitance pin is over, and DRC, LVS, antennas,
+IR, gate-level simulation and the record of ``runs/signoff.csv`` pass on the finished GDS. The shift
+configuration (``signoff/mpc-shift.toml --only power,ir``) gives 62.9 mW and 0.357% of drop, and every own check
+passes.
+
+Every figure that run 14 measured equals run 13's on the same scripts. The flow repeats run 13 step by step, the
+ECO and the stages add the same cells, and sign-off, the shift configuration, the hand-off readback and the own
+checks give the same numbers.
+
+The RTL is frozen at commit 7816ce8. Later RTL changes need a reason from a report, a review or a failing test.
+
+Closed in run 14:
+
+- Release 1.0 is made. Run 14 rebuilt the chip from an empty build folder under ``make``, the release run of
+  sign-off judged its final database, and every figure equals run 13's.
+- The sign-off stages run under ``make``. ``make eco-signoff`` ran the antenna stage, sign-off's slack and
+  electrical groups and the stage from sign-off's tables in the ``eco`` variant (run 13 had run them by hand in
+  ``ecoa`` and ``ecob``), and gave the same cells and figures.
+- Run 14's hand-off views are built and read back with sign-off's slacks, and their four spoiled cases are
+  rejected.
+
+Run 15: make signoff through without a stop
+-------------------------------------------
+
+Run 15 is one ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` from an empty build folder that ran through
+without a stop in 5.6 hours. It started at commit 4e418a1. Its tail, the ``signoff-run`` target, read the
+Makefile of commit d17b29d, which runs the own checks beside the sign-off.
+
+It gave ``SIGNOFF PASS mpc: 29 passed`` (not applicable: frozen, rebuilt, levels, faults, and record, which
+``--record`` writes). The shift configuration's power and IR pass, and every own check passes. The final
+database is byte for byte run 14's, and every figure equals run 14's. As run 15 is not a release, its coverage
+counts the extra benches (lines 99.61%, branches 98.73%).
+
+With commit d17b29d the strict antenna deck and the own checks that need no IR drop run beside the sign-off,
+which shortened the tail of ``make signoff`` from about 145 minutes (run 14's times, run serially) to 61 minutes
+in run 15.
+
+No release run was made of run 15's database, whose bytes equal run 14's release database. Because ``make
+signoff`` from an empty folder takes 5.6 hours at 12 threads (run 15), it must be started first in a session.
+
+What make signoff runs
+----------------------
+
+``make signoff`` runs the flow, the supply ECO, the routed-database ECO and its stages, and the finished GDS. It
+then runs ``signoff/mpc.toml`` and the shift configuration's power and IR, with the project's own checks on the
+final database (the commands of ``make own-checks``):
+
+- the finished GDS check's spoiled cases
+- the scan check and its broken chain
+- the scan flush on the netlist and its three broken copies
+- the four-state reset check and its negative case
+- current density for both workloads, and the script's self-test
+- the routing layer check and a net lifted onto TopMetal1
+- core utilization at placement and final, and its rejection against 60%
+- the pinout compared with the database, and its spoiled cases
+- the clock report at the slow and fast corners
+- the memory BIST over the ring on the netlist (``make bist-netlist``)
+- the strict antenna deck on the finished GDS, and its parser's spoiled reports
+
+Before commit d17b29d these checks ran after the sign-off, and ``make`` stopped at the first that failed. The
+strict antenna check ran last, so that the others still reported, and its parser's cases ran even when it failed.
+From commit d17b29d the strict antenna deck and the checks that need no IR drop run beside the sign-off and the
+shift configuration, at a raised out-of-memory score, and current density, which reads both IR results, runs
+last.
+
+Closed in run 13
+----------------
+
+These items were closed in run 13 and still stand after run 15:
+
+- Electrical. The IQ data pads drive a buffer each at their core edge (run 12's pad output at 1.248 ns is
+  gone), the ECO keeps 20% of the slew and capacitance limits, and the inverter that the hold cells loaded to
+  301.4 fF is resized from sign-off's own report.
+- Hold on sign-off's extraction. ``flow/eco_signoff.tcl`` repairs the endpoints under 0.05 ns in sign-off's own
+  tables (20 cells, worst hold +0.022 ns, from -0.086 ns).
+- Antennas after the ECO. ``flow/eco_antenna.tcl`` puts a diode beside each gate input that the checker still
+  names after the ECO's routing (one net, at 360 against 200).
+- The specification's section Power and IR and the drop maps give run 13's figures, which run 14 repeats.
+
+Closed before run 13
+--------------------
+
+These items were closed in earlier runs and still stand after run 15:
+
+- The ECO judges each mode with one corner loaded, setup and slew at the slow corner and hold at the fast one,
+  and every hold cell drives one endpoint within that endpoint's setup slack. Its incremental global route
+  reroutes the nets that its setup pass changed, and its nets take no cell's name (``flow/unique_names.tcl``).
+- Flow estimates against sign-off. The wire RC by layer is fitted to sign-off's extraction (record *Wire RC
+  fitted to sign-off's extraction*), and timing-driven placement is on (record *Timing-driven placement abort,
+  reduced*).
+- Utilization. The core is sized from the measured cell growth, and the die meets the goal of 8.30e6 um2.
+- Antennas at the SRAMs (a diode beside every SRAM pin and every gate that an SRAM output drives), decap cells
+  before detailed routing, no series chains of repair buffers, and ``sg13g2_buf_1`` unused.
+- The locked top layer is TopMetal2, and the routing layer check holds signal wiring to Metal1 to Metal5.
+- Supply pad instance names follow their sides, and the pinout is generated and checked (*Pinout*).
+- Every drawn and control mutant is caught, the S1 scan flush case is built, and the lane recurrence is 14
+  cycles.
+- Port budgets are read from sign-off's tables by ``scripts/port_slack.py``.
+- The integration notes and an estimate of simultaneous switching at the east pads (review finding R14) are
+  written (*Integration notes*).
+
+Open after run 15
+-----------------
+
+- The ECO's own view still differs from sign-off's extraction by up to 0.17 ns of hold, which the stage from
+  sign-off's tables absorbs. The hold pass judges no capacitance.
+- The clock-tree settings of the record *Clock skew in the group trees* are not in the flow.
+- The first BIST after reset reads unknown fail flags in four-state simulation, because ``bist_expect`` has no
+  reset (record *Memory BIST over the register ring on run 10's netlist*, section Four-state simulation).
+  Silicon is not affected. This holds for release 1.0, for which the RTL was not changed. Release 1.1 resets
+  ``bist_expect``.
+- Review finding R14 stays open for want of the receiver's input levels and the package inductance.

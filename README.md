@@ -15,40 +15,27 @@ filler cells hidden.
 
 ## Status
 
-Release 1.0 is built from commit 1353ce6 (run 14, `runs/run14.rst`). Run 14 rebuilt the chip from an empty build
-folder with `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`: synthesis, the flow, the ECO, the antenna stage,
-sign-off's slack and electrical groups on the ECO database, and the stage from sign-off's tables. `make` stopped
-once, at the exit status of that intermediate sign-off run, which ends in FAIL by design while misses remain;
-commit 1353ce6 lets it pass on FAIL, and the rest of the chain then ran as its `make` targets
-(`eco-signoff-stages`, `gds-finish`, `signoff-run`) on what `make signoff` had built. The final sign-off run of
-`signoff-run` was killed by the machine's memory limit while a release run shared the machine; the release run,
-`signoff run signoff/mpc.toml --release` (`build/signoff/mpc-release`), judged the same final database.
-It gave **`SIGNOFF PASS mpc: 30 passed`** (not applicable: frozen, rebuilt, levels, faults), with
-`signoff/pending` empty: release 1.0 is signed off at `mpc`. Setup and hold are met in every mode and corner
-(func +0.112 ns at the slow corner, worst hold +0.022 ns at the fast corner in shift and capture), no slew or
-capacitance pin is over, and DRC, LVS, antennas, IR, gate-level simulation and the record of
-`runs/signoff.csv` pass on the finished GDS. The shift configuration (`signoff/mpc-shift.toml --only power,ir`)
-gives 62.9 mW and 0.357% of drop, and every own check passes.
+Release 1.0 is built from commit 1353ce6 by run 14 (`runs/run14.rst`). Sign-off's release run on its final
+database gives **`SIGNOFF PASS mpc: 30 passed`** with `signoff/pending` empty, and release 1.0 is signed off at
+`mpc`. Run 15 (`runs/run15.rst`) repeated the build with one `make signoff` from an empty build folder, and its
+final database equals run 14's byte for byte. Release 1.1, a metal-only ECO that resets the BIST controller's
+expected word, is in progress. The history of the runs is in `runs/history.rst`.
 
-Run 15 (`runs/run15.rst`) is one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from an empty build folder
-that ran through without a stop in 5.6 hours (started at commit 4e418a1; its tail, the `signoff-run` target,
-read the Makefile of commit d17b29d, which runs the own checks beside the sign-off). It gave **`SIGNOFF PASS mpc:
-29 passed`** (not applicable: frozen, rebuilt, levels, faults, and record, which `--record` writes), the shift
-configuration's power and IR pass, and every own check passes. Its final database is byte-for-byte run 14's,
-and every figure equals run 14's; as it is not a release, its coverage counts the extra benches (lines 99.61%,
-branches 98.73%).
+Open:
 
-Every figure that run 14 measured equals run 13's on the same scripts: the flow repeats run 13 step by step,
-the ECO and the stages add the same cells, and sign-off, the shift configuration, the hand-off readback and the
-own checks give the same numbers (`runs/run14.rst`). The table below names run 14 and commit 1353ce6 where run 14
-measured the row. The RTL is frozen at commit 7816ce8; later RTL changes need a reason from a report, a review or
-a failing test.
+- review finding R14, for want of the receiver's input levels and the package inductance
+- the clock-tree settings of `runs/clock-skew.rst` are not in the flow
+- the ECO's own hold view differs from sign-off's extraction by up to 0.17 ns, which the stage from sign-off's
+  tables absorbs
+- on release 1.0 the first BIST after reset reads unknown fail flags in four-state simulation
+  (`runs/bist-netlist.rst`, section Four-state simulation). Silicon is not affected, and release 1.1 addresses it.
 
-Each row below is one target of the specification, or one bar of sign-off where the specification leaves it to
-the tools. The run column names the build that was measured. Run 14 is the release build from an empty build
-folder, its final database (variant `eco`) made by the scripts of commit 1353ce6, measured by sign-off's release
-run and by the project's own checks (the commands of `make own-checks`). Rows marked RTL were measured on the frozen RTL with the bench of the
-commit given.
+## Targets and results
+
+Each row is one target of the specification, or one bar of sign-off where the specification leaves it to the
+tools. Run 14 is the release build, whose final database (variant `eco`, scripts of commit 1353ce6) was measured
+by sign-off's release run and by the project's own checks (`make own-checks`). Rows marked RTL were measured on
+the frozen RTL of commit 7816ce8 with the bench of the commit given.
 
 | Target | Limit | Measured | Measured by | Run | Commit |
 |---|---|---|---|---|---|
@@ -104,13 +91,13 @@ commit given.
 | bench coverage | 90% of lines and branches | lines 99.41%, branches 98.48% by the design's own bench alone, which binds at a release (run 13's full run, with the extra benches: 99.61% and 98.73%) | sign-off coverage | run 14 | 1353ce6 |
 | mutants | 85% of the drawn mutants and 70% of the control mutants caught | all drawn and all control mutants with the stagger bench; 93.3% and 100% by the chip bench alone | sign-off mutants | run 14 | 1353ce6 |
 
-The specification sets no limit on power. The figures are sign-off's, at the typical corner with the activity of
-the bench's workload and shift runs, and the breakdown is in the specification, section Power and IR.
+The specification sets no limit on power. The figures are sign-off's at the typical corner, with the activity of
+the bench's workload and of the shift runs, and the breakdown is in the specification, section Power and IR.
 
 The latency is 512 core cycles plus the phase of `iq_clk` to `clk`, which lies between 0 and 1 cycle, so the bench
-counts 513 cycles at most phases and 512 at some. The specification (section Sequencer, Latency) keeps it constant
-after each lock, because a frame toggle within one cycle of its expected time never moves the frame. A lock at which
-the synchronizer takes the toggle one edge late is one cycle longer until the next lock.
+counts 513 cycles at most phases and 512 at some. It stays constant after each lock (specification, section
+Sequencer, Latency), except that a lock at which the synchronizer takes the frame toggle one edge late is one
+cycle longer until the next lock.
 
 Flat timing across a hierarchy does not apply while the chip has one level.
 
@@ -133,62 +120,6 @@ slacks in every mode and corner: func +0.112 ns setup at the slow corner, worst 
 (`runs/handoff-readback.rst` holds run 13's record, which run 14 repeats figure for figure), and the four
 spoiled cases are rejected.
 
-## Closed and open
-
-Closed in this revision (run 15):
-
-- one `make signoff` from an empty build folder runs through without a stop (run 15, 5.6 hours), with SIGNOFF
-  PASS at `mpc`, the shift configuration's power and IR passing and every own check passing; the strict antenna
-  deck and the own checks that need no IR drop run beside the sign-off (commit d17b29d), which shortens the tail
-  from about 145 to 61 minutes
-
-Closed in run 14 and still standing:
-
-- release 1.0: run 14 rebuilt the chip from an empty build folder under `make`, and the release run of sign-off
-  judged its final database (`runs/run14.rst`); every figure equals run 13's
-- the sign-off stages under `make`: `make eco-signoff` ran the antenna stage, sign-off's slack and electrical
-  groups and the stage from sign-off's tables in the `eco` variant (run 13 had run them by hand in `ecoa` and
-  `ecob`), and gave the same cells and figures
-- hand-off views of run 14 are built and read back with sign-off's slacks; their four spoiled cases are rejected
-
-Closed in run 13 and still standing:
-
-- electrical: the IQ data pads drive a buffer each at their core edge (run 12's pad output at 1.248 ns is gone),
-  the ECO keeps 20% of the slew and capacitance limits, and the inverter that the hold cells loaded to 301.4 fF
-  is resized from sign-off's own report
-- hold on sign-off's extraction: `flow/eco_signoff.tcl` repairs the endpoints under 0.05 ns in sign-off's own
-  tables (20 cells; worst hold +0.022 ns, from -0.086 ns)
-- antennas: `flow/eco_antenna.tcl` puts a diode beside each gate input that the checker still names after the
-  ECO's routing (one net, at 360 against 200)
-- the specification's section Power and IR and the drop maps give run 13's figures, which run 14 repeats
-
-Closed in earlier runs and still standing:
-
-- the ECO judges each mode with one corner loaded, setup and slew at the slow corner and hold at the fast one,
-  and every hold cell drives one endpoint within that endpoint's setup slack; its incremental global route
-  reroutes the nets that its setup pass changed, and its nets take no cell's name (`flow/unique_names.tcl`)
-- flow estimates against sign-off: the wire RC by layer is fitted to sign-off's extraction
-  (`runs/rc-correlation.rst`); timing-driven placement is on (`runs/place-tdp.rst`)
-- utilization: the core is sized from the measured cell growth; the die meets the goal of 8.30e6 um2
-- antennas at the SRAMs (a diode beside every SRAM pin and every gate that an SRAM output drives), decap cells
-  before detailed routing, no series chains of repair buffers, `sg13g2_buf_1` unused
-- the locked top layer is TopMetal2, and the routing layer check holds signal wiring to Metal1 to Metal5
-- supply pad instance names follow their sides; the pinout is generated and checked (`doc/pinout.rst`)
-- every drawn and control mutant is caught; the S1 scan flush case is built; the lane recurrence is 14 cycles
-- port budgets are read from sign-off's tables by `scripts/port_slack.py`
-- integration notes (`doc/integration.rst`) and an estimate of simultaneous switching at the east pads (R14)
-
-Open:
-
-- `make signoff` from an empty folder takes 5.6 hours at 12 threads (run 15), so it must be started first in a
-  session; no release run was made of run 15's database, whose bytes equal run 14's release database
-- the ECO's own view still differs from sign-off's extraction by up to 0.17 ns of hold, which the stage from
-  sign-off's tables absorbs; the hold pass judges no capacitance
-- the clock-tree settings of `runs/clock-skew.rst` are not in the flow
-- the first BIST after reset reads unknown fail flags in four-state simulation (`bist_expect` has no reset;
-  `runs/bist-netlist.rst`); silicon is not affected, and the RTL is unchanged
-- review finding R14 stays open for want of the receiver's input levels and the package inductance
-
 ## Tools
 
 The project needs these installed tools, and uses them where they lie:
@@ -209,25 +140,10 @@ It runs `make ci`: the model's self-test and a check that the committed vectors 
 the whole chip with scan (`make ci-place`), the floorplan and scan checks, `signoff run --early` on the placed
 database, and the failing cases of both checks.
 
-The whole chip is rebuilt and judged with `make signoff`: flow, supply ECO, routed-database ECO, finished GDS,
-`signoff/mpc.toml` and then the shift configuration's power and IR, with the project's own checks on the final
-database beside them (`make own-checks`; current density, which reads both IR results, runs last):
-
-- the finished GDS check's spoiled cases
-- the scan check and its broken chain
-- the scan flush on the netlist and its three broken copies
-- the four-state reset check and its negative case
-- current density for both workloads, and the script's self-test
-- the routing layer check and a net lifted onto TopMetal1
-- core utilization at placement and final, and its rejection against 60%
-- the pinout compared with the database, and its spoiled cases
-- the clock report at the slow and fast corners
-- the memory BIST over the ring on the netlist (`make bist-netlist`)
-- the strict antenna deck on the finished GDS, and its parser's spoiled reports
-
-Make stops at the first check that fails. The strict antenna check runs last, so that the others still report,
-and its parser's cases run even when it fails. `make ir-maps` draws the drop maps from sign-off's output, and
-`make handoff` and `make handoff-readback` write and read back the hand-off views.
+`make signoff` rebuilds the whole chip and judges it. It runs synthesis, the flow and its ECOs, makes the finished
+GDS, and then runs `signoff/mpc.toml` and the shift configuration's power and IR, with the project's own checks on
+the final database beside them (`make own-checks`, listed in the Makefile). From an empty build folder it took
+5.6 hours at 12 threads in run 15. `make ir-maps` draws the drop maps from sign-off's output.
 
 ## Layout of the repository
 
@@ -242,7 +158,8 @@ and its parser's cases run even when it fails. `make ir-maps` draws the drop map
 | `tests/` (other folders) | failing cases of the project's own checks: floorplan, scan, routing layers, GDS, antenna, current density, pinout, hand-off |
 | `constraints/` | SDC by clock and interface, one entry file per mode |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks: pad ring, floorplan, power grid, scan, SRAM clocks, tree balance, wire RC by layer, decaps, routed-database ECO, supply ECO |
+| `eco/` | patches of release 1.1, applied to a copy of the sources under `build/eco` |
 | `scripts/` | floorplan, scan, routing layer and pinout checks, utilization, pinout generator, clock report, scan flush, four-state check, memory BIST run, current density, drop maps, strict antenna deck, hand-off readback, wire capacitance and layer RC fits, RC correlation, GDS finishing, layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, pinout, integration notes, constraints note, design review, verification and test notes, model notes |
-| `runs/` | table of runs, records of the runs that decided something, pictures |
+| `runs/` | table of runs, records of the runs that decided something, the run history (`runs/history.rst`), pictures |

@@ -249,19 +249,32 @@ flops. Test patterns must count its depth so.
 Reset check
 ~~~~~~~~~~~
 
-``scripts/xcheck.py`` is a four-state Icarus run of the netlist with the same cell models. ``clk`` runs at
+``scripts/xcheck.py`` is a four-state Icarus run of the netlist with the same cell models. Release 1.1 takes
+it from its patch (``eco/bist_reset.patch``), which extends the run past a first memory BIST run, and that form is
+described here. Release 1.0's form stops after the first 1,500 cycles and requests no BIST run. ``clk`` runs at
 7.2338 ns, ``iq_clk`` at fifteen core cycles with random input frames, and ``ring_clk`` at 100 ns with
-``ring_sel`` low. The test pads are low. ``rst_n`` is held low for the minimum length in the reset table of
-the interface note, which the script reads from that table, and is then released. Every output is sampled in
-the middle of each core cycle for 1,500 cycles after the release. The control outputs (``out_clk``,
-``out_frame``, ``out_valid``, ``stat_lock``, ``stat_alarm``, ``ring_do``, ``test_done``, ``test_fail``) must be 0
-or 1 in every sample. The interface note gives ``out_d`` a value in every slot, 0 where no result is carried,
-so ``out_d`` must be known in every sample too. The run reaches lock and valid output frames, so the check
-covers real results as well as idle slots.
+``ring_sel`` low until the ring reads start. The test pads are low apart from the BIST request. ``rst_n`` is held
+low for the minimum length in the reset table of the interface note, which the script reads from that table,
+and is then released. The run reaches lock and valid output frames within 1,500 core cycles. The bench then
+reads ``STATUS`` over the register ring back to back, and after the first read it requests a memory BIST run
+with a rising edge on ``test_mbist``. The request comes from the pad, so that the ring carries the ``STATUS``
+reads alone. The locked chip starts the run at the next sample-period boundary. The bench watches until 1,500
+cycles after ``test_done`` rises, past the relock and the first valid output frame after the run, and then
+reads ``BIST_MAP``. The whole run is about 9,100 core cycles.
 
-The script ends with ``XCHECK PASS`` or ``XCHECK FAIL``. With ``--expect-fail`` it removes the reset of the
-output divider's phase register in a copy of the netlist. ``out_clk``, ``out_frame``, ``out_valid`` and ``out_d``
-then stay unknown, and the check fails.
+Every output is sampled in the middle of each core cycle from the release to the end. The control outputs
+(``out_clk``, ``out_frame``, ``out_valid``, ``stat_lock``, ``stat_alarm``, ``ring_do``, ``test_done``,
+``test_fail``) must be 0 or 1 in every sample. The interface note gives ``out_d`` a value in every slot, 0 where
+no result is carried, so ``out_d`` must be known in every sample too. The check thus covers real results and
+idle slots, the BIST hand-over while locked, the run and the relock. Every bit of every ``STATUS`` read must be
+known. The run must also end as on a clean chip. ``test_done`` rises once, at least 5,154 cycles after the
+request, and stays high, ``test_fail`` stays 0, ``STATUS`` reads busy and then done with bits 2, 4 and 5 clear,
+``BIST_MAP`` reads 0, and the chip relocks and sends a valid frame again.
+
+The script ends with ``XCHECK PASS`` or ``XCHECK FAIL``. The release 1.0 netlist fails it, since its first BIST
+run leaves the fail flags unknown (Memory BIST over the register ring on run 10's netlist, section Four-state
+simulation). With ``--expect-fail`` it removes the reset of the output divider's phase register in a copy of the
+netlist. ``out_clk``, ``out_frame``, ``out_valid`` and ``out_d`` then stay unknown, and the check fails.
 
 Results
 ~~~~~~~

@@ -120,14 +120,16 @@ bist-reset-synth: bist-reset-source
 	$(ORFS) FLOW_VARIANT=$(BR_VARIANT) VERILOG_FILES="$(BR_RTL)" synth
 	$(STAMP)
 
+# The detailed router's result depends on its thread count, so the ECO stage runs at a fixed one, that of run 16.
+BR_THREADS = 8
 bist-reset-gds:
 	$(STAMP)
 	test -f $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(BR_RESULTS)
 	cd $(ECO_RESULTS) && cp 6_1_fill.sdc scan_chains.txt sram_clocks.txt $(BR_RESULTS)/
 	env ECO_IN_ODB=$(ECO_RESULTS)/6_final.odb \
-	  $(ORFS) FLOW_VARIANT=$(BR_VARIANT) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco_bist_reset.tcl \
-	  RUN_LOG_NAME_STEM=5_9_eco_bist_reset
+	  $(ORFS) NUM_CORES=$(BR_THREADS) FLOW_VARIANT=$(BR_VARIANT) CORNERS=fast run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_bist_reset.tcl RUN_LOG_NAME_STEM=5_9_eco_bist_reset
 	test -f $(BR_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(BR_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(BR_VARIANT) do-gds

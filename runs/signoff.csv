@@ -15,3 +15,19 @@ mpc,setup_slack_ns,0.111657
 mpc,synth_cells,156870
 mpc,timed_endpoints,75927
 mpc,wire_length_um,5.01937e+06
+mpc-bist-reset,bench_frame_cycles,232
+mpc-bist-reset,bench_latency_cycles,513
+mpc-bist-reset,cell_area_um2,1.54639e+06
+mpc-bist-reset,core_area_um2,4.43258e+06
+mpc-bist-reset,die_area_um2,8.21396e+06
+mpc-bist-reset,excepted_endpoints,22743
+mpc-bist-reset,exceptions,44
+mpc-bist-reset,hold_slack_ns,0.021867
+mpc-bist-reset,max_delays_ns,135.741
+mpc-bist-reset,multicycles,23
+mpc-bist-reset,period_ns,7.2338
+mpc-bist-reset,power_mw,200.508
+mpc-bist-reset,setup_slack_ns,0.111701
+mpc-bist-reset,synth_cells,156720
+mpc-bist-reset,timed_endpoints,75929
+mpc-bist-reset,wire_length_um,5.01949e+06

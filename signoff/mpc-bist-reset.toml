@@ -36,6 +36,31 @@ start = "$flow/results/ihp-sg13g2/mpc_chip/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 reason = "release 1.1 is a metal-only ECO on release 1.0's final database"
 
+# ECO TARGETS
+# The change adds, resizes and moves no cell. The tie cell keeps its place without a net, which the netlist
+# comparison counts as one cell removed. The detailed router routes the reset leaf net again and, on the same
+# pass, remakes the pin access of 17 clock nets near their sinks, so 18 nets are rerouted (the tie cell's net
+# is gone). The ECO stage runs at a fixed thread count, so that its routing repeats.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 18
+
 # CORNERS
 # The pad ring is timed with the kit's pad Liberty at the matching core supply.
 [[corner]]

@@ -18,17 +18,26 @@ filler cells hidden.
 Release 1.0 is built from commit 1353ce6 by run 14 (`runs/run14.rst`). Sign-off's release run on its final
 database gives **`SIGNOFF PASS mpc: 30 passed`** with `signoff/pending` empty, and release 1.0 is signed off at
 `mpc`. Run 15 (`runs/run15.rst`) repeated the build with one `make signoff` from an empty build folder, and its
-final database equals run 14's byte for byte. Release 1.1, a metal-only ECO that resets the BIST controller's
-expected word, is in progress. The history of the runs is in `runs/history.rst`.
+final database equals run 14's byte for byte. The table below gives release 1.0.
+
+Release 1.1 resets the BIST controller's expected word, so that the first memory BIST after reset reads known
+fail flags in a four-state simulation. It is a metal-only ECO on release 1.0's final database: one reset pin
+moves from its tie cell to a leaf of the reset tree, and no cell is added, moved or resized. Run 16
+(`runs/run16.rst`, commit 6a1ea93) made it on run 15's database and gave **`SIGNOFF PASS mpc-bist-reset: 29
+passed`** with `signoff/pending` empty, with every own check passing, the four-state BIST cases failing on
+release 1.0 and passing on release 1.1, and every sign-off figure within 1 ps of release 1.0's. Release 1.1 is
+not declared yet, because it needs one `make signoff` from a clean checkout and an empty build folder, which now
+builds release 1.1, and a release run on its database. The history of the runs is in `runs/history.rst`.
 
 Open:
 
+- release 1.1 awaits its clean `make signoff` (about six hours at 12 threads) and its release run
 - review finding R14, for want of the receiver's input levels and the package inductance
 - the clock-tree settings of `runs/clock-skew.rst` are not in the flow
 - the ECO's own hold view differs from sign-off's extraction by up to 0.17 ns, which the stage from sign-off's
   tables absorbs
-- on release 1.0 the first BIST after reset reads unknown fail flags in four-state simulation
-  (`runs/bist-netlist.rst`, section Four-state simulation). Silicon is not affected, and release 1.1 addresses it.
+- release 1.1's detailed route remakes the pin access of 17 clock nets besides the changed reset net, for a cause
+  not yet traced (`runs/run16.rst`)
 
 ## Targets and results
 
@@ -136,14 +145,17 @@ bash .ci/run
 ```
 
 It runs `make ci`: the model's self-test and a check that the committed vectors match the model, then
-`signoff run signoff/mpc.toml --only lock,design,bench,coverage,mutants`, synthesis through global placement of
+`signoff run signoff/mpc.toml --only lock,design,bench,coverage,mutants`, the patched sources of release 1.1
+with `signoff run signoff/mpc-bist-reset.toml --only lock,design,bench`, synthesis through global placement of
 the whole chip with scan (`make ci-place`), the floorplan and scan checks, `signoff run --early` on the placed
 database, and the failing cases of both checks.
 
-`make signoff` rebuilds the whole chip and judges it. It runs synthesis, the flow and its ECOs, makes the finished
-GDS, and then runs `signoff/mpc.toml` and the shift configuration's power and IR, with the project's own checks on
-the final database beside them (`make own-checks`, listed in the Makefile). From an empty build folder it took
-5.6 hours at 12 threads in run 15. `make ir-maps` draws the drop maps from sign-off's output.
+`make signoff` builds and judges release 1.1. It rebuilds release 1.0's database (synthesis, the flow and its
+ECOs) while the patched sources of `eco/` are synthesized beside it, makes release 1.1 from that database with
+`flow/eco_bist_reset.tcl` and the finished GDS, and runs `signoff/mpc-bist-reset.toml` and its shift
+configuration's power and IR, with the project's own checks and the four-state BIST cases beside them. Each stage
+prints its start and end time. `make signoff-1.0` judges release 1.0's database with `signoff/mpc.toml` and its
+own checks. `make ir-maps` draws the drop maps from sign-off's output.
 
 ## Layout of the repository
 

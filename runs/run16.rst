@@ -57,13 +57,19 @@ pin order, outline, clock tree, placement and base layers. Every item passed wit
      - the tie cell, which keeps its place but joins no net
    * - nets_rerouted
      - 18
-     - ``net23033``, the tie cell's net (removed) and 17 clock nets
+     - the reset leaf net and clock nets, see below
 
-The detailed router remade the pin access of 17 clock nets, among them leaf nets of both lanes' clocks, the
-``iq_clk`` core tree and one stagger delay output, each by a short stub at a sink pin (for example
-``clknet_1_0_0_iq_clk_core``, one Metal2 segment 0.84 um shorter and a different via). Their cells, places and sinks
-are unchanged, and no clock arrival moved by more than 1.1 ps. The stage runs at a fixed thread count of 8 so
-that this repeats.
+A comparison of the DEF wiring of the two databases (``frozen/start.def`` and ``final.def`` of the sign-off run)
+finds ``net23033`` changed, the tie cell's ``net9543`` gone and 18 clock nets changed. Sign-off counts 18 nets
+rerouted, and its help does not say how it counts, so the two figures are not reconciled here. Every one of the 18
+clock nets is a trunk net of levels 0 to 3 (``clknet_0`` to ``clknet_3``), and all 18 are among the 81 nets that
+carry the tree's non-default rule. Each change is a short tapered stub where the wide wire meets a buffer pin
+(for example ``clknet_1_0_0_iq_clk_core``, one Metal2 segment 0.84 um shorter and a different via), spread over
+the die. The detailed router thus remade the tapered pin access of non-default-rule nets
+wherever it found them in conflict. Its first pass reported 22 to 49 violations before it converged to none, so
+release 1.0's database holds such conflicts in the router's view, although sign-off's DRC passes it. The tree's
+cells, places and sinks are unchanged, and no clock arrival moved by more than 1.1 ps. The stage runs at a fixed
+thread count of 8 so that this repeats.
 
 Timing before and after
 -----------------------
@@ -189,6 +195,11 @@ final and the 60% case, pinout (65 pads) and its cases, clock report, memory BIS
 RTL and on the netlist, strict antennas (8 items, all 200.1 on the same clock balance buffer as in release 1.0)
 and the parser's cases, current density 62.0% functional and 14.6% shift.
 
+The hand-off views of run 16's database (``make handoff``, with the extraction of the sign-off run above) read
+back with sign-off's slacks in every mode and corner (``make handoff-readback``): func +0.112 / +0.056 ns (setup /
+hold) at the slow corner, +2.923 / +0.160 ns typical and +4.388 / +0.031 ns fast, and shift and capture hold
++0.022 ns at the fast corner. ``make test-handoff-readback`` rejects its four spoiled cases.
+
 Stage times
 -----------
 
@@ -222,5 +233,6 @@ Not done
 - Run 16 started from run 15's database, not from an empty build folder, so it is not release 1.1. A clean
   ``make signoff`` is needed, about 4.6 hours to release 1.0's database (run 15), 24 minutes for the ECO and
   about an hour for the sign-off and checks.
-- The cause of the router's work on the 17 clock nets was not traced. Its first pass reported 22 to 49
-  violations before it converged to none.
+- The router's conflicts on the tapered pin access of 18 non-default-rule clock nets were not traced to a rule
+  or a location, and no attempt was made to hold those nets' wiring during the ECO (the router's documented
+  behaviour on an ECO is to move neighbours and clock trunks).

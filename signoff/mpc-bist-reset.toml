@@ -39,8 +39,8 @@ reason = "release 1.1 is a metal-only ECO on release 1.0's final database"
 # ECO TARGETS
 # The change adds, resizes and moves no cell. The tie cell keeps its place without a net, which the netlist
 # comparison counts as one cell removed. The detailed router routes the reset leaf net again and, on the same
-# pass, remakes the pin access of 17 clock nets near their sinks, so 18 nets are rerouted (the tie cell's net
-# is gone). The ECO stage runs at a fixed thread count, so that its routing repeats.
+# pass, remakes the tapered pin access of clock trunk nets that carry the tree's non-default rule, which gives
+# 18 nets rerouted in run 16. The ECO stage runs at a fixed thread count, so that its routing repeats.
 [[goal]]
 figure = "cells_added"
 max = 0

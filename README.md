@@ -8,10 +8,10 @@ two-port 256x32 SRAMs and 65 pads.
 
 ![routed layout](runs/img/routed.png)
 
-The picture is the routed chip of run 14, the release database (`runs/run14.rst`, variant `eco`, scripts of
-commit 1353ce6, RTL of 7816ce8), drawn by `make routed-image`: the pad ring, the eight SRAMs in their
-four tiers, the standard cells and the signal wiring on Metal2 to Metal5, with the top-metal supplies dimmed and
-filler cells hidden.
+The picture is the routed chip of run 16, release 1.1's database (`runs/run16.rst`, variant `bistreset`, made
+from release 1.0's database by the scripts of commit 6a1ea93), drawn by `make routed-image`: the pad ring, the
+eight SRAMs in their four tiers, the standard cells and the signal wiring on Metal2 to Metal5, with the top-metal
+supplies dimmed and filler cells hidden. Release 1.0's picture differs from it by one net.
 
 ## Status
 
@@ -36,8 +36,8 @@ Open:
 - the clock-tree settings of `runs/clock-skew.rst` are not in the flow
 - the ECO's own hold view differs from sign-off's extraction by up to 0.17 ns, which the stage from sign-off's
   tables absorbs
-- release 1.1's detailed route remakes the pin access of 17 clock nets besides the changed reset net, for a cause
-  not yet traced (`runs/run16.rst`)
+- release 1.1's detailed route also remakes the tapered pin access of 18 clock trunk nets on the tree's
+  non-default rule, whose conflicts in the router's view were not traced to a rule (`runs/run16.rst`)
 
 ## Targets and results
 
@@ -112,22 +112,23 @@ Flat timing across a hierarchy does not apply while the chip has one level.
 
 ## Hand-off views
 
-`make handoff` writes the views of the ECO database to `build/handoff`, and `make handoff-readback` reads each one
-back in the tool that consumes it (`runs/handoff-readback.rst`).
+`make handoff` writes the views of the database that ships to `build/handoff`, and `make handoff-readback` reads
+each one back in the tool that consumes it (`runs/handoff-readback.rst`).
 
 | View | File | Made by |
 |---|---|---|
-| GDS | `mpc_chip.gds` | `make gds`: seal ring, fill and pad labels on the flow's GDS |
+| GDS | `mpc_chip.gds` | `make gds-finish` (in `make bist-reset-gds`): seal ring, fill and pad labels on the flow's GDS |
 | abstract LEF | `mpc_chip.lef` | ORFS `do-generate_abstract` |
 | Liberty | `mpc_chip_slow.lib`, `mpc_chip_typ.lib`, `mpc_chip_fast.lib` | ORFS `do-generate_abstract`, one session per corner |
 | netlist | `mpc_chip.v` | `write_verilog` on the database, antenna diodes and bond pads included |
 | SPEF | `mpc_chip_slow.spef`, `mpc_chip_typ.spef`, `mpc_chip_fast.spef` | sign-off's extraction of the same database |
 | SDC | `mpc_chip_func.sdc`, `mpc_chip_bist.sdc`, `mpc_chip_shift.sdc`, `mpc_chip_capture.sdc` | `constraints/MODE.sdc` with the files that it sources written in place |
 
-Run 14's views (`build/handoff14.sh`, with sign-off's release-run extraction as SPEF) read back with sign-off's
-slacks in every mode and corner: func +0.112 ns setup at the slow corner, worst hold +0.022 ns at the fast corner
-(`runs/handoff-readback.rst` holds run 13's record, which run 14 repeats figure for figure), and the four
-spoiled cases are rejected.
+`make handoff` takes release 1.1's database and sign-off's extraction of it. Run 16's views read back with
+sign-off's slacks in every mode and corner: func +0.112 ns setup and +0.056 ns hold at the slow corner, +4.388 ns
+and +0.031 ns at the fast corner, and shift and capture hold +0.022 ns at the fast corner. The four spoiled cases
+of `make test-handoff-readback` are rejected (`runs/run16.rst`). Release 1.0's views of run 14 read back alike
+(`runs/handoff-readback.rst`).
 
 ## Tools
 

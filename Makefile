@@ -17,11 +17,12 @@ BR_RESULTS = $(RESULTS_ROOT)/$(BR_VARIANT)
 # name their own.
 CHECK_RESULTS ?= $(BR_RESULTS)
 SIGNOFF_CONFIG ?= signoff/mpc-bist-reset.toml
+SIGNOFF_VARIANT ?= $(BR_VARIANT)
 SHIFT_CONFIG ?= signoff/mpc-bist-reset-shift.toml
 SIGNOFF_OUT ?= build/signoff/mpc-bist-reset
 SHIFT_OUT ?= build/signoff/mpc-bist-reset-shift
 CHECK_SOURCE ?= build/eco/source
-RELEASE_1_0 = CHECK_RESULTS=$(ECO_RESULTS) SIGNOFF_CONFIG=signoff/mpc.toml SHIFT_CONFIG=signoff/mpc-shift.toml \
+RELEASE_1_0 = CHECK_RESULTS=$(ECO_RESULTS) SIGNOFF_CONFIG=signoff/mpc.toml SHIFT_CONFIG=signoff/mpc-shift.toml SIGNOFF_VARIANT=eco \
   SIGNOFF_OUT=build/signoff/mpc SHIFT_OUT=build/signoff/mpc-shift CHECK_SOURCE=.
 STAMP = @echo "STAGE $@ $$(date -u +%Y-%m-%dT%H:%M:%SZ)"
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
@@ -274,9 +275,11 @@ signoff-run:
 
 signoff-configs:
 	$(STAMP)
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)
 	$(STAMP)
-	signoff run $(SHIFT_CONFIG) -D flow=$(FLOW_BUILD) --only power,ir -j $(NUM_CORES) --out $(SHIFT_OUT)
+	signoff run $(SHIFT_CONFIG) -D flow=$(FLOW_BUILD) -D variant=$(SIGNOFF_VARIANT) --only power,ir -j $(NUM_CORES) \
+	  --out $(SHIFT_OUT)
 	$(STAMP)
 
 # Run alone (without -j), the own checks go one after the other.

@@ -109,6 +109,30 @@ puts [format "bist reset eco: %s/RESET_B moves from %s (%s) to %s, %d sinks, %.2
   [[$target getInst] getName] [$tie_net getName] [$tie_cell getName] [$leaf getName] \
   [expr {[llength [$leaf getITerms]] - 1}] [expr {$leaf_distance / 1000.0}] $leaves [$root getName]]
 
+# HELD WIRING
+# On an ECO the detailed router checks every net again. In run 16 it remade the tapered pin access of 18 clock
+# trunk nets on the tree's non-default rule, spread over the die and away from the change, which sign-off's DRC
+# had passed as they were. Each net on a non-default rule keeps a copy of its wiring outside the block's nets
+# through the route and gets it back afterwards, so that the clock trees keep their wiring.
+proc wire_print {wire} {
+  set print {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend print [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $print
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" || $net eq $leaf} {
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  lappend held $net $copy [wire_print [$net getWire]]
+}
+puts "bist reset eco: [expr {[llength $held] / 3}] nets on a non-default rule hold their wiring"
+
 # REWIRE
 log_cmd global_route -start_incremental
 $target disconnect
@@ -130,6 +154,20 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 log_cmd detailed_route {*}$route_args
+
+set changed 0
+foreach {net copy print} $held {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    if {[wire_print $wire] ne $print} {
+      incr changed
+      puts "bist reset eco: the router changed held net [$net getName]"
+    }
+    odb::dbWire_destroy $wire
+  }
+  $copy attach $net
+}
+puts "bist reset eco: $changed held nets changed by the router, every held net's wiring restored"
 
 # CHECKS
 if {![design_is_routed]} {

@@ -6,12 +6,13 @@ patience = 4
 # Release 1.1's sources and database; files, corners, macros and modes are those of its functional configuration
 # and change with it.
 [vars]
+variant = "bistreset"
 flow = "build/flow"
 
 [files]
-synth = "$flow/results/ihp-sg13g2/mpc_chip/bistreset/1_2_yosys.v"
-odb = "$flow/results/ihp-sg13g2/mpc_chip/bistreset/6_final.odb"
-gds = "$flow/results/ihp-sg13g2/mpc_chip/bistreset/mpc_chip.gds"
+synth = "$flow/results/ihp-sg13g2/mpc_chip/$variant/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/mpc_chip/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/mpc_chip/$variant/mpc_chip.gds"
 
 # POWER
 # The window holds the random loads only, without the reset and the entry into shift mode.

@@ -21,12 +21,13 @@ files = ["build/eco/source/tb/mpc_stagger_tb.sv"]
 plusargs = ["+test=stagger"]
 
 [vars]
+variant = "bistreset"
 flow = "build/flow"
 
 [files]
-synth = "$flow/results/ihp-sg13g2/mpc_chip/bistreset/1_2_yosys.v"
-odb = "$flow/results/ihp-sg13g2/mpc_chip/bistreset/6_final.odb"
-gds = "$flow/results/ihp-sg13g2/mpc_chip/bistreset/mpc_chip.gds"
+synth = "$flow/results/ihp-sg13g2/mpc_chip/$variant/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/mpc_chip/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/mpc_chip/$variant/mpc_chip.gds"
 
 # FROZEN
 # The change moves one reset pin from its tie cell to a leaf of the reset tree. Every cell stays where it is,
@@ -38,9 +39,9 @@ reason = "release 1.1 is a metal-only ECO on release 1.0's final database"
 
 # ECO TARGETS
 # The change adds, resizes and moves no cell. The tie cell keeps its place without a net, which the netlist
-# comparison counts as one cell removed. The detailed router routes the reset leaf net again and, on the same
-# pass, remakes the tapered pin access of clock trunk nets that carry the tree's non-default rule, which gives
-# 18 nets rerouted in run 16. The ECO stage runs at a fixed thread count, so that its routing repeats.
+# comparison counts as one cell removed. Two nets change their wiring, the reset leaf that gains the pin and the
+# tie cell's net, which goes. The clock nets on the tree's non-default rule keep their wiring through the ECO's
+# route (run 16 without that gave 18 nets rerouted).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -59,7 +60,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 18
+max = 2
 
 # CORNERS
 # The pad ring is timed with the kit's pad Liberty at the matching core supply.

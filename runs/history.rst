@@ -136,3 +136,18 @@ Open after run 15
   Silicon is not affected. This holds for release 1.0, for which the RTL was not changed. Release 1.1 resets
   ``bist_expect``.
 - Review finding R14 stays open for want of the receiver's input levels and the package inductance.
+
+Release 1.1 ECO (runs 16 and 17)
+--------------------------------
+
+Release 1.1 resets ``bist_expect``. The RTL and test changes stand in ``eco/bist_reset.patch``, applied to a copy
+of the sources under ``build/eco``, and ``flow/eco_bist_reset.tcl`` makes the change in metal on release 1.0's
+final database. Both runs used run 15's build folder.
+
+- Run 16 moved the merged flop's reset pin from its tie cell to a reset-tree leaf and passed sign-off
+  (``SIGNOFF PASS mpc-bist-reset: 29 passed``, and 31 with the release bars), but its detailed route also
+  remade the tapered pin access of 18 clock trunk nets on the tree's non-default rule (record *Run 16*).
+- Run 17 holds the wiring of every non-default-rule net through the route, so that only the reset leaf and the
+  tie cell's net change. Sign-off with the release bars gave ``SIGNOFF PASS mpc-bist-reset: 31 passed``, with
+  setup and hold equal to release 1.0's (record *Run 17*).
+- Release 1.1 waits for one ``make signoff`` from an empty build folder and its release run.

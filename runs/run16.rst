@@ -69,7 +69,7 @@ the die. The detailed router thus remade the tapered pin access of non-default-r
 wherever it found them in conflict. Its first pass reported 22 to 49 violations before it converged to none, so
 release 1.0's database holds such conflicts in the router's view, although sign-off's DRC passes it. The tree's
 cells, places and sinks are unchanged, and no clock arrival moved by more than 1.1 ps. The stage runs at a fixed
-thread count of 8 so that this repeats.
+thread count of 8 so that its routing repeats.
 
 Timing before and after
 -----------------------
@@ -188,6 +188,11 @@ gate-level simulation of both netlists, DRC, LVS and antennas passed. Coverage w
 99.61% and branches 98.73%. The shift configuration (``signoff/mpc-bist-reset-shift.toml --only power,ir``) gave
 62.9 mW and 0.357% of drop.
 
+A second run with the release bars and the goals of commit 48b9e17 (``--release``, 04:32 to 05:33 UTC, beside
+run 17's ECO stage) gave ``SIGNOFF PASS mpc-bist-reset: 31 passed; not applicable: rebuilt, levels, faults``.
+Its record group compared the main figures with the rows that the first run wrote to ``runs/signoff.csv``, and
+at a release coverage and mutants count the design's own bench alone.
+
 Every own check passed on run 16's database and every negative case failed: finished GDS and its five spoiled
 cases, scan (16 chains of 564 to 581 flops) and the broken chain, scan flush and its three broken netlists, the
 extended four-state reset check and its negative case, routing layers and the lifted net, utilization 52.26%
@@ -234,5 +239,4 @@ Not done
   ``make signoff`` is needed, about 4.6 hours to release 1.0's database (run 15), 24 minutes for the ECO and
   about an hour for the sign-off and checks.
 - The router's conflicts on the tapered pin access of 18 non-default-rule clock nets were not traced to a rule
-  or a location, and no attempt was made to hold those nets' wiring during the ECO (the router's documented
-  behaviour on an ECO is to move neighbours and clock trunks).
+  or a location. Run 17 (``runs/run17.rst``) holds those nets' wiring through the ECO's route instead.

@@ -79,3 +79,5 @@ eco-signoff-run15,2026-12-25,4e418a1,2,ECO from sign-off's tables under make (20
 signoff-run15,2026-12-25,d17b29d,2,make signoff's sign-off of the final database from an empty folder (variant eco; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275
 eco-bist-reset-run16,2026-12-26,6a1ea93,2,release 1.1 metal-only ECO on run 15's database (variant bistreset; 0 cells added; 18 nets rerouted),,,,,0,,
 signoff-run16,2026-12-26,6a1ea93,2,release 1.1 sign-off of run 16's database (mpc-bist-reset; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275
+eco-bist-reset-run17,2026-12-26,976f360,2,release 1.1 metal-only ECO with the non-default-rule clock wiring held (variant bistresethold; 0 cells added; 2 nets rerouted),,,,,0,,
+signoff-run17,2026-12-26,976f360,2,release 1.1 sign-off with the release bars of run 17's database (mpc-bist-reset; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275

@@ -8,10 +8,10 @@ two-port 256x32 SRAMs and 65 pads.
 
 ![routed layout](runs/img/routed.png)
 
-The picture is the routed chip of run 16, release 1.1's database (`runs/run16.rst`, variant `bistreset`, made
-from release 1.0's database by the scripts of commit 6a1ea93), drawn by `make routed-image`: the pad ring, the
-eight SRAMs in their four tiers, the standard cells and the signal wiring on Metal2 to Metal5, with the top-metal
-supplies dimmed and filler cells hidden. Release 1.0's picture differs from it by one net.
+The picture is the routed chip of run 17, release 1.1's database (`runs/run17.rst`), drawn by `make
+routed-image`: the pad ring, the eight SRAMs in their four tiers, the standard cells and the signal wiring on
+Metal2 to Metal5, with the top-metal supplies dimmed and filler cells hidden. Release 1.0's picture differs from
+it by one net.
 
 ## Status
 
@@ -20,24 +20,23 @@ database gives **`SIGNOFF PASS mpc: 30 passed`** with `signoff/pending` empty, a
 `mpc`. Run 15 (`runs/run15.rst`) repeated the build with one `make signoff` from an empty build folder, and its
 final database equals run 14's byte for byte. The table below gives release 1.0.
 
-Release 1.1 resets the BIST controller's expected word, so that the first memory BIST after reset reads known
-fail flags in a four-state simulation. It is a metal-only ECO on release 1.0's final database: one reset pin
-moves from its tie cell to a leaf of the reset tree, and no cell is added, moved or resized. Run 16
-(`runs/run16.rst`, commit 6a1ea93) made it on run 15's database and gave **`SIGNOFF PASS mpc-bist-reset: 29
-passed`** with `signoff/pending` empty, with every own check passing, the four-state BIST cases failing on
-release 1.0 and passing on release 1.1, and every sign-off figure within 1 ps of release 1.0's. Release 1.1 is
-not declared yet, because it needs one `make signoff` from a clean checkout and an empty build folder, which now
-builds release 1.1, and a release run on its database. The history of the runs is in `runs/history.rst`.
+Release 1.1 resets the BIST controller's expected word, so that the first memory BIST after reset reads known fail
+flags in a four-state simulation. It is a metal-only ECO on release 1.0's final database: one reset pin moves from
+its tie cell to a leaf of the reset tree, no cell is added, moved or resized, and only that leaf's net and the tie
+cell's net change their wiring. Run 17 (`runs/run17.rst`) made it with the scripts of commit 976f360, on run 15's
+database, and sign-off with the release bars gave **`SIGNOFF PASS mpc-bist-reset: 31 passed`** with
+`signoff/pending` empty. Every own check passes, the four-state BIST cases fail on release 1.0 and pass on release
+1.1, and setup and hold equal release 1.0's to the picosecond. Release 1.1 is not declared yet, because it needs one
+`make signoff` from a clean checkout and an empty build folder (about six hours at 12 threads), which now builds
+release 1.1. The history of the runs is in `runs/history.rst`.
 
 Open:
 
-- release 1.1 awaits its clean `make signoff` (about six hours at 12 threads) and its release run
+- release 1.1 awaits its clean `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`
 - review finding R14, for want of the receiver's input levels and the package inductance
 - the clock-tree settings of `runs/clock-skew.rst` are not in the flow
 - the ECO's own hold view differs from sign-off's extraction by up to 0.17 ns, which the stage from sign-off's
   tables absorbs
-- release 1.1's detailed route also remakes the tapered pin access of 18 clock trunk nets on the tree's
-  non-default rule, whose conflicts in the router's view were not traced to a rule (`runs/run16.rst`)
 
 ## Targets and results
 
@@ -124,10 +123,10 @@ each one back in the tool that consumes it (`runs/handoff-readback.rst`).
 | SPEF | `mpc_chip_slow.spef`, `mpc_chip_typ.spef`, `mpc_chip_fast.spef` | sign-off's extraction of the same database |
 | SDC | `mpc_chip_func.sdc`, `mpc_chip_bist.sdc`, `mpc_chip_shift.sdc`, `mpc_chip_capture.sdc` | `constraints/MODE.sdc` with the files that it sources written in place |
 
-`make handoff` takes release 1.1's database and sign-off's extraction of it. Run 16's views read back with
+`make handoff` takes release 1.1's database and sign-off's extraction of it. Run 17's views read back with
 sign-off's slacks in every mode and corner: func +0.112 ns setup and +0.056 ns hold at the slow corner, +4.388 ns
 and +0.031 ns at the fast corner, and shift and capture hold +0.022 ns at the fast corner. The four spoiled cases
-of `make test-handoff-readback` are rejected (`runs/run16.rst`). Release 1.0's views of run 14 read back alike
+of `make test-handoff-readback` are rejected (`runs/run17.rst`). Release 1.0's views of run 14 read back alike
 (`runs/handoff-readback.rst`).
 
 ## Tools

@@ -234,3 +234,37 @@ build took 701 s; every case gave the result it must::
   BIST RUN PASS
 
 The four-state run was not repeated on run 12's netlist.
+
+Release 1.1, run 17
+-------------------
+
+Release 1.1 resets ``bist_expect``, and its benches and scripts come from ``eco/bist_reset.patch``. On run 17's
+netlist (``bistresethold/6_final.v``, MD5 fcfd62d480f21eaf2dc0e14b9b70cf08) ``make bist-netlist`` took the
+patched RTL for its RTL runs, and every case gave the result it must, with a netlist build of 598 s::
+
+  netlist  pass_seed1           pass   PASS       0x00          51.1        6  ok
+  netlist  pass_seed2           pass   PASS       0x00          51.1        6  ok
+  netlist  pass_ones            pass   PASS       0x00          51.1        6  ok
+  netlist  stuck_lane1_e        pass   PASS       0x10          51.1        6  ok
+  netlist  stuck_output_buffer  pass   PASS       0x80          51.1        7  ok
+  netlist  claim_none           fail   FAIL       0x10          51.1        6  ok
+  netlist  claim_wrong          fail   FAIL       0x10          51.1        6  ok
+  BIST RUN PASS
+
+The four-state runs (``make bist-reset-cases``) now pass on release 1.1 and fail as recorded above on release
+1.0 (``eco/6_final.v``, MD5 3f03f1b77d076b8dda2f5dad1bb207a7), which the patched script's
+``--expect-four-state-fail`` requires::
+
+  netlist  bistresethold/6_final.v
+  4-state  pass                 pass   PASS       0x00          51.1      165  ok
+  4-state  stuck_lane1_e        pass   PASS       0x10          51.1      180  ok
+  BIST RUN PASS
+
+  netlist  eco/6_final.v
+  4-state  pass                 fail   FAIL     0x00xx          51.1      154  ok
+  4-state  stuck_lane1_e        fail   FAIL     0x00xx          51.1      161  ok
+  expected: FAIL with BIST_MAP unknown in pass and stuck_lane1_e, test_fail unknown in pass: seen
+  BIST FOUR-STATE NEGATIVE CASE PASS
+
+The first run after reset thus fails in four-state simulation on release 1.0 only. In ``stuck_lane1_e`` release
+1.0 reads ``test_fail`` 1, since the stuck flag decides the OR of the flags.

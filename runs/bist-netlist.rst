@@ -268,3 +268,11 @@ The four-state runs (``make bist-reset-cases``) now pass on release 1.1 and fail
 
 The first run after reset thus fails in four-state simulation on release 1.0 only. In ``stuck_lane1_e`` release
 1.0 reads ``test_fail`` 1, since the stuck flag decides the OR of the flags.
+
+Release 1.1, run 18
+-------------------
+
+Run 18, release 1.1's build (``runs/run18.rst``), wrote the same two netlists: ``bistreset/6_final.v`` has run
+17's MD5 fcfd62d480f21eaf2dc0e14b9b70cf08 and ``eco/6_final.v`` has 3f03f1b77d076b8dda2f5dad1bb207a7. Its
+``make bist-netlist`` (netlist build 678 s) and ``make bist-reset-cases`` gave the results above, case for case
+and map for map.

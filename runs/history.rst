@@ -151,3 +151,14 @@ final database. Both runs used run 15's build folder.
   tie cell's net change. Sign-off with the release bars gave ``SIGNOFF PASS mpc-bist-reset: 31 passed``, with
   setup and hold equal to release 1.0's (record *Run 17*).
 - Release 1.1 waits for one ``make signoff`` from an empty build folder and its release run.
+
+Release 1.1 (run 18)
+--------------------
+
+Run 18 is one ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`` from a clean checkout of commit 9cfee50 and an
+empty build folder, in 5 h 54 min with exit status 0 (record *Run 18*). It rebuilt release 1.0's database equal to
+run 14's, made release 1.1 equal to run 17's database, and gave ``SIGNOFF PASS mpc-bist-reset: 31 passed`` with
+the release bars and ``signoff/pending`` empty. Release 1.1 is declared on that run. A probe of the detailed router
+on release 1.0's database found 16 of the 18 clock trunks that the ECO's route remakes among 21 nets that it
+judges too close to the supply rails under the non-default rule's doubled Metal1 spacing, which the kit's deck
+does not ask.

@@ -81,3 +81,5 @@ eco-bist-reset-run16,2026-12-26,6a1ea93,2,release 1.1 metal-only ECO on run 15's
 signoff-run16,2026-12-26,6a1ea93,2,release 1.1 sign-off of run 16's database (mpc-bist-reset; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275
 eco-bist-reset-run17,2026-12-26,976f360,2,release 1.1 metal-only ECO with the non-default-rule clock wiring held (variant bistresethold; 0 cells added; 2 nets rerouted),,,,,0,,
 signoff-run17,2026-12-26,976f360,2,release 1.1 sign-off with the release bars of run 17's database (mpc-bist-reset; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275
+eco-bist-reset-run18,2026-12-26,9cfee50,2,release 1.1 build: one make signoff from an empty build folder (variant bistreset; release 1.0's database rebuilt equal to run 14's; 0 cells added; 2 nets rerouted),,,,,0,,
+signoff-run18,2026-12-26,9cfee50,2,release 1.1 release sign-off of run 18's database (mpc-bist-reset; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275

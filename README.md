@@ -8,96 +8,101 @@ two-port 256x32 SRAMs and 65 pads.
 
 ![routed layout](runs/img/routed.png)
 
-The picture is the routed chip of run 17, release 1.1's database (`runs/run17.rst`), drawn by `make
-routed-image`: the pad ring, the eight SRAMs in their four tiers, the standard cells and the signal wiring on
-Metal2 to Metal5, with the top-metal supplies dimmed and filler cells hidden. Release 1.0's picture differs from
-it by one net.
+The picture is the routed chip of release 1.1, drawn by `make routed-image` from run 17's database, which run
+18's equals byte for byte (`runs/run18.rst`): the pad ring, the eight SRAMs in their four tiers, the standard cells
+and the signal wiring on Metal2 to Metal5, with the top-metal supplies dimmed and filler cells hidden. Release
+1.0's picture differs from it by one net.
 
 ## Status
 
-Release 1.0 is built from commit 1353ce6 by run 14 (`runs/run14.rst`). Sign-off's release run on its final
-database gives **`SIGNOFF PASS mpc: 30 passed`** with `signoff/pending` empty, and release 1.0 is signed off at
-`mpc`. Run 15 (`runs/run15.rst`) repeated the build with one `make signoff` from an empty build folder, and its
-final database equals run 14's byte for byte. The table below gives release 1.0.
+**Release 1.1** is built from commit 9cfee50 by run 18 (`runs/run18.rst`): one `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--release` from a clean checkout and an empty build folder, which rebuilt release 1.0's database,
+made release 1.1 from it, and ran sign-off with the release bars, the shift configuration, every own check and
+the four-state BIST cases, in 5 h 54 min with exit status 0. Sign-off gave **`SIGNOFF PASS mpc-bist-reset: 31
+passed`** with `signoff/pending` empty, and release 1.1 is signed off. The table below gives release 1.1.
 
 Release 1.1 resets the BIST controller's expected word, so that the first memory BIST after reset reads known fail
 flags in a four-state simulation. It is a metal-only ECO on release 1.0's final database: one reset pin moves from
 its tie cell to a leaf of the reset tree, no cell is added, moved or resized, and only that leaf's net and the tie
-cell's net change their wiring. Run 17 (`runs/run17.rst`) made it with the scripts of commit 976f360, on run 15's
-database, and sign-off with the release bars gave **`SIGNOFF PASS mpc-bist-reset: 31 passed`** with
-`signoff/pending` empty. Every own check passes, the four-state BIST cases fail on release 1.0 and pass on release
-1.1, and setup and hold equal release 1.0's to the picosecond. Release 1.1 is not declared yet, because it needs one
-`make signoff` from a clean checkout and an empty build folder (about six hours at 12 threads), which now builds
-release 1.1. The history of the runs is in `runs/history.rst`.
+cell's net change their wiring. The four-state BIST cases fail on release 1.0 and pass on release 1.1, and setup
+and hold equal release 1.0's to the picosecond.
+
+Release 1.0 is built from commit 1353ce6 by run 14 (`runs/run14.rst`) and signed off at `mpc` (`SIGNOFF PASS mpc:
+30 passed` with the release bars). `make` still rebuilds it: run 18's release 1.0 database equals run 14's byte
+for byte, and `make signoff-1.0` judges it. The history of the runs is in `runs/history.rst`.
 
 Open:
 
-- release 1.1 awaits its clean `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`
 - review finding R14, for want of the receiver's input levels and the package inductance
 - the clock-tree settings of `runs/clock-skew.rst` are not in the flow
 - the ECO's own hold view differs from sign-off's extraction by up to 0.17 ns, which the stage from sign-off's
   tables absorbs
+- the detailed router sees 47 Metal1 spacing violations on release 1.0's clock trunks under their non-default
+  rule, which the kit's deck passes, so that every routed ECO must hold those nets' wiring (`runs/run18.rst`)
 
 ## Targets and results
 
 Each row is one target of the specification, or one bar of sign-off where the specification leaves it to the
-tools. Run 14 is the release build, whose final database (variant `eco`, scripts of commit 1353ce6) was measured
-by sign-off's release run and by the project's own checks (`make own-checks`). Rows marked RTL were measured on
-the frozen RTL of commit 7816ce8 with the bench of the commit given.
+tools. Run 18 is release 1.1's build, whose final database (variant `bistreset`, scripts of commit 9cfee50) was
+measured by sign-off's release run of `signoff/mpc-bist-reset.toml` and by the project's own checks, all within
+its one `make signoff`. Rows marked RTL were measured on the frozen RTL of commit 7816ce8 with the bench of the
+commit given; release 1.1's patch changes none of the units that they measure.
 
 | Target | Limit | Measured | Measured by | Run | Commit |
 |---|---|---|---|---|---|
-| core clock | 138.24 MHz (7.2338 ns) from the `clk` pad, slow corner, 3% setup uncertainty | constrained at 7.2338 ns in func and bist; setup met at every corner: +0.112 ns slow, +2.923 ns typical, +4.388 ns fast | sign-off sdc, slack | run 14 | 1353ce6 |
-| setup, func | WNS >= 0 at the slow corner, 5% OCV | +0.112 ns, met; the ECO's setup pass read +0.176 ns | sign-off slack | run 14 | 1353ce6 |
-| setup, bist | WNS >= 0 at the slow corner | +0.112 ns, met | sign-off slack | run 14 | 1353ce6 |
-| setup, shift at 25 MHz | WNS >= 0 at the slow corner | +3.869 ns slow, +3.330 ns at the fast corner, met | sign-off slack | run 14 | 1353ce6 |
-| setup, capture | WNS >= 0 at the slow corner | +3.789 ns slow, +3.299 ns fast, met | sign-off slack | run 14 | 1353ce6 |
-| hold, func | >= 0 at every corner, 50 ps uncertainty | +0.031 ns (fast), met | sign-off slack | run 14 | 1353ce6 |
-| hold, bist | >= 0 at every corner | +0.031 ns (fast), met | sign-off slack | run 14 | 1353ce6 |
-| hold, shift | >= 0 at every corner | +0.022 ns (fast), met | sign-off slack | run 14 | 1353ce6 |
-| hold, capture | >= 0 at every corner | +0.022 ns (fast), met | sign-off slack | run 14 | 1353ce6 |
-| slew and capacitance, func | Liberty's limits at every corner | none over (the 24 output pads into the board's 10 pF are judged against their delay tables) | sign-off electrical | run 14 | 1353ce6 |
-| slew and capacitance, bist | Liberty's limits at every corner | none over | sign-off electrical | run 14 | 1353ce6 |
-| slew and capacitance, shift | Liberty's limits at every corner | none over | sign-off electrical | run 14 | 1353ce6 |
-| slew and capacitance, capture | Liberty's limits at every corner | none over | sign-off electrical | run 14 | 1353ce6 |
-| clock pin slew | <= 150 ps at the typical corner | 115.9 ps in every mode | sign-off clocks | run 14 | 1353ce6 |
-| port skew, func | port registers within 3% of the period or 500 ps of the mean arrival, the larger | `core_clk` 0.215 ns of 0.5 ns, `iq_clk` 0.682 of 3.255 ns, `ring_clk` 0.022 of 3.0 ns | sign-off clocks | run 14 | 1353ce6 |
-| port skew, bist | as func | as func | sign-off clocks | run 14 | 1353ce6 |
-| port skew, shift | as func, 1.2 ns for every group clock | 0.042 to 0.169 ns on the four group clocks, 0.778 ns on the IQ registers' clock | sign-off clocks | run 14 | 1353ce6 |
-| port skew, capture | 1.2 ns | 1.008 ns, at the falling-edge IQ registers | sign-off clocks | run 14 | 1353ce6 |
-| IQ input, west | 16-bit DDR, 2 to 24 ns after each `iq_clk` edge (`constraints/iq.sdc`) | setup +22.472 ns, hold +0.056 ns beyond the budget (`iq_d[0]`, slow corner), worst of three corners | sign-off slack, `scripts/port_slack.py` | run 14 | 1353ce6 |
-| output, east | valid 26 ns before the `out_clk` rising edge into 10 pF (`constraints/out.sdc`) | setup +6.773 ns, hold +6.437 ns | sign-off slack, `scripts/port_slack.py` | run 14 | 1353ce6 |
-| register ring, north | 45 ns input and output delay on `ring_clk` (`constraints/ring.sdc`) | inputs +46.943 / +0.926 ns, `ring_do` +44.448 / +2.427 ns (setup / hold) | sign-off slack, `scripts/port_slack.py` | run 14 | 1353ce6 |
-| test ports in shift and capture | 16 ns in the 40 ns tester cycle (`constraints/tester.sdc`) | shift: inputs +3.330 / +0.068 ns, outputs +4.562 / +3.093 ns; capture: inputs +3.299 / +0.054 ns, outputs +12.849 / +3.093 ns (setup / hold, worst corner) | sign-off slack, `scripts/port_slack.py` | run 14 | 1353ce6 |
-| busiest sample period | <= 240 cycles | 232 cycles | sign-off bench (`FIGURE frame_cycles`) | run 14 | 1353ce6 |
-| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles, 512 at some `iq_clk` phases (below) | sign-off bench (`FIGURE latency_cycles`) | run 14 | 1353ce6 |
+| core clock | 138.24 MHz (7.2338 ns) from the `clk` pad, slow corner, 3% setup uncertainty | constrained at 7.2338 ns in func and bist; setup met at every corner: +0.112 ns slow, +2.923 ns typical, +4.388 ns fast | sign-off sdc, slack | run 18 | 9cfee50 |
+| setup, func | WNS >= 0 at the slow corner, 5% OCV | +0.112 ns, met; the ECO's setup pass read +0.176 ns | sign-off slack | run 18 | 9cfee50 |
+| setup, bist | WNS >= 0 at the slow corner | +0.112 ns, met | sign-off slack | run 18 | 9cfee50 |
+| setup, shift at 25 MHz | WNS >= 0 at the slow corner | +3.869 ns slow, +3.330 ns at the fast corner, met | sign-off slack | run 18 | 9cfee50 |
+| setup, capture | WNS >= 0 at the slow corner | +3.789 ns slow, +3.299 ns fast, met | sign-off slack | run 18 | 9cfee50 |
+| hold, func | >= 0 at every corner, 50 ps uncertainty | +0.031 ns (fast), met | sign-off slack | run 18 | 9cfee50 |
+| hold, bist | >= 0 at every corner | +0.031 ns (fast), met | sign-off slack | run 18 | 9cfee50 |
+| hold, shift | >= 0 at every corner | +0.022 ns (fast), met | sign-off slack | run 18 | 9cfee50 |
+| hold, capture | >= 0 at every corner | +0.022 ns (fast), met | sign-off slack | run 18 | 9cfee50 |
+| slew and capacitance, func | Liberty's limits at every corner | none over (the 24 output pads into the board's 10 pF are judged against their delay tables) | sign-off electrical | run 18 | 9cfee50 |
+| slew and capacitance, bist | Liberty's limits at every corner | none over | sign-off electrical | run 18 | 9cfee50 |
+| slew and capacitance, shift | Liberty's limits at every corner | none over | sign-off electrical | run 18 | 9cfee50 |
+| slew and capacitance, capture | Liberty's limits at every corner | none over | sign-off electrical | run 18 | 9cfee50 |
+| clock pin slew | <= 150 ps at the typical corner | 115.9 ps in every mode | sign-off clocks | run 18 | 9cfee50 |
+| port skew, func | port registers within 3% of the period or 500 ps of the mean arrival, the larger | `core_clk` 0.215 ns of 0.5 ns, `iq_clk` 0.682 of 3.255 ns, `ring_clk` 0.022 of 3.0 ns | sign-off clocks | run 18 | 9cfee50 |
+| port skew, bist | as func | as func | sign-off clocks | run 18 | 9cfee50 |
+| port skew, shift | as func, 1.2 ns for every group clock | 0.042 to 0.169 ns on the four group clocks, 0.778 ns on the IQ registers' clock | sign-off clocks | run 18 | 9cfee50 |
+| port skew, capture | 1.2 ns | 1.008 ns, at the falling-edge IQ registers | sign-off clocks | run 18 | 9cfee50 |
+| IQ input, west | 16-bit DDR, 2 to 24 ns after each `iq_clk` edge (`constraints/iq.sdc`) | setup +22.472 ns, hold +0.056 ns beyond the budget (`iq_d[0]`, slow corner), worst of three corners | sign-off slack, `scripts/port_slack.py` | run 18 | 9cfee50 |
+| output, east | valid 26 ns before the `out_clk` rising edge into 10 pF (`constraints/out.sdc`) | setup +6.773 ns, hold +6.437 ns | sign-off slack, `scripts/port_slack.py` | run 18 | 9cfee50 |
+| register ring, north | 45 ns input and output delay on `ring_clk` (`constraints/ring.sdc`) | inputs +46.943 / +0.926 ns, `ring_do` +44.448 / +2.427 ns (setup / hold) | sign-off slack, `scripts/port_slack.py` | run 18 | 9cfee50 |
+| test ports in shift and capture | 16 ns in the 40 ns tester cycle (`constraints/tester.sdc`) | shift: inputs +3.330 / +0.068 ns, outputs +4.562 / +3.093 ns; capture: inputs +3.299 / +0.054 ns, outputs +12.849 / +3.093 ns (setup / hold, worst corner) | sign-off slack, `scripts/port_slack.py` | run 18 | 9cfee50 |
+| busiest sample period | <= 240 cycles | 232 cycles | sign-off bench (`FIGURE frame_cycles`) | run 18 | 9cfee50 |
+| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles, 512 at some `iq_clk` phases (below) | sign-off bench (`FIGURE latency_cycles`) | run 18 | 9cfee50 |
 | lane recurrence | <= 14 cycles | 14 cycles, set by the conversion factor g (f 13, y 12, b 10), at two to four lanes | lane unit test (`tests/unit/lane`) | RTL | f714737 |
-| scan chains | 16 chains, <= 30% of the flops per shift edge, lengths within 5% | 16 chains of 564 to 581 flops (3.0%), 24.6 to 25.3% of the flops per group edge | `make check-scan` | run 14 | 1353ce6 |
-| scan flush | every chain shifts its full depth | all 16 chains; scan enable low at the four capture edges, including the S1 case; the three broken netlists fail | `scripts/scan_flush.py` on the final netlist | run 14 | 1353ce6 |
+| scan chains | 16 chains, <= 30% of the flops per shift edge, lengths within 5% | 16 chains of 564 to 581 flops (3.0%), 24.6 to 25.3% of the flops per group edge | `make check-scan` | run 18 | 9cfee50 |
+| scan flush | every chain shifts its full depth | all 16 chains; scan enable low at the four capture edges, including the S1 case; the three broken netlists fail | `scripts/scan_flush.py` on the final netlist | run 18 | 9cfee50 |
 | shift stagger | no group sees an extra edge in shift or capture | group multiplexer selects and edge times as expected in every state; catches mutants 15 and 17 | stagger bench (`tb/mpc_stagger_tb.sv`) in sign-off's bench | RTL | 8827b14 |
-| four-state reset | no unknown control output after reset | none in 1,500 cycles after the release; the netlist without three resets fails | `scripts/xcheck.py` on the final netlist | run 14 | 1353ce6 |
-| memory BIST over the ring, final netlist | a run started and read from the ring | all eight macros pass from two random starts and all ones; a stuck bit in lane 1 E or the output buffer is named alone; wrong claims are rejected. The four-state run (run 10 netlist) reads unknown fail flags (`runs/bist-netlist.rst`) | `scripts/bist_run.py` | run 14 | 1353ce6 |
-| core utilization at placement | 53% final; placement is reported | 47.85% (standard cells and macros over the core) | `scripts/utilization.tcl` | run 14 | 1353ce6 |
-| core utilization, final | 53% (the check allows 52 to 54%) | 52.26%, passes; fill and decap cells apart; the 60% case fails | `scripts/utilization.tcl` | run 14 | 1353ce6 |
-| core size | square, sized for 53% | 2105.28 x 2105.46 um (4.43 mm2), from a cell growth of 1.47 | `scripts/utilization.tcl`, sign-off layout | run 14 | 1353ce6 |
-| die size | set by the core unless the pad ring needs more; die area goal 8.30e6 um2 | 2866 x 2866 um, 8.21e6 um2, meets the goal | `scripts/utilization.tcl`, sign-off goals | run 14 | 1353ce6 |
-| pads per side | west and east 19 signal pads, 1 VDD and 1 VSS each; ring, clock, reset and status on the north; test control on the south | west and east 21 each as specified; north 14 (8 signal, 2 VDD, 2 VSS, IOVDD, IOVSS); south 9 (5 signal, VDD, VSS, IOVDD, IOVSS); 65 pads (`doc/pinout.rst`) | `scripts/pinout.py --check` | run 14 | 1353ce6 |
-| core supply pads | 5 VDD and 5 VSS | 5 VDD and 5 VSS: one each on the west, south and east, two each on the north | `scripts/pinout.py --check` | run 14 | 1353ce6 |
-| signal layers | Metal1 to Metal5 | no signal or clock wiring, via or port pin above Metal5 apart from the pads' own bond pad pins; the lifted net fails | routing layer check (`scripts/check_route_layers.tcl`) | run 14 | 1353ce6 |
-| static IR drop, functional workload | 2% per rail at 1.25 times the heavier workload (1.6% at the simulated load) | VDD 1.483% (17.8 mV), VSS 1.380% (16.6 mV); at 1.25 times this load 1.853% and 1.725% | sign-off ir | run 14 | 1353ce6 |
-| static IR drop, shift workload | as functional | VDD 0.357% (4.29 mV), VSS 0.329% (3.94 mV) | `signoff/mpc-shift.toml` ir | run 14 | 1353ce6 |
-| current density, functional workload | < 70% of the technology limit on every grid segment | 62.0% on a VDD Metal1 rail at (527.6, 1436.4) um, every layer under the limit | `scripts/current_density.py` | run 14 | 1353ce6 |
-| current density, shift workload | < 70% of the technology limit | 14.6% (VSS Metal1) | `scripts/current_density.py` | run 14 | 1353ce6 |
-| power, functional workload | none in the specification | 200.5 mW at the typical corner | sign-off power | run 14 | 1353ce6 |
-| power, shift workload at 25 MHz | none in the specification | 62.9 mW at the typical corner | `signoff/mpc-shift.toml` power | run 14 | 1353ce6 |
-| antennas | ratio <= 200 | 0 nets over | sign-off antenna | run 14 | 1353ce6 |
-| antennas, strict deck | ratio <= 200, and the check fails above 220 | passes: 8 items, all at 200.1 on one clock balance buffer (`clock_balance_u_test_ctrl_gen_group2_u_stagger_mux_u_cell_0_0`); the SRAM pins carry diodes | `scripts/antenna_strict.py` on the finished GDS | run 14 | 1353ce6 |
-| DRC | clean on the final GDS, seal ring and fill | 0 violations; the seal ring, fill and labels pass `scripts/gds_finish.py` | sign-off drc | run 14 | 1353ce6 |
-| LVS | clean on the whole filled chip, every pad port labelled | pass (24 of 24 items) | sign-off lvs | run 14 | 1353ce6 |
-| equivalence, structure, crossings | clean | pass | sign-off | run 14 | 1353ce6 |
-| bench on RTL and netlists | every run passes | every run on the RTL and on the synthesized and final netlists, the stagger bench included (gatesim 20 of 20) | sign-off bench, gatesim | run 14 | 1353ce6 |
-| bench coverage | 90% of lines and branches | lines 99.41%, branches 98.48% by the design's own bench alone, which binds at a release (run 13's full run, with the extra benches: 99.61% and 98.73%) | sign-off coverage | run 14 | 1353ce6 |
-| mutants | 85% of the drawn mutants and 70% of the control mutants caught | all drawn and all control mutants with the stagger bench; 93.3% and 100% by the chip bench alone | sign-off mutants | run 14 | 1353ce6 |
+| four-state reset | no unknown control output after reset | none in 9,108 cycles after the release, through a first memory BIST run requested at cycle 1,850 (21 STATUS reads over the ring, all known; BIST_MAP 0x0000 at the end); on release 1.0's netlist the same run fails on unknown fail flags, as required; the netlist without three resets fails | `scripts/xcheck.py` (patched) on the final netlist | run 18 | 9cfee50 |
+| memory BIST over the ring, final netlist | a run started and read from the ring | all eight macros pass from two random starts and all ones; a stuck bit in lane 1 E or the output buffer is named alone; wrong claims are rejected. In four-state simulation the first run after reset reads known flags (0x00 passing, 0x10 with lane 1 E stuck); release 1.0's netlist reads 0x00xx, and that case must fail (`runs/bist-netlist.rst`) | `scripts/bist_run.py` (patched) | run 18 | 9cfee50 |
+| core utilization at placement | 53% final; placement is reported | 47.85% (standard cells and macros over the core) | `scripts/utilization.tcl` | run 18 | 9cfee50 |
+| core utilization, final | 53% (the check allows 52 to 54%) | 52.26%, passes; fill and decap cells apart; the 60% case fails | `scripts/utilization.tcl` | run 18 | 9cfee50 |
+| core size | square, sized for 53% | 2105.28 x 2105.46 um (4.43 mm2), from a cell growth of 1.47 | `scripts/utilization.tcl`, sign-off layout | run 18 | 9cfee50 |
+| die size | set by the core unless the pad ring needs more; die area goal 8.30e6 um2 | 2866 x 2866 um, 8.21e6 um2, meets the goal | `scripts/utilization.tcl`, sign-off goals | run 18 | 9cfee50 |
+| pads per side | west and east 19 signal pads, 1 VDD and 1 VSS each; ring, clock, reset and status on the north; test control on the south | west and east 21 each as specified; north 14 (8 signal, 2 VDD, 2 VSS, IOVDD, IOVSS); south 9 (5 signal, VDD, VSS, IOVDD, IOVSS); 65 pads (`doc/pinout.rst`) | `scripts/pinout.py --check` | run 18 | 9cfee50 |
+| core supply pads | 5 VDD and 5 VSS | 5 VDD and 5 VSS: one each on the west, south and east, two each on the north | `scripts/pinout.py --check` | run 18 | 9cfee50 |
+| signal layers | Metal1 to Metal5 | no signal or clock wiring, via or port pin above Metal5 apart from the pads' own bond pad pins; the lifted net fails | routing layer check (`scripts/check_route_layers.tcl`) | run 18 | 9cfee50 |
+| static IR drop, functional workload | 2% per rail at 1.25 times the heavier workload (1.6% at the simulated load) | VDD 1.483% (17.8 mV), VSS 1.380% (16.6 mV); at 1.25 times this load 1.853% and 1.725% | sign-off ir | run 18 | 9cfee50 |
+| static IR drop, shift workload | as functional | VDD 0.357% (4.29 mV), VSS 0.329% (3.94 mV) | `signoff/mpc-bist-reset-shift.toml` ir | run 18 | 9cfee50 |
+| current density, functional workload | < 70% of the technology limit on every grid segment | 62.0% on a VDD Metal1 rail at (527.6, 1436.4) um, every layer under the limit | `scripts/current_density.py` | run 18 | 9cfee50 |
+| current density, shift workload | < 70% of the technology limit | 14.6% (VSS Metal1) | `scripts/current_density.py` | run 18 | 9cfee50 |
+| power, functional workload | none in the specification | 200.5 mW at the typical corner | sign-off power | run 18 | 9cfee50 |
+| power, shift workload at 25 MHz | none in the specification | 62.9 mW at the typical corner | `signoff/mpc-bist-reset-shift.toml` power | run 18 | 9cfee50 |
+| antennas | ratio <= 200 | 0 nets over | sign-off antenna | run 18 | 9cfee50 |
+| antennas, strict deck | ratio <= 200, and the check fails above 220 | passes: 8 items, all at 200.1 on one clock balance buffer (`clock_balance_u_test_ctrl_gen_group2_u_stagger_mux_u_cell_0_0`); the SRAM pins carry diodes | `scripts/antenna_strict.py` on the finished GDS | run 18 | 9cfee50 |
+| ECO change against release 1.0 | goals of `signoff/mpc-bist-reset.toml`: 0 cells added, resized or moved, at most 1 removed, at most 2 nets rerouted; ports, pins, pin order, outline, clock tree, placement and base layers kept | 0, 0, 0 cells; 1 removed (the tie cell, in place without a net); 2 nets rerouted; every kept item 0 changes | sign-off frozen, goals | run 18 | 9cfee50 |
+| reset of the BIST expected word | recovery and removal met in every mode and corner that times it | func and bist: +4.682 / +1.870 ns slow, +5.591 / +1.119 ns typical, +6.115 / +0.688 ns fast; no reset arc in shift and capture, where test_mode holds every core reset | sign-off slack (run 17's database, which run 18's equals byte for byte) | run 17 | 976f360 |
+| DRC | clean on the final GDS, seal ring and fill | 0 violations; the seal ring, fill and labels pass `scripts/gds_finish.py` | sign-off drc | run 18 | 9cfee50 |
+| LVS | clean on the whole filled chip, every pad port labelled | pass (24 of 24 items) | sign-off lvs | run 18 | 9cfee50 |
+| equivalence, structure, crossings | clean | pass | sign-off | run 18 | 9cfee50 |
+| bench on RTL and netlists | every run passes | every run on the RTL and on the synthesized and final netlists, the stagger bench included (gatesim 20 of 20) | sign-off bench, gatesim | run 18 | 9cfee50 |
+| bench coverage | 90% of lines and branches | lines 99.41%, branches 98.48% by the design's own bench alone, which binds at a release (run 13's full run, with the extra benches: 99.61% and 98.73%) | sign-off coverage | run 18 | 9cfee50 |
+| mutants | 85% of the drawn mutants and 70% of the control mutants caught | all drawn and all control mutants with the stagger bench; 93.3% and 100% by the chip bench alone | sign-off mutants | run 18 | 9cfee50 |
 
 The specification sets no limit on power. The figures are sign-off's at the typical corner, with the activity of
 the bench's workload and of the shift runs, and the breakdown is in the specification, section Power and IR.

@@ -11,7 +11,7 @@ two-port 256x32 SRAMs and 65 pads.
 The picture is the routed chip of release 1.1, drawn by `make routed-image` from run 17's database, which run
 18's equals byte for byte (`runs/run18.rst`): the pad ring, the eight SRAMs in their four tiers, the standard cells
 and the signal wiring on Metal2 to Metal5, with the top-metal supplies dimmed and filler cells hidden. Release
-1.0's picture differs from it by one net.
+1.0's picture differs from it in the wiring of two nets.
 
 ## Status
 

@@ -201,7 +201,20 @@ Beside the sign-off, ``own-checks-db`` (11:47:52 to 12:18:40 UTC) and ``own-chec
 Hand-off views
 --------------
 
-HANDOFF
+After the run, ``make handoff NUM_CORES=12``, ``make handoff-readback`` and ``make test-handoff-readback`` in the
+same checkout (12:58:01 to 13:05:52 UTC, exit 0) wrote release 1.1's views (GDS, abstract LEF, netlist, Liberty and
+SPEF of each corner, SDC of each mode), each Liberty in a session of its own corner, and read them back in 15
+sessions, each ending in ``HANDOFF READBACK PASS``. The slacks read back are sign-off's::
+
+  slack func slow setup 0.112 hold 0.056 setup_tns 0.000 hold_tns 0.000 setup_failing 0 hold_failing 0
+  slack shift slow setup 3.869 hold 0.331 setup_tns 0.000 hold_tns 0.000 setup_failing 0 hold_failing 0
+  slack func fast setup 4.388 hold 0.031 setup_tns 0.000 hold_tns 0.000 setup_failing 0 hold_failing 0
+  slack shift fast setup 3.330 hold 0.022 setup_tns 0.000 hold_tns 0.000 setup_failing 0 hold_failing 0
+  slack capture fast setup 3.299 hold 0.022 setup_tns 0.000 hold_tns 0.000 setup_failing 0 hold_failing 0
+  abstract mpc_chip 2866.0 x 2866.0 um, 51 signal pins, supply pins IOVDD IOVSS VDD VSS
+
+The four spoiled cases (a missing SPEF, a LEF pin removed, out_clk timed from itself in a Liberty, the SPEF of the ECO's input
+database) are rejected (``HANDOFF READBACK TEST PASS``).
 
 Stage times
 -----------

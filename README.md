@@ -128,10 +128,10 @@ each one back in the tool that consumes it (`runs/handoff-readback.rst`).
 | SPEF | `mpc_chip_slow.spef`, `mpc_chip_typ.spef`, `mpc_chip_fast.spef` | sign-off's extraction of the same database |
 | SDC | `mpc_chip_func.sdc`, `mpc_chip_bist.sdc`, `mpc_chip_shift.sdc`, `mpc_chip_capture.sdc` | `constraints/MODE.sdc` with the files that it sources written in place |
 
-`make handoff` takes release 1.1's database and sign-off's extraction of it. Run 17's views read back with
+`make handoff` takes release 1.1's database and sign-off's extraction of it. Run 18's views read back with
 sign-off's slacks in every mode and corner: func +0.112 ns setup and +0.056 ns hold at the slow corner, +4.388 ns
 and +0.031 ns at the fast corner, and shift and capture hold +0.022 ns at the fast corner. The four spoiled cases
-of `make test-handoff-readback` are rejected (`runs/run17.rst`). Release 1.0's views of run 14 read back alike
+of `make test-handoff-readback` are rejected (`runs/run18.rst`). Release 1.0's views of run 14 read back alike
 (`runs/handoff-readback.rst`).
 
 ## Tools

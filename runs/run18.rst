@@ -213,8 +213,8 @@ sessions, each ending in ``HANDOFF READBACK PASS``. The slacks read back are sig
   slack capture fast setup 3.299 hold 0.022 setup_tns 0.000 hold_tns 0.000 setup_failing 0 hold_failing 0
   abstract mpc_chip 2866.0 x 2866.0 um, 51 signal pins, supply pins IOVDD IOVSS VDD VSS
 
-The four spoiled cases (a missing SPEF, a LEF pin removed, out_clk timed from itself in a Liberty, the SPEF of the ECO's input
-database) are rejected (``HANDOFF READBACK TEST PASS``).
+The four spoiled cases (a missing SPEF, a LEF pin removed, out_clk timed from itself in a Liberty, the SPEF of
+the ECO's input database) are rejected (``HANDOFF READBACK TEST PASS``).
 
 Stage times
 -----------

@@ -300,15 +300,15 @@ after their first pass (beside two on Metal2 there)::
   Metal Spacing       47
 
 Each of the 47 is between a clock net on one of the tree's non-default rules (``CTS_NDR_*``) and a standard-cell
-supply rail (VDD 39, VSS 8), in a box about 0.25 by 0.18 um. The rules' Metal1 spacing is 0.36 um, twice the
-kit's 0.18 um, so the router judges those clock nets' Metal1 shapes against the rails with the doubled spacing,
-while the kit's deck, which sign-off's DRC runs, asks 0.18 um and passes them; sign-off's routing check notes
-likewise that it holds nets with a non-default rule to the LEF's spacing, not to that rule's. The 47 lie on 21 nets. 16 of them
-are among the 18 nets that runs 16 and 17 saw remade; the other two remade nets have no violation of their own in
-the report, and five nets with violations kept their wiring. Which of the router's steps moves those two was not
-traced. Any detailed route on this database meets these violations in its first pass and routes those nets
-again, whatever the edit, which is why release 1.1's stage holds their wiring. The probe is not part of the flow; its script is
-in this record::
+supply rail (VDD 39, VSS 8), in a box about 0.25 by 0.18 um. The rules' Metal1 spacing is 0.36 um, twice the kit's
+0.18 um, so the router judges those clock nets' Metal1 shapes against the rails with the doubled spacing, while
+the kit's deck, which sign-off's DRC runs, asks 0.18 um and passes them; sign-off's routing check notes likewise
+that it holds nets with a non-default rule to the LEF's spacing, not to that rule's. The 47 lie on 21 nets. 16 of
+them are among the 18 nets that runs 16 and 17 saw remade; the other two remade nets have no violation of their
+own in the report, and five nets with violations kept their wiring. Which of the router's steps moves those two
+was not traced. Any detailed route on this database meets these violations in its first pass and routes those nets
+again, whatever the edit, which is why release 1.1's stage holds their wiring. The probe is not part of the flow;
+its script is in this record::
 
   read_db .../eco/6_final.odb
   set_routing_layers -signal Metal2-Metal5

@@ -19,7 +19,8 @@ and the signal wiring on Metal2 to Metal5, with the top-metal supplies dimmed an
 SIGNOFF_FLAGS=--release` from a clean checkout and an empty build folder, which rebuilt release 1.0's database,
 made release 1.1 from it, and ran sign-off with the release bars, the shift configuration, every own check and
 the four-state BIST cases, in 5 h 54 min with exit status 0. Sign-off gave **`SIGNOFF PASS mpc-bist-reset: 31
-passed`** with `signoff/pending` empty, and release 1.1 is signed off. The table below gives release 1.1.
+passed`** with `signoff/pending` empty, and release 1.1 is signed off. The table below gives release 1.1. The
+commits after 9cfee50 change the run records, the README and the CI script's defaults only.
 
 Release 1.1 resets the BIST controller's expected word, so that the first memory BIST after reset reads known fail
 flags in a four-state simulation. It is a metal-only ECO on release 1.0's final database: one reset pin moves from

@@ -230,7 +230,14 @@ module mpc_mbist #(
   always_ff @(posedge core_clk) begin
     bist_addr <= address;
     bist_din <= {32{write_value}};
-    if (state == RUN) begin
+  end
+
+  // The expected word is reset, because every comparator reads it while its strobes are low, and a word that
+  // is unknown until the first March element leaves the fail flags unknown in a four-state simulation.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bist_expect <= '0;
+    end else if (state == RUN) begin
       bist_expect <= {32{read_value}};
     end
   end

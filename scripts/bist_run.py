@@ -173,6 +173,10 @@ def run_case(simulator, run, build_dir, timeout):
             problems.append("bench failed, but not on BIST_MAP")
     return {
         "name": name,
+        "status": status,
+        "reported": reported,
+        "expected_map": expected_map,
+        "text": text,
         "must": "pass" if must_pass else "fail",
         "bench": "PASS" if passed else "FAIL",
         "map": show_map(reported),
@@ -181,6 +185,57 @@ def run_case(simulator, run, build_dir, timeout):
         "problems": problems,
         "log": log,
     }
+
+
+# UNKNOWN RESULT
+# In the release 1.0 netlist the comparators' fail flags turn unknown at the start of the first run, since the
+# expected word has no reset. The must-fail form accepts only that failure. The bench must finish and read
+# BIST_MAP with unknown bits, its known bits as expected, and fail on nothing else. test_fail must read unknown
+# in the clean case, and 1 where a stuck bit sets one flag, since that flag decides the OR of them all.
+UNKNOWN_MAP = r"BIST_MAP 0x[0-9a-fA-FxXzZ]*[xXzZ][0-9a-fA-FxXzZ]*, expected 0x[0-9a-fA-F]+"
+UNKNOWN_FAIL = r"test_fail [xXzZ], expected 0"
+UNKNOWN_STATUS = r"STATUS fail bit [xXzZ], expected 0"
+
+
+def unknown_map_agrees(reported, expected_map):
+    if not isinstance(reported, str) or not re.fullmatch(r"[0-9a-fxz]{4}", reported):
+        return False
+    if not re.search(r"[xz]", reported):
+        return False
+    for digit, text in enumerate(reported):
+        expected = (expected_map >> (4 * (3 - digit))) & 0xF
+        if text not in "xz" and int(text, 16) != expected:
+            return False
+    return True
+
+
+def unknown_failure(result):
+    """Reasons why a four-state log does not show the unknown result, or none if it does."""
+    text = result["text"]
+    expected_map = result["expected_map"]
+    test_fail = "[xXzZ]" if expected_map == 0 else "1"
+    allowed = [UNKNOWN_MAP] + ([UNKNOWN_FAIL, UNKNOWN_STATUS] if expected_map == 0 else [])
+    messages = re.findall(r"^BENCH FAIL t=\S+ ns (.*)$", text, flags=re.M)
+    problems = []
+    if result["status"] != 0:
+        problems.append("simulator ended with status %d" % result["status"])
+    if not (re.search(r"^FIGURE simulated_ns \d+", text, flags=re.M) and re.search(r"^BENCH FAIL$", text, flags=re.M)):
+        problems.append("bench did not finish with a failure")
+    if not re.search(r"^BIST_MAP 0x[0-9a-fA-FxXzZ]+, test_done 1, test_fail %s," % test_fail, text, flags=re.M):
+        problems.append("no BIST_MAP read with test_done 1 and test_fail %s" % ("unknown" if expected_map == 0
+                                                                                else "1"))
+    if not unknown_map_agrees(result["reported"], expected_map):
+        problems.append("BIST_MAP %s, not 0x%04x with unknown bits" % (show_map(result["reported"]), expected_map))
+    if not any(re.fullmatch(UNKNOWN_MAP, message) for message in messages):
+        problems.append("bench did not fail on BIST_MAP")
+    if expected_map == 0 and not any(re.fullmatch(UNKNOWN_FAIL, message) for message in messages):
+        problems.append("bench did not fail on test_fail")
+    others = [message for message in messages if not any(re.fullmatch(pattern, message) for pattern in allowed)]
+    if others:
+        problems.append("bench failed for another reason: " + others[0])
+    if re.search(r"^ERROR|%Error", text, flags=re.M):
+        problems.append("simulator error")
+    return problems
 
 
 def run_level(level, simulator, runs, build_dir, jobs, timeout):
@@ -198,24 +253,33 @@ def main():
     parser.add_argument("--netlist-only", action="store_true")
     parser.add_argument("--four-state", action="store_true",
                         help="also run the netlist in Icarus, from unknown flops and memories")
+    parser.add_argument("--four-state-only", action="store_true",
+                        help="run the netlist in Icarus alone, without the RTL and Verilator builds")
+    parser.add_argument("--expect-four-state-fail", action="store_true",
+                        help="as --four-state-only, and pass only if both cases read BIST_MAP unknown")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "bist"))
     parser.add_argument("--jobs", type=int, default=3, help="parallel simulations and build jobs")
     parser.add_argument("--timeout", type=int, default=2400, help="time-out of one build or run in seconds")
     arguments = parser.parse_args()
 
+    negative = arguments.expect_four_state_fail
+    four_state_only = arguments.four_state_only or negative
+    four_state = arguments.four_state or four_state_only
     results = []
     lines = []
     try:
-        if (arguments.four_state or not arguments.rtl_only) and not arguments.netlist:
+        if four_state_only and (arguments.rtl_only or arguments.netlist_only):
+            raise RunError("--four-state-only and --expect-four-state-fail exclude --rtl-only and --netlist-only")
+        if (four_state or not arguments.rtl_only) and not arguments.netlist:
             raise RunError("no --netlist given")
-        if not arguments.netlist_only:
+        if not arguments.netlist_only and not four_state_only:
             build_dir = os.path.join(arguments.build, "rtl")
             os.makedirs(build_dir, exist_ok=True)
             started = time.time()
             simulator = build_rtl(build_dir, arguments.jobs, arguments.timeout)
             lines.append("rtl build %.0f s" % (time.time() - started))
             results += run_level("rtl", simulator, RTL_RUNS, build_dir, arguments.jobs, arguments.timeout)
-        if not arguments.rtl_only:
+        if not arguments.rtl_only and not four_state_only:
             netlist = os.path.abspath(arguments.netlist)
             build_dir = os.path.join(arguments.build, "netlist")
             os.makedirs(build_dir, exist_ok=True)
@@ -224,11 +288,14 @@ def main():
             lines.append("netlist %s" % netlist)
             lines.append("netlist build %.0f s" % (time.time() - started))
             results += run_level("netlist", simulator, NETLIST_RUNS, build_dir, arguments.jobs, arguments.timeout)
-        if arguments.four_state:
-            build_dir = os.path.join(arguments.build, "four_state")
+        if four_state:
+            netlist = os.path.abspath(arguments.netlist)
+            build_dir = os.path.join(arguments.build, "four_state_negative" if negative else "four_state")
             os.makedirs(build_dir, exist_ok=True)
             started = time.time()
-            simulator = build_four_state(os.path.abspath(arguments.netlist), build_dir, arguments.timeout)
+            simulator = build_four_state(netlist, build_dir, arguments.timeout)
+            if four_state_only:
+                lines.append("netlist %s" % netlist)
             lines.append("four-state build %.0f s" % (time.time() - started))
             results += run_level("4-state", simulator, FOUR_STATE_RUNS, build_dir, arguments.jobs,
                                  arguments.timeout)
@@ -236,20 +303,34 @@ def main():
         print("\n".join(lines))
         print("ERROR: %s" % error)
         print("BIST RUN FAIL")
+        if negative:
+            print("BIST FOUR-STATE NEGATIVE CASE FAIL")
         return 1
+
+    # The must-fail form judges each case by its unknown result, and the plain verdict still follows the
+    # benches, as if both had to pass.
+    failed = any(result["problems"] for result in results)
+    if negative:
+        for result in results:
+            result["must"] = "fail"
+            result["problems"] = unknown_failure(result)
 
     print("\n".join(lines))
     print("")
     print("%-8s %-20s %-6s %-8s %6s %13s %8s  %s" % ("level", "case", "must", "bench", "map", "simulated us",
                                                     "wall s", "result"))
-    failed = False
     for result in results:
         verdict = "ok" if not result["problems"] else "FAIL " + "; ".join(result["problems"])
-        failed = failed or bool(result["problems"])
         print("%-8s %-20s %-6s %-8s %6s %13s %8.0f  %s" % (result["level"], result["name"], result["must"],
                                                           result["bench"], result["map"], result["simulated_us"],
                                                           result["wall"], verdict))
     print("BIST RUN %s" % ("FAIL" if failed else "PASS"))
+    if negative:
+        seen = len(results) == len(FOUR_STATE_RUNS) and not any(result["problems"] for result in results)
+        print("expected: FAIL with BIST_MAP unknown in %s, test_fail unknown in pass: %s"
+              % (" and ".join(run[0] for run in FOUR_STATE_RUNS), "seen" if seen else "NOT SEEN"))
+        print("BIST FOUR-STATE NEGATIVE CASE %s" % ("PASS" if seen else "FAIL"))
+        return 0 if seen else 1
     return 1 if failed else 0
 
 

@@ -77,9 +77,10 @@ cycles. Their phase is free, and the frame marker may move by one core cycle fro
 effect. A frequency error makes the marker drift out of that window, which raises ``stat_alarm`` and relocks
 (interface note, section Frame lock).
 
-At each lock ``out_clk`` is aligned to the new output frame by stretching one low phase by up to seven core
-cycles, while ``out_valid`` is low. No phase is ever shorter than four core cycles, so the DSP sees a clock with
-one long low phase after every lock.
+At each lock and when a clear pass begins (after a reset or a BIST run), ``out_clk`` is aligned to the new output
+frame by stretching one low phase by up to seven core cycles, always with ``out_valid`` low. No phase is ever
+shorter than four core cycles, so the DSP sees a clock with one long low phase at each of these points, and a BIST
+run can give two, one at its clear pass and one at the relock.
 
 In the scan modes ``clk`` carries the test clock, and the IQ and ring domains are clocked from it too, so
 ``iq_clk`` and ``ring_clk`` are ignored. The constraints take a 50% duty cycle on every input clock and 3% of each

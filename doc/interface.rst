@@ -167,8 +167,9 @@ then ``out_d[15:10]``. At most six data pads switch on one core edge, and none w
 therefore held for at least one core cycle (7.2 ns) after the ``out_clk`` rising edge leaves the chip, and is
 valid for at least five core cycles before the next one.
 
-``out_clk`` never has a high or low phase shorter than four core cycles. At each lock the chip aligns ``out_clk``
-to the new output frame by stretching one low phase by up to seven core cycles while ``out_valid`` is low.
+``out_clk`` never has a high or low phase shorter than four core cycles. At each lock and when a clear pass begins
+(after a reset or a BIST run), the chip aligns ``out_clk`` to the new output frame by stretching one low phase by
+up to seven core cycles, always with ``out_valid`` low.
 
 Latency from the ``iq_clk`` rising edge that launches slot 0 of an input frame at the west pads to the ``out_clk``
 rising edge that ends output slot 0 of its results at the east pads is constant for a given lock. Its value in
@@ -244,13 +245,16 @@ of two. A written ``CONTROL`` value reaches the core within three ``ring_clk`` c
 Memory BIST
 -----------
 
-A BIST run is requested by writing 1 to ``CONTROL`` bit 2 or by a rising edge on ``test_mbist``. While locked the
-chip starts the run at the next sample-period boundary. While not locked it starts at once. During the run
-``out_valid`` is low, input frames are not stored, ``STATUS`` bit 2 is high and ``test_done`` is low. At the end
-``test_done`` rises, ``test_fail`` and ``STATUS`` bit 4 give the result, and ``BIST_MAP`` names the failing
-memories. The chip then clears its adaptive state, as after a reset, and relocks. If ``iq_clk`` is stopped the
-input buffer cannot be handed over. The run then tests the other memories and ends with ``test_fail`` high and
-``STATUS`` bit 5 set.
+A BIST run is requested by writing 1 to ``CONTROL`` bit 2 or by a rising edge on ``test_mbist``. The chip takes
+the request at the next sample-period boundary while locked, and at once while not locked. From the take no
+output frame carries results (``out_valid`` low), and the IQ port stops storing input frames within three
+``iq_clk`` cycles. The chip then hands the memories over, and the run begins at most about 80 core cycles after
+the take, when ``STATUS`` bit 2 rises and ``test_done`` falls. At the end ``test_done`` rises, ``test_fail`` and
+``STATUS`` bit 4 give the result, and ``BIST_MAP`` names the failing memories. The chip then clears its adaptive
+state, as after a reset, and relocks. If ``iq_clk`` is stopped the input buffer cannot be handed over. The run
+then tests the other memories and ends with ``test_fail`` high and ``STATUS`` bit 5 set. If ``iq_clk`` stops or
+starts, or the IQ soft reset changes, while the hold waits for its acknowledge (up to 64 core cycles after the
+take), the run may include the input buffer or leave it out.
 
 The BIST results read as below. A reset is ``rst_n`` or a core soft reset (``CONTROL`` bit 0), and each clears
 the result of the last run. The first run after a reset reports its result exactly as any later run does.
@@ -279,9 +283,6 @@ the result of the last run. The first run after a reset reports its result exact
      - 1 if a memory failed or the input buffer was left out
      - bit 2 0, bit 3 (done) 1, bit 4 equal to ``test_fail``, bit 5 1 if the input buffer was left out
      - the memories that failed in that run
-
-From release 1.1 the controller's expected word (``bist_expect``) is reset as well, so that the first run after
-reset also gives known flags in a four-state simulation.
 
 Resets
 ------
@@ -338,5 +339,5 @@ Requests that meet
        core's reset state.
    * - ``rst_n`` during a ring transaction
      - The transaction is dropped. A new one starts after ``ring_sel`` has been low.
-   * - An alarm and an alarm clear in the same refresh
-     - The alarm wins and stays set.
+   * - An alarm and an alarm clear that reach the core in the same cycle
+     - The alarm wins and stays set. An alarm raised earlier is cleared by the clear.

@@ -278,14 +278,14 @@ near the north pads, and test control and the BIST controller near the south pad
 is read ahead, so its distance adds latency only.
 
 The core is square and its side follows from the area. Eight macros take 0.770 mm2. Synthesis gives about
-1.04 mm2 of cells without the synthesis buffers, and the script sizes the core for 1.25 times that, to leave room
-for scan, the clock tree and repair:
+1.07 mm2 of cells without the synthesis buffers, and the script sizes the core for 1.47 times that, the growth
+from synthesis to the final database measured in run 10, to leave room for scan, the clock tree and repair:
 
 .. code-block:: text
 
-   core side = sqrt((macro area + 1.25 * cell area) / 0.53)
+   core side = sqrt((macro area + 1.47 * cell area) / 0.53)
 
-This gives a core of about 1,965 um and a die of 2,726 um. The pad ring needs 21 pads of 80 um on west and east,
+This gives a core of 2,105 um and a die of 2,866 um. The pad ring needs 21 pads of 80 um on west and east,
 about 1,700 um, so the core decides the die. The script derives the spine and the west and east margins from the
 core width less two macro widths (1,405.66 um): each margin must be at least the 40 um macro halo and the spine at
 least 100 um, and the script fails when they do not fit. At two lanes the spine is 279 um and each margin 140 um.

@@ -154,9 +154,8 @@ Comparator
 The controller raises ``bist_compare_a`` or ``bist_compare_b`` in the same cycle as the BIST read command. The
 wrapper delays the strobe by its read latency of two cycles and then compares the registered read data with
 ``bist_expect``. The controller holds ``bist_expect`` steady through each element and its two idle cycles, so the
-wrapper needs no copy of it. Release 1.1 resets ``bist_expect`` to 0 on the controller's reset. Release 1.0 did
-not, so the word was unknown until the first March element loaded it, and a four-state simulation of its first
-run after reset read unknown fail flags.
+wrapper needs no copy of it. ``bist_expect`` is reset to 0 with the controller, so that the fail flags of the first
+run after reset are known in a four-state simulation too.
 
 Port A of the input buffer runs on ``iq_clk``, so its functional read register cannot serve the comparator. That
 wrapper is built with ``A_SHARES_BIST_CLOCK = 0`` and captures port A's data in a register of its own on

@@ -85,6 +85,7 @@ commit given; release 1.1's patch changes none of the units that they measure.
 | core utilization, final | 53% (the check allows 52 to 54%) | 52.26%, passes; fill and decap cells apart; the 60% case fails | `scripts/utilization.tcl` | run 18 | 9cfee50 |
 | core size | square, sized for 53% | 2105.28 x 2105.46 um (4.43 mm2), from a cell growth of 1.47 | `scripts/utilization.tcl`, sign-off layout | run 18 | 9cfee50 |
 | die size | set by the core unless the pad ring needs more; die area goal 8.30e6 um2 | 2866 x 2866 um, 8.21e6 um2, meets the goal | `scripts/utilization.tcl`, sign-off goals | run 18 | 9cfee50 |
+| standard cells | about 29,000 in the statement of work, an estimate until trial synthesis; sign-off ceiling 160,000 | 156,720 in the synthesized netlist (sign-off's count, synthesis buffers included); 105,275 in the final database | sign-off size | run 18 | 9cfee50 |
 | pads per side | west and east 19 signal pads, 1 VDD and 1 VSS each; ring, clock, reset and status on the north; test control on the south | west and east 21 each as specified; north 14 (8 signal, 2 VDD, 2 VSS, IOVDD, IOVSS); south 9 (5 signal, VDD, VSS, IOVDD, IOVSS); 65 pads (`doc/pinout.rst`) | `scripts/pinout.py --check` | run 18 | 9cfee50 |
 | core supply pads | 5 VDD and 5 VSS | 5 VDD and 5 VSS: one each on the west, south and east, two each on the north | `scripts/pinout.py --check` | run 18 | 9cfee50 |
 | signal layers | Metal1 to Metal5 | no signal or clock wiring, via or port pin above Metal5 apart from the pads' own bond pad pins; the lifted net fails | routing layer check (`scripts/check_route_layers.tcl`) | run 18 | 9cfee50 |

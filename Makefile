@@ -9,27 +9,20 @@ FLOW_RESULTS = $(RESULTS_ROOT)/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/mpc_chip/base
 # The routed-database ECO's first round writes the variant from which the GDS and hand-off are made.
 ECO_RESULTS = $(RESULTS_ROOT)/eco
-# Release 1.1's functional ECO on release 1.0's final database writes the variant of the chip that ships.
-BR_VARIANT = bistreset
-BR_RESULTS = $(RESULTS_ROOT)/$(BR_VARIANT)
-# The database that the finished GDS, the own checks and the hand-off views take, the sign-off configuration and
-# output folders that go with it, and the tree whose check scripts and benches judge it. Release 1.0's targets
-# name their own.
-CHECK_RESULTS ?= $(BR_RESULTS)
-SIGNOFF_CONFIG ?= signoff/mpc-bist-reset.toml
-SIGNOFF_VARIANT ?= $(BR_VARIANT)
-SHIFT_CONFIG ?= signoff/mpc-bist-reset-shift.toml
-SIGNOFF_OUT ?= build/signoff/mpc-bist-reset
-SHIFT_OUT ?= build/signoff/mpc-bist-reset-shift
-CHECK_SOURCE ?= build/eco/source
-RELEASE_1_0 = CHECK_RESULTS=$(ECO_RESULTS) SIGNOFF_CONFIG=signoff/mpc.toml SHIFT_CONFIG=signoff/mpc-shift.toml SIGNOFF_VARIANT=eco \
-  SIGNOFF_OUT=build/signoff/mpc SHIFT_OUT=build/signoff/mpc-shift CHECK_SOURCE=.
+# The database that the finished GDS, the own checks and the hand-off views take, and the sign-off
+# configurations and output folders that go with it.
+CHECK_RESULTS ?= $(ECO_RESULTS)
+SIGNOFF_CONFIG ?= signoff/mpc.toml
+SIGNOFF_VARIANT ?= eco
+SHIFT_CONFIG ?= signoff/mpc-shift.toml
+SIGNOFF_OUT ?= build/signoff/mpc
+SHIFT_OUT ?= build/signoff/mpc-shift
 STAMP = @echo "STAGE $@ $$(date -u +%Y-%m-%dT%H:%M:%SZ)"
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
   NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: signoff-1.0 bist-reset-source bist-reset-synth bist-reset-gds bist-reset-cases ci place-repair synth floorplan place cts route final eco eco-signoff eco-signoff-stages signoff-run signoff-configs own-checks-db own-checks-antenna own-checks-ir eco2 gds gds-finish ci-place check-floorplan test-check-floorplan \
+.PHONY: ci place-repair synth floorplan place cts route final eco eco-signoff eco-signoff-stages signoff-run signoff-configs own-checks-db own-checks-antenna own-checks-ir eco2 gds gds-finish ci-place check-floorplan test-check-floorplan \
   check-scan test-check-scan handoff signoff own-checks test-check-gds check-route-layers test-check-route-layers \
   utilization pinout check-pinout antenna-strict test-antenna-strict handoff-readback test-handoff-readback ir-maps bist-netlist \
   cell-counts placed-image routed-image clean-flow
@@ -100,69 +93,12 @@ eco-signoff-stages:
 eco2: eco
 	$(call eco_round,eco,eco2)
 
-# RELEASE 1.1: RESET OF THE BIST EXPECTED WORD
-# Release 1.0's RTL, tests and scripts stay as they are. Release 1.1's changes to the RTL and to the tests stand in
-# eco/bist_reset.patch, which is applied to a copy of the sources. The copy's RTL is synthesized for the
-# equivalence check, and flow/eco_bist_reset.tcl makes the change in metal on release 1.0's final database.
-BR_SOURCE = build/eco/source
-BR_RTL = $(addprefix $(CURDIR)/$(BR_SOURCE)/,rtl/mpc_pkg.sv $(filter-out rtl/mpc_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-bist-reset-source:
-	rm -rf $(BR_SOURCE)
-	mkdir -p $(BR_SOURCE)
-	cp -r rtl tb tests scripts doc model design.json design-shift.json $(BR_SOURCE)/
-	patch -p1 --batch --quiet -d $(BR_SOURCE) < eco/bist_reset.patch
-	for design in design design-shift; do \
-	  sed -e 's|"rtl/|"$(BR_SOURCE)/rtl/|' -e 's|"tb/|"$(BR_SOURCE)/tb/|' $$design.json > build/eco/$$design.json \
-	    || exit 1; \
-	done
-
-bist-reset-synth: bist-reset-source
-	$(STAMP)
-	$(ORFS) FLOW_VARIANT=$(BR_VARIANT) VERILOG_FILES="$(BR_RTL)" synth
-	$(STAMP)
-
-# The detailed router's result depends on its thread count, so the ECO stage runs at a fixed one, that of run 16.
-BR_THREADS = 8
-bist-reset-gds:
-	$(STAMP)
-	test -f $(ECO_RESULTS)/6_final.odb
-	mkdir -p $(BR_RESULTS)
-	cd $(ECO_RESULTS) && cp 6_1_fill.sdc scan_chains.txt sram_clocks.txt $(BR_RESULTS)/
-	env ECO_IN_ODB=$(ECO_RESULTS)/6_final.odb \
-	  $(ORFS) NUM_CORES=$(BR_THREADS) FLOW_VARIANT=$(BR_VARIANT) CORNERS=fast run \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco_bist_reset.tcl RUN_LOG_NAME_STEM=5_9_eco_bist_reset
-	test -f $(BR_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(BR_VARIANT) do-6_report
-	$(ORFS) FLOW_VARIANT=$(BR_VARIANT) do-gds
-	env ECO_ODB=$(BR_RESULTS)/6_final.odb $(OPENROAD) $(CURDIR)/flow/eco_supplies.tcl
-	$(MAKE) gds-finish CHECK_RESULTS=$(BR_RESULTS)
-	$(STAMP)
-
-# The first BIST after reset in four-state simulation. Release 1.0's final netlist must fail the BIST cases and
-# the extended reset check, on unknown fail flags, and release 1.1's must pass the BIST cases. Release 1.1's own
-# reset check runs among the own checks.
-BR_CASES = build/eco/cases
-bist-reset-cases:
-	$(STAMP)
-	mkdir -p $(BR_CASES)
-	$(SIDE) $(PYTHON_EXE) $(BR_SOURCE)/scripts/bist_run.py --netlist $(ECO_RESULTS)/6_final.v \
-	  --build $(BR_CASES)/bist-1.0 --expect-four-state-fail
-	$(SIDE) $(PYTHON_EXE) $(BR_SOURCE)/scripts/bist_run.py --netlist $(BR_RESULTS)/6_final.v \
-	  --build $(BR_CASES)/bist-1.1 --four-state-only
-	$(SIDE) $(PYTHON_EXE) $(BR_SOURCE)/scripts/xcheck.py --netlist $(ECO_RESULTS)/6_final.v \
-	  --build $(BR_CASES)/xcheck-1.0 > $(BR_CASES)/xcheck-1.0.log 2>&1; status=$$?; cat $(BR_CASES)/xcheck-1.0.log; \
-	  test $$status -eq 1 && ! grep -q '^ERROR' $(BR_CASES)/xcheck-1.0.log && \
-	  grep -q '^XCHECK FAIL' $(BR_CASES)/xcheck-1.0.log && \
-	  grep -Eq '^STATUS reads +[0-9]+ reads, [1-9][0-9]* unknown.* FAIL$$' $(BR_CASES)/xcheck-1.0.log && \
-	  grep -Eq '^BIST_MAP +0x[0-9a-f]*x[0-9a-fx]* +FAIL$$' $(BR_CASES)/xcheck-1.0.log
-	$(STAMP)
-
 # FINISHED GDS
 # Seal ring, metal and front-end fill, and the pad port labels on the flow's GDS.
 CHIP_GDS = $(CHECK_RESULTS)/mpc_chip.gds
 KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 gds: eco-signoff
-	$(MAKE) gds-finish $(RELEASE_1_0)
+	$(MAKE) gds-finish
 
 gds-finish:
 	$(STAMP)
@@ -244,20 +180,8 @@ FINAL_ODB = $(CHECK_RESULTS)/6_final.odb
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 is the chip that ships. Release 1.0's database is rebuilt while the patched sources are synthesized
-# beside the flow, the ECO stage makes release 1.1 from it, and release 1.1's sign-off and own checks follow.
-signoff:
-	$(STAMP)
-	mkdir -p build/eco
-	$(MAKE) bist-reset-synth > build/eco/synth.log 2>&1 & synth=$$!; \
-	  $(MAKE) eco-signoff; status=$$?; wait $$synth || status=1; tail -n 3 build/eco/synth.log; test $$status -eq 0
-	$(MAKE) bist-reset-gds
-	$(MAKE) signoff-run SIDE_CHECKS=bist-reset-cases
-	$(STAMP)
-
-# Release 1.0's own sign-off and checks, on its final database.
-signoff-1.0: gds
-	$(MAKE) signoff-run $(RELEASE_1_0)
+signoff: gds
+	$(MAKE) signoff-run
 
 # The sign-off of the chip and then the shift configuration's power and IR run at NUM_CORES threads; beside them
 # run the strict antenna deck (one klayout thread, 45 minutes in run 14) and the own checks that need no IR drop
@@ -266,10 +190,9 @@ signoff-1.0: gds
 # out-of-memory score, so that under memory pressure the kernel stops one of them, not the sign-off. Current
 # density reads both IR results and runs last.
 SIDE = choom -n 500 --
-SIDE_CHECKS ?=
 signoff-run:
 	$(STAMP)
-	$(MAKE) --output-sync=target -j 4 signoff-configs own-checks-antenna own-checks-db $(SIDE_CHECKS)
+	$(MAKE) --output-sync=target -j 4 signoff-configs own-checks-antenna own-checks-db
 	$(MAKE) own-checks-ir
 	$(STAMP)
 
@@ -294,8 +217,8 @@ own-checks-db:
 	  --chains $(CHECK_RESULTS)/scan_chains.txt
 	$(SIDE) $(PYTHON_EXE) scripts/scan_flush.py --netlist $(CHECK_RESULTS)/6_final.v \
 	  --chains $(CHECK_RESULTS)/scan_chains.txt --expect-fail
-	$(SIDE) $(PYTHON_EXE) $(CHECK_SOURCE)/scripts/xcheck.py --netlist $(CHECK_RESULTS)/6_final.v --build build/scansim/xcheck
-	$(SIDE) $(PYTHON_EXE) $(CHECK_SOURCE)/scripts/xcheck.py --netlist $(CHECK_RESULTS)/6_final.v --build build/scansim/xcheck \
+	$(SIDE) $(PYTHON_EXE) scripts/xcheck.py --netlist $(CHECK_RESULTS)/6_final.v --build build/scansim/xcheck
+	$(SIDE) $(PYTHON_EXE) scripts/xcheck.py --netlist $(CHECK_RESULTS)/6_final.v --build build/scansim/xcheck \
 	  --expect-fail
 	$(SIDE) $(PYTHON_EXE) scripts/current_density.py --self-test
 	$(SIDE) $(MAKE) check-route-layers ODB=$(FINAL_ODB)
@@ -350,10 +273,11 @@ check-pinout:
 	openroad -python -exit scripts/pinout.py --db $(ODB) --doc doc/pinout.rst --check
 
 # MEMORY BIST OVER THE RING
-# The ring starts the BIST and reads it back, on the RTL and on a netlist, clean and with one stuck bit.
+# The ring starts the BIST and reads it back, on the RTL and on a netlist, clean and with one stuck bit, and the
+# first BIST after reset runs on the netlist in four-state simulation, where every fail flag must read known.
 BIST_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 bist-netlist:
-	$(PYTHON_EXE) $(CHECK_SOURCE)/scripts/bist_run.py --netlist $(BIST_NETLIST) --build build/bist
+	$(PYTHON_EXE) scripts/bist_run.py --netlist $(BIST_NETLIST) --four-state --build build/bist
 
 # DROP MAPS
 # Pictures of sign-off's static IR drop for each rail, in the functional and the shift workload.
@@ -443,8 +367,6 @@ ci:
 	$(PYTHON_EXE) model/mpc_model.py
 	$(PYTHON_EXE) model/gen_cases.py --check
 	signoff run signoff/mpc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/function
-	$(MAKE) bist-reset-source
-	signoff run signoff/mpc-bist-reset.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_CI)/bist-reset
 	$(MAKE) ci-place
 	signoff run signoff/mpc.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(SIGNOFF_CI)/early
 	$(MAKE) test-check-floorplan ODB=$(FLOW_RESULTS)/3_3_place_gp.odb

@@ -14,7 +14,8 @@ foreach inst [$block getInsts] {
 }
 
 # The flow removes the synthesis buffers, and scan, the clock tree and repair
-# add about a quarter to the rest, so the core is sized for that final area.
+# grow the rest by CELL_AREA_GROWTH (1.47 in run 10), so the core is sized for
+# that final area.
 set growth $::env(CELL_AREA_GROWTH)
 set target [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set core_side [expr {sqrt(($macro_area + $growth * $cell_area) / $target)}]

@@ -31,9 +31,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR_PROJECT)/clock_balance.tcl
 clock_balance
 
-# Port budgets count from the clock tree's mean arrival, so the constraints
-# are read again once the tree is built, before timing repair.
-set ::clock_tree_built 1
+# TIMING REPAIR
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -47,7 +47,6 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 puts "clock report: corner $corner, mode constraints $::env(CHECK_SDC), parasitics $parasitics"

@@ -67,7 +67,9 @@
       "+test=iqstop",
       "+test=slip",
       "+test=ring",
-      "+test=tones"
+      "+test=tones",
+      "+test=iqgap",
+      "+test=bistreset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -123,6 +123,19 @@ Runs
      - ten frames from a clear start with phasors stepping by nearly a quarter turn, which drive the MPX word
        onto its saturation bounds and just inside them
      -
+   * - ``+test=iqgap``
+     - ``iq_clk`` stopped after slot 2 for 13 sample periods and after slot 6 for 9, each time with the next
+       marker on the old frame grid: the cut frame gives no valid output, no alarm rises, and every later result
+       equals the model's run without the cut frame; then a stop of 31 periods after slot 4: the alarm, the lock
+       at the next frame start after it, and the first valid output from that lock frame
+     - S2
+   * - ``+test=bistreset``
+     - ``rst_n`` of 500 ns and a core soft reset of 40 core cycles, each 400 core cycles into a March run, with the
+       wrapper assertions and the SRAM model judging the macro pins: the run ends without a result and the chip
+       relocks from a clear start; three IQ soft resets inside a run that includes the input buffer, released
+       2.5, 1.5 and 3.5 ``iq_clk`` periods before a marker: no write reaches the buffer, and the run passes with
+       the buffer included
+     - R6
 
 
 Stagger bench

@@ -101,6 +101,9 @@ module mpc_tb;
   int checked_frames = 0;
   int unsigned rng = 32'h2545_F491;
   bit started = 1'b0;                     // reset has acted at least once
+  int discarded_frame = -1;               // input frame that must reach no result and no adaptive state
+  int discarded_slot = 0;                 // its last slot before iq_clk stopped
+  int first_frame_after = -1;             // input frame that the next valid output must carry
 
   task automatic fail(input string message);
     failures++;
@@ -234,6 +237,11 @@ module mpc_tb;
   int next_frame = 0;
   logic [15:0] pending_q = '0;
   real frame_time [MAX_FRAMES];           // nominal iq_clk rising edge that launches slot 0
+  int pause_frame = -1;                   // frame in which iq_clk stops after launching pause_slot
+  int pause_slot = 0;
+  int pause_periods = 0;                  // iq_clk rising edges left out
+  bit pause_restart = 1'b0;               // the tuner starts a new frame when iq_clk runs again
+  int pause_left = 0;
 
   task automatic iq_rise(input real delay, input logic frame_flag, input logic valid_flag,
                          input logic [15:0] value, input logic [15:0] noise);
@@ -275,7 +283,12 @@ module mpc_tb;
     logic frame_flag;
     logic valid_flag;
     int unsigned noise;
-    if (iq_count == 0) begin
+    if (iq_count == 0 && pause_left > 0) begin
+      pause_left--;
+      iq_rise_sent = 1'b0;
+      if (pause_left == 0 && pause_restart)
+        source_slot = 0;
+    end else if (iq_count == 0) begin
       if (iq_stop_request && source_slot == 0) begin
         iq_run = 1'b0;
         iq_stop_request = 1'b0;
@@ -307,6 +320,10 @@ module mpc_tb;
         fork
           iq_rise(edge_delay(0.0), frame_flag, valid_flag, word[31:16], noise[31:16]);
         join_none
+        if (frame_active && current_frame == pause_frame && source_slot == pause_slot) begin
+          pause_left = pause_periods;
+          pause_frame = -1;
+        end
         source_slot = (source_slot + 1 == frame_length) ? 0 : source_slot + 1;
       end
     end
@@ -384,6 +401,11 @@ module mpc_tb;
   always @(negedge ring_clk)
     if (ring_check_on && !ring_busy && rst_n && ring_do !== 1'b0)
       fail("ring_do high outside a read");
+
+  real ring_rise = 0.0;                   // last rising edge of ring_clk
+
+  always @(posedge ring_clk)
+    ring_rise = $realtime;
 
   // OUTPUT PORT
   real out_rise = 0.0;
@@ -642,6 +664,17 @@ module mpc_tb;
       latency_max = latency;
     if (latency > LATENCY_LIMIT)
       fail($sformatf("latency of %0d core cycles", latency));
+    if (frame == discarded_frame) begin
+      fail($sformatf("valid output frame for input frame %0d, which iq_clk cut short after slot %0d", frame,
+                     discarded_slot));
+      return;
+    end
+    if (first_frame_after >= 0) begin
+      if (frame != first_frame_after)
+        fail($sformatf("first valid output frame after the relock carries input frame %0d, not the lock frame %0d",
+                       frame, first_frame_after));
+      first_frame_after = -1;
+    end
 
     // expected words
     matched = 1'b0;
@@ -676,6 +709,9 @@ module mpc_tb;
         gap = 8;
       end
       for (int mask = 0; mask < (1 << gap) && !matched; mask++) begin
+        // a discarded frame never reaches the adaptive state
+        if (discarded_frame > shadow_frame && discarded_frame < frame && mask[discarded_frame - shadow_frame - 1])
+          continue;
         trial = shadow;
         for (int i = 0; i < gap; i++)
           if (mask[i])
@@ -804,6 +840,23 @@ module mpc_tb;
   task automatic wait_periods(input int count);
     repeat (count * 240) @(posedge clk);
   endtask
+
+  // PART WATCHDOG
+  // A part of a run that sets a limit, in sample periods, fails when it overruns it.
+  real part_deadline = 0.0;
+  string part_name = "";
+
+  task automatic watch(input string what, input int periods);
+    part_name = what;
+    part_deadline = (periods > 0) ? $realtime + periods * 240 * core_period : 0.0;
+  endtask
+
+  always @(posedge clk)
+    if (part_deadline > 0.0 && $realtime > part_deadline) begin
+      fail($sformatf("watchdog: %s did not end in time", part_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
 
   task automatic pad_reset(input real length);
     out_exempt = 1'b1;
@@ -1279,6 +1332,227 @@ module mpc_tb;
     print_latency();
   endtask
 
+  // TEST: IQGAP
+  task automatic wait_frame_sent(input int frame, input string what);
+    real limit;
+    limit = $realtime + 8 * 240 * core_period;
+    while (next_frame <= frame && $realtime < limit)
+      @(posedge clk);
+    if (next_frame <= frame)
+      fail($sformatf("input frame %0d was not sent %s", frame, what));
+  endtask
+
+  // The tuner stops iq_clk low after launching a slot of the next frame and, one frame period after that
+  // frame began, starts a new frame, so the new marker falls on the old frame grid.
+  task automatic cut_frame(input int slot);
+    string what;
+    int target;
+    what = $sformatf("a frame cut after slot %0d on the frame grid", slot);
+    $display("t=%0.0f ns %s", $realtime, what);
+    disrupt(1'b0, 1'b1);
+    lock_check = 1'b0;
+    target = next_frame + 1;
+    discarded_frame = target;
+    discarded_slot = slot;
+    pause_slot = slot;
+    pause_periods = 15 - slot;
+    pause_restart = 1'b1;
+    pause_frame = target;
+    wait_frame_sent(target + 1, $sformatf("after %s", what));
+    settle(1'b0);
+    wait_results(4, 10 * 240 * core_period);
+    lock_check = 1'b1;
+    expect_pads(1'b1, 1'b0, $sformatf("after %s", what));
+  endtask
+
+  // iq_clk stops for 31 of its periods in the fourth frame after the lock, so two windows see no change and
+  // the next marker comes 220 core cycles after the alarm.
+  task automatic relock_after_stop();
+    int stop_frame;
+    int lock_frame;
+    real lock_limit;
+    alarm_allowed = 1'b1;
+    frames_on = 1'b0;
+    stop_frame = next_frame + 3;
+    lock_frame = stop_frame + 1;
+    pause_slot = 4;
+    pause_periods = 31;
+    pause_restart = 1'b0;
+    pause_frame = stop_frame;
+    first_start();
+    $display("t=%0.0f ns iq_clk stops for 31 periods in input frame %0d, the fourth after the lock", $realtime,
+             stop_frame);
+    disrupt(1'b0, 1'b1);
+    lock_check = 1'b0;
+    discarded_frame = stop_frame;
+    discarded_slot = 4;
+    wait_frame_sent(lock_frame, "after a stop of two sample periods");
+    if (stat_alarm !== 1'b1)
+      fail($sformatf("no stat_alarm when input frame %0d began, two sample periods after the last frame start",
+                     lock_frame));
+    if (stat_lock !== 1'b0)
+      fail($sformatf("stat_lock high when input frame %0d began, after two sample periods without a frame start",
+                     lock_frame));
+    first_frame_after = lock_frame;
+    lock_limit = frame_time[lock_frame] + 120.0 * core_period;
+    if (lock_limit > $realtime)
+      #(lock_limit - $realtime);
+    if (stat_lock !== 1'b1)
+      fail($sformatf("stat_lock low 120 core cycles after input frame %0d began, the first frame start after the alarm",
+                     lock_frame));
+    settle(1'b0);
+    wait_results(3, 10 * 240 * core_period);
+    lock_check = 1'b1;
+    if (first_frame_after >= 0)
+      fail($sformatf("no valid output frame for the lock frame %0d", first_frame_after));
+    ring_expect('h05, 1, 'hFFFF, "after a stop of two sample periods");
+    clear_alarm("a stop of two sample periods");
+    alarm_allowed = 1'b0;
+  endtask
+
+  task automatic test_iqgap();
+    watch("the frame cuts", 40);
+    first_start();
+    wait_results(2, 4 * 240 * core_period);
+    cut_frame(2);
+    cut_frame(6);
+    watch("the relock after a stop of two sample periods", 30);
+    relock_after_stop();
+    watch("", 0);
+    print_latency();
+  endtask
+
+  // TEST: BISTRESET
+  task automatic bist_take(input string what);
+    real limit;
+    disrupt(1'b1, 1'b0);
+    lock_check = 1'b0;
+    ring_write('h01, 'h0004);
+    limit = $realtime + 3 * 240 * core_period;
+    while (stat_lock !== 1'b0 && $realtime < limit)
+      @(posedge clk);
+    if (stat_lock !== 1'b0)
+      fail($sformatf("stat_lock still high three periods after the BIST request %s", what));
+    no_valid_window = 1'b1;
+  endtask
+
+  task automatic bist_in_progress(input int cycles, input string what);
+    repeat (cycles) @(posedge clk);
+    if (test_done !== 1'b0)
+      fail($sformatf("test_done high %0d core cycles after the take of the BIST run %s", cycles, what));
+    $display("t=%0.0f ns %s, %0d core cycles after the take", $realtime, what, cycles);
+  endtask
+
+  task automatic bist_cleared(input string what);
+    if (test_done !== 1'b0 || test_fail !== 1'b0)
+      fail($sformatf("test_done %b and test_fail %b after %s", test_done, test_fail, what));
+    ring_expect('h02, 'h0000, 'h003C, $sformatf("after %s", what));
+    ring_expect('h04, 0, 'hFFFF, $sformatf("after %s", what));
+  endtask
+
+  task automatic bist_relock(input string what);
+    wait_results(2, 12 * 240 * core_period);
+    lock_check = 1'b1;
+    if (stat_alarm)
+      clear_alarm(what);
+    alarm_allowed = 1'b0;
+    expect_pads(1'b1, 1'b0, $sformatf("after %s", what));
+  endtask
+
+  task automatic march_pad_reset();
+    string what;
+    what = "rst_n inside a March run";
+    bist_take("before rst_n");
+    bist_in_progress(400, what);
+    pad_reset(RESET_LENGTH);
+    no_valid_window = 1'b0;
+    settle(1'b1);
+    // the ring leaves reset on its own clock before it takes a transaction
+    repeat (4) @(posedge ring_clk);
+    bist_cleared(what);
+    bist_relock(what);
+    if (test_done !== 1'b0)
+      fail($sformatf("test_done high after the relock that followed %s", what));
+  endtask
+
+  task automatic march_core_reset();
+    string what;
+    what = "a core soft reset inside a March run";
+    bist_take("before the core soft reset");
+    bist_in_progress(400, what);
+    alarm_allowed = 1'b1;
+    out_relaxed = 1'b1;
+    ring_write('h01, 'h0001);
+    repeat (40) @(posedge clk);
+    ring_write('h01, 'h0000);
+    no_valid_window = 1'b0;
+    settle(1'b1);
+    bist_cleared(what);
+    wait_periods(1);
+    out_relaxed = 1'b0;
+    bist_relock(what);
+    if (test_done !== 1'b0)
+      fail($sformatf("test_done high after the relock that followed %s", what));
+  endtask
+
+  // The IQ soft reset ends at the second iq_clk rising edge after the 24th ring edge of the clearing write,
+  // and the port's hold synchronizer takes two more edges after that. The write pair is placed so that this
+  // 24th edge comes edges_before + 0.5 iq_clk periods before a frame marker is launched. With edges_before 2
+  // the marker falls on the first edge after the release, and 1 and 3 cover one edge either way.
+  task automatic iq_reset_before_marker(input int edges_before);
+    real iq_period;
+    real marker;
+    real last_edge;
+    iq_period = 15.0 * core_period;
+    marker = frame_time[current_frame % MAX_FRAMES] + 240.0 * core_period;
+    while (marker - (real'(edges_before) + 0.5) * iq_period - 49.0 * RING_PERIOD < $realtime + 2.0 * RING_PERIOD)
+      marker = marker + 240.0 * core_period;
+    last_edge = marker - (real'(edges_before) + 0.5) * iq_period;
+    last_edge = ring_rise + RING_PERIOD * $floor((last_edge - ring_rise) / RING_PERIOD + 0.5);
+    #(last_edge - 49.0 * RING_PERIOD - RING_PERIOD / 2.0 - $realtime);
+    $display("t=%0.0f ns IQ soft reset whose clearing write ends %0.1f ns before a frame marker", $realtime,
+             marker - last_edge);
+    ring_write('h01, 'h0002);
+    ring_write('h01, 'h0000);
+  endtask
+
+  task automatic march_iq_reset();
+    string what;
+    what = "an IQ soft reset inside a BIST run with the input buffer";
+    bist_take("before the IQ soft reset");
+    bist_in_progress(1500, what);
+    alarm_allowed = 1'b1;
+    iq_reset_before_marker(2);
+    iq_reset_before_marker(1);
+    iq_reset_before_marker(3);
+    if (test_done !== 1'b0)
+      fail($sformatf("the BIST run ended before %s did", what));
+    wait_bist_done(what);
+    if (test_fail !== 1'b0)
+      fail($sformatf("test_fail %b after %s", test_fail, what));
+    repeat (12) @(posedge ring_clk);
+    ring_expect('h02, 'h0008, 'h003C, $sformatf("after %s", what));
+    ring_expect('h04, 0, 'hFFFF, $sformatf("after %s", what));
+    settle(1'b1);
+    #(1.0);
+    no_valid_window = 1'b0;
+    bist_relock(what);
+  endtask
+
+  task automatic test_bistreset();
+    watch("the start", 16);
+    first_start();
+    wait_results(2, 4 * 240 * core_period);
+    watch("rst_n inside a March run", 24);
+    march_pad_reset();
+    watch("the core soft reset inside a March run", 24);
+    march_core_reset();
+    watch("the IQ soft reset inside a BIST run", 48);
+    march_iq_reset();
+    watch("", 0);
+    print_latency();
+  endtask
+
   // WATCHDOG
   initial begin : watchdog
     wait (config_done);
@@ -1337,6 +1611,8 @@ module mpc_tb;
       "slip": test_slip();
       "ring": test_ring();
       "tones": test_tones();
+      "iqgap": test_iqgap();
+      "bistreset": test_bistreset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -114,9 +114,12 @@ plusargs in ``design.json``.
    * - S2
      - The first results after a relock come from an incomplete frame but are marked valid.
      - high
-     - After every lock the first sample period reads nothing. Results start with the lock frame.
+     - After every lock the first sample period reads nothing. Results start with the lock frame. A frame start
+       that ends an incomplete frame changes no frame toggle, so a cut frame is discarded also when the next
+       marker falls on the old frame grid.
      - ``test=slip`` (one-slot slip: first valid result equals the model's result for the lock frame);
-       ``test=resets`` and ``test=ring`` (IQ soft reset cutting a frame: only complete frames reach the results)
+       ``test=resets`` and ``test=ring`` (IQ soft reset cutting a frame: only complete frames reach the results);
+       ``test=iqgap`` (frame cut by a stopped ``iq_clk``, next marker on the old grid)
    * - S3
      - A new lock either changes the latency or cuts an ``out_clk`` phase short.
      - high

@@ -119,9 +119,11 @@ Resets
    phase of ``iq_clk`` to ``clk``. A lock at which the synchronizer takes the frame toggle one edge late adds one
    cycle (the specification, section Sequencer, Latency). Run 10's gate-level runs read 513.
 
-The soft resets can be used alone, in any order and in mid-traffic. A core soft reset completes the output slot on
-the pads, keeps ``out_clk`` running and runs a clear pass when it ends, so the chip relocks. An IQ soft reset of
-the minimum length always ends in a relock, and the latency after it equals the latency before it. A BIST start or
+The soft resets can be used alone, in any order, in mid-traffic and during a BIST run. A core soft reset completes
+the output slot on the pads, keeps ``out_clk`` running and runs a clear pass when it ends, so the chip relocks. An
+IQ soft reset always ends in a relock, and the latency after it equals the latency before it. A core soft reset or
+``rst_n`` during a BIST run ends the run without a result, and the chip relocks after the clear pass. An IQ soft
+reset lets the run finish. A BIST start or
 an alarm clear written while ``CONTROL`` bit 0 is set is lost. What each reset does alone is given in the interface
 note, section Resets, and in the specification, section Sequencer.
 

@@ -120,26 +120,32 @@ the rising edge of ``iq_clk`` and Q after the falling edge, each 2 to 24 ns afte
 The chip captures I on the falling edge that follows its launch and Q on the next rising edge. The word
 ``{I, Q}`` of a slot is complete at that rising edge. Slots with ``iq_valid`` low are not stored.
 
-The chip does not need ``iq_frame`` in every frame to keep its frame, since the clocks are frequency-locked, but
-it checks every frame marker against the locked frame.
+Once it has seen a frame marker the chip counts slots itself, so a frame without ``iq_frame`` is stored and
+processed like any other. A marker in another slot starts a new frame there. A frame starts at the end of its
+slot 0, whether a marker or the slot count begins it.
 
 Frame lock
 ----------
 
-After a reset the chip waits for input frames. It locks to the first frame marker that it sees once its reset and
+After a reset the chip waits for input frames. It locks to the first frame start that it sees once its reset and
 clear pass are over, and raises ``stat_lock``. That frame is the lock frame. Results start with the lock frame:
 output frame k carries the results of input frame k, counted from the lock frame as 0.
 
-Once locked, a frame marker that arrives within one core cycle of its expected time is accepted without any change
-of timing. Two frame markers in a row outside that window, or no frame marker for two sample periods (a stopped
-``iq_clk``), raise ``stat_alarm``, clear ``stat_lock`` and start a relock. The relock takes the next frame marker
-as its lock frame, and the rules above apply to it.
+Once locked, a frame start that falls within one core cycle of its expected time is accepted without any change
+of timing. Two frame starts in a row outside that window, or none for two sample periods (a stopped ``iq_clk`` or
+the IQ soft reset), raise ``stat_alarm``, clear ``stat_lock`` and start a relock. The relock takes the next frame
+start as its lock frame, and the rules above apply to it.
 
-A sample period processes an input frame only if that period's frame marker arrived on time. A missing or late
-marker discards the frame before it, which an IQ soft reset or a stopped ``iq_clk`` may have cut short, and the
-period that follows, so only complete frames reach the adaptive state and the results. The chip keeps its adaptive state across a relock, but no
-result is marked valid until the results of the new lock frame are output, and the latency after a relock equals
-the latency before it.
+A sample period processes an input frame only if the frame is complete and both its own start and the next one
+came on time. A frame is complete if it reached slot 7 after its start with no IQ soft reset in between. A frame
+start that ends an incomplete frame counts as missing, even when it is on time. A missing or late frame start
+discards the frame before it and the frame after it, so only complete frames reach the adaptive state and the
+results. A frame cut short by a stopped ``iq_clk`` or an IQ soft reset is therefore never processed, even when the
+next marker falls on the old frame grid. A single missing frame start raises no alarm and leaves ``stat_lock``
+high. The output frame that follows it still carries the results of the frame before the missing start, the next
+two output frames have ``out_valid`` low, and results resume at the same latency. The chip keeps its adaptive
+state across a relock, but no result is marked valid until the results of the new lock frame are output, and the
+latency after a relock equals the latency before it.
 
 Output frame
 ------------
@@ -257,7 +263,10 @@ starts, or the IQ soft reset changes, while the hold waits for its acknowledge (
 take), the run may include the input buffer or leave it out.
 
 The BIST results read as below. A reset is ``rst_n`` or a core soft reset (``CONTROL`` bit 0), and each clears
-the result of the last run. The first run after a reset reports its result exactly as any later run does.
+the result of the last run. The first run after a reset reports its result exactly as any later run does. A reset
+during a run ends it without a result, and every memory still sees its MEN pins low for at least three core cycles
+on each side of its ``BIST_EN`` change. An IQ soft reset during a run does not end it, and the run reports its
+result.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +310,7 @@ Resets
      - the datapath, the sequencer and the output port; the adaptive state is cleared again when it ends
      - one ring write to set it and one to clear it, so at least 24 ``ring_clk`` cycles
    * - ``CONTROL`` bit 1
-     - the IQ port; the sequencer sees frame markers stop and relocks afterwards
+     - the IQ port; the sequencer sees frame starts stop and relocks afterwards
      - 40 ``ring_clk`` cycles (4 us), longer than two sample periods, so that the sequencer always relocks
 
 While a reset is active the logic behind it takes no transfer. The IQ port stores no sample while it is in reset.

@@ -34,8 +34,10 @@ an unexpected slot restarts the frame there. A word is written only if ``iq_vali
 slot is 0 to 7. Words of slots 8 to 15 and of slots with ``iq_valid`` low are dropped, and the buffer keeps the
 word that it had at that address.
 
-The frame toggle changes on the rising edge that completes slot 0, and its new value is the parity of the frame
-that begins. The word of slot t goes to input buffer address ``{4'b0, parity, t[2:0]}``. With R(t) the rising
+The frame toggle changes on the rising edge that completes slot 0 if the frame that ends reached slot 7 after its
+own start with no IQ soft reset in between, or if the new frame is the first since the pad reset. Its new value is
+the parity of the frame that begins. Otherwise the count restarts and the toggle keeps its value, so the new frame
+overwrites the half of the cut one and the sequencer sees a missing change. The word of slot t goes to input buffer address ``{4'b0, parity, t[2:0]}``. With R(t) the rising
 edge that begins slot t:
 
 .. list-table::
@@ -67,6 +69,10 @@ the hold is in and the write enable register is low, so the macro has seen MEN l
 edge before the acknowledge rises. It returns to ``core_clk`` through a synchronizer as ``hold_ack``. When
 ``hold_req`` falls, writes resume at the next valid slot and the acknowledge falls with the hold. The frame toggle
 keeps running during a hold.
+
+Only the pad reset clears the hold synchronizer and the acknowledge. An IQ soft reset therefore leaves a hold in
+place, and the port writes again only when ``hold_req`` falls. A core reset drops ``hold_req`` at once, but the
+hold stays in the port for at least one more ``iq_clk`` cycle, after the input buffer's ``BIST_EN`` has fallen.
 
 Output port
 ~~~~~~~~~~~
@@ -234,14 +240,14 @@ through that domain's reset synchronizer.
        later slot has ``out_valid`` low until a valid frame is announced. The divider runs on, so ``out_clk``
        keeps its phase. The ring is not affected.
    * - IQ soft reset
-     - clears the slot counter, the write registers and the hold synchronizer and acknowledge of the IQ port.
-       Nothing is written while it lasts, and the frame toggle holds its value. After the release the port waits
-       for the next frame marker and stores that frame in full. The output port and the ring are not affected.
+     - clears the slot counter and the write registers of the IQ port. Nothing is written while it lasts, and the
+       frame toggle and a hold for BIST keep their values. After the release the port waits for the next frame
+       marker and stores that frame in full, and its frame start makes no change of the toggle. The output port
+       and the ring are not affected.
 
 The IQ soft reset acts in ``iq_clk`` cycles and needs no minimum length of its own. The sequencer sees one
-missing toggle for each frame marker that falls in the reset. A reset longer than two sample periods (3.47 us,
-35 ``ring_clk`` cycles) always causes a relock, and a shorter one costs one or two input frames, as the
-sequencer section describes.
+missing toggle for each frame start that falls in the reset and one for the first frame start after it, so every
+IQ soft reset in running traffic ends in a relock, as the sequencer section describes.
 
 The ring leaves the pad reset two ``ring_clk`` edges after ``rst_n`` rises, through its reset synchronizer, and
 then needs ``ring_sel`` low on one edge. The first transaction can therefore start on the fourth rising edge of
@@ -271,10 +277,15 @@ Requests that meet
      - The transaction is dropped. The next one starts after ``ring_sel`` has been low on a rising edge.
    * - ``hold_req`` in the cycle of an input buffer write
      - The write completes. The acknowledge follows after the macro has seen MEN low.
-   * - ``hold_req`` during an IQ soft reset or with ``iq_clk`` stopped
+   * - ``hold_req`` with ``iq_clk`` stopped
      - No acknowledge. The sequencer times out and runs BIST without the input buffer.
+   * - ``hold_req`` during an IQ soft reset
+     - The acknowledge follows, since nothing is written during the reset, and the run includes the input buffer.
+   * - An IQ soft reset during a BIST run
+     - The hold stays in, and nothing is written until ``hold_req`` falls.
    * - An IQ soft reset in mid-frame
-     - The rest of that frame is not stored. The buffer keeps the older words at those addresses.
+     - The rest of that frame is not stored, and the frame is never processed. The buffer keeps the older words at
+       those addresses.
    * - A core read and an IQ write of the input buffer
      - They never meet on one address, because the read takes the other parity.
    * - A ``frame_start`` away from phase 3

@@ -15,9 +15,9 @@ Period schedule
 A period does one of four kinds of work.
 
 - A clear period writes the initial contexts and reads nothing.
-- A search period waits for a frame marker while unlocked and does no work.
+- A search period waits for a frame start while unlocked and does no work.
 - A skip period is locked but reads and issues nothing. It is the first period after every lock, whose input frame
-  is still being written, and any period whose input frame never got its frame marker.
+  is still being written, and each of the two periods after a window without a change.
 - A run period reads one input frame and processes it.
 
 In a run period the outputs follow a fixed table. Stream s sits in lane ``s mod LANES`` at slot ``s div LANES``.
@@ -89,8 +89,8 @@ a value above 239.
 Frame lock
 ~~~~~~~~~~
 
-The IQ port flips its frame toggle at the first ``iq_clk`` rising edge after it captures ``iq_frame``, and
-``mpc_sync`` brings the toggle into the core domain. The sequencer registers the synchronized toggle once more and
+The IQ port flips its frame toggle at each frame start that ends a complete frame (section Ports, Input frame),
+and ``mpc_sync`` brings the toggle into the core domain. The sequencer registers the synchronized toggle once more and
 compares it with its previous value.
 
 - After a reset or a clear pass the sequencer searches. It locks to a change of the synchronized toggle that
@@ -101,25 +101,31 @@ compares it with its previous value.
   cycle 237.
 - A change in cycles 236 to 238 is on time and leaves the frame as it is. This covers a toggle that reaches the
   synchronizer near a core edge and lands one cycle early or late from frame to frame.
-- Two changes in a row outside that window, or two windows in a row without a change, raise ``stat_alarm``. The
-  sequencer completes the current period and then searches again. The search takes the next change as the new
-  lock, whatever its phase, and ``RELOCK_COUNT`` counts every lock after the first since reset.
-- A period processes a frame only if its own window saw the change. A window without a change means that the
-  frame before it may have been cut short (an IQ soft reset or a stopped ``iq_clk``), so that period reads and
-  issues nothing, and neither does the period after it, which would read the frame that never began. A single
-  missing change raises no alarm.
+- The window is read one cycle ahead of the registered change (``toggle_edge``), so it closes at the wrap where
+  the next period is decided. Two changes in a row outside that window, or two windows in a row without a change,
+  raise ``stat_alarm``. After a second empty window the alarm rises at the wrap and the next period searches, and
+  the alarm rises also when a BIST request is taken at that wrap. After a second late change the sequencer
+  completes the current period and then searches. The search takes the next change as the new lock, whatever its
+  phase, and ``RELOCK_COUNT`` counts every lock after the first since reset.
+- A period processes a frame only if its own window and the one before it saw a change. A window without a change
+  means that the frame before it may have been cut short (an IQ soft reset or a stopped ``iq_clk``), so that
+  period reads and issues nothing, and neither does the period after it, whose frame began unseen. A single
+  missing change raises no alarm. The IQ port makes no change at a frame start that ends a frame short of slot 7,
+  or at the first frame start after an IQ soft reset (section Ports, Input frame), so a cut frame is discarded
+  with the frame after it even when the next marker is on time.
 - ``stat_alarm`` stays set until ring ``CONTROL`` bit 3 or a reset clears it. An alarm in the same cycle as the
   clear wins.
 
 The half of the input buffer that a period reads is taken in its cycle 0, as the complement of the synchronized
 toggle, which is the frame that began one period earlier. A period reads only after an on-time change, so the half
-always follows the frame markers.
+always follows the frame starts.
 
 After every lock the first period is a skip period, and the second processes the lock frame, so input frame k
-counted from the lock frame is processed in the k-th run period. ``frame_valid`` is high at a ``frame_start`` only
-if the period before was a run period and the new one is one too. Results of the period before an alarm or a BIST
-hand-over are therefore not output, and the first valid output frame after a lock carries the lock frame. A
-relock keeps the contexts, CM errors and quality words.
+counted from the lock frame is processed in the k-th run period. ``frame_valid`` is high at a ``frame_start`` when
+the period before processed a frame and the sequencer is still locked, so a search or a BIST hand-over outputs
+nothing. Results of the period before an alarm or a BIST hand-over are therefore not output, the output frame of a
+skip period after a missing change carries the frame processed before it, and the first valid output frame after a
+lock carries the lock frame. A relock keeps the contexts, CM errors and quality words.
 
 Latency
 ~~~~~~~
@@ -239,17 +245,19 @@ bypassed, as the pad resets are.
      - 3 ``core_clk`` cycles (2 to synchronize, 1 to act); one ring write pair gives at least 24 ``ring_clk``
        cycles
    * - IQ soft reset
-     - the IQ port's capture, slot counter, buffer writes and hold handshake; the frame toggle keeps its value
-     - 40 ``ring_clk`` cycles (4 us), more than two sample periods, so that two frame markers are always missing
+     - the IQ port's capture, slot counter and buffer writes; the frame toggle and the hold for BIST keep their
+       values
+     - 40 ``ring_clk`` cycles (4 us), more than two sample periods, so that two frame starts are always missing
 
 A core soft reset stops the period at once, and the output port drops ``out_valid`` at its next slot. When it ends,
 the core runs the clear pass and searches, exactly as after the pad reset, and the ring's status reads show the
 reset state in between. Datapath pipeline registers carry no reset. Their valid bits do, and the clear pass
 rewrites every SRAM context, so nothing from before the reset reaches a result.
 
-An IQ soft reset stops the frame markers. After it ends, the IQ port waits for ``iq_frame`` and starts the next
-frame in its old phase, since the clocks are frequency-locked. The sequencer skips the period of every missing
-frame. If two markers in a row are missing, it raises the alarm and relocks, and the latency after the relock
-equals the one before. A reset of the minimum length always removes two markers, so it always ends in a relock. A
-shorter one (the ring can give 2.4 us, 1.4 sample periods) removes one or two, depending on its phase. A frame
-that the reset cuts short is never processed, because the marker after it is missing.
+An IQ soft reset stops the frame starts. After it ends, the IQ port waits for ``iq_frame`` and starts the next
+frame in its old phase, since the clocks are frequency-locked, but that first frame start makes no change of the
+toggle. The sequencer skips the period of every missing change. If two in a row are missing, it raises the alarm
+and relocks, and the latency after the relock equals the one before. A reset of the minimum length removes two
+frame starts, and a shorter one (the ring can give 2.4 us, 1.4 sample periods) removes one or two, so with the
+first frame start after it every IQ soft reset in running traffic ends in a relock. A frame that the reset cuts
+short is never processed.

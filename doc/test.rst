@@ -109,7 +109,8 @@ the ring are combined with these in the core, as the sequencer section describes
 
 In test mode every reset output is held inactive, whatever ``rst_n`` does, so that scan controls every flop.
 
-Because assertion needs no clock edge, the logic behind each reset is cleared as soon as the pad reset reaches it.
+Because assertion needs no clock edge, the logic behind each reset is cleared as soon as the pad reset reaches it,
+except the BIST enables of the memories, which fall only after three quiet cycles (section Memory BIST).
 The minimum low time of ``rst_n`` is 500 ns, as the interface note gives it. This is at least four cycles of the
 slowest clock, ``iq_clk``, and leaves ample margin over the reset tree's own pulse width. After release the core
 leaves reset within two ``core_clk`` cycles, the IQ port within two ``iq_clk`` cycles and the ring within two
@@ -133,6 +134,12 @@ The sequencer hands the memories over as described in its section and then pulse
 #. runs March C- twice: first writing on port B and reading on port A, then writing on A and reading on B;
 #. waits five cycles with every MEN low and drops ``BIST_EN``;
 #. two cycles later stores the fail map, drops ``busy`` and raises ``done``.
+
+A reset inside a run, ``rst_n`` or the core soft reset, clears every BIST MEN at once but not ``BIST_EN``.
+``BIST_EN`` carries no reset and falls at the fourth ``core_clk`` edge, once both BIST MEN have been low at three
+edges. The controller's ``reset_hold`` then keeps the datapath reset asserted until ``BIST_EN`` has been low for
+three more edges, so that no functional MEN rises next to the change. The run ends without a result. A reset
+outside a run keeps the timing of the section Resets.
 
 Each March run has six elements: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and up (r0). The
 data background is all zeros or all ones. In a read-and-write element the read of an address and the write of the

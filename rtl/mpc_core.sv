@@ -74,11 +74,13 @@ module mpc_core
 
   // SOFT RESETS
   // Each soft reset crosses into its own domain and is then combined with that domain's pad reset. The
-  // synchronizer is cleared by the pad reset, so both inputs of the gate never change in one cycle.
+  // synchronizer is cleared by the pad reset, so both inputs of the gate never change in one cycle. The BIST
+  // controller's reset_hold rises only while the datapath reset is already asserted, and only prolongs it.
   logic core_soft_reset;
   logic iq_soft_reset;
   logic core_soft_sync;
   logic iq_soft_sync;
+  logic bist_reset_hold;
   logic datapath_rst_n;
   logic iq_port_rst_n;
 
@@ -96,7 +98,7 @@ module mpc_core
     .q     (iq_soft_sync)
   );
 
-  assign datapath_rst_n = core_rst_n & (test_mode | ~core_soft_sync);
+  assign datapath_rst_n = core_rst_n & (test_mode | ~core_soft_sync) & (test_mode | ~bist_reset_hold);
   assign iq_port_rst_n = iq_rst_n & (test_mode | ~iq_soft_sync);
 
   // MEMORY BIST BUNDLE
@@ -439,6 +441,7 @@ module mpc_core
     .bist_compare_a       (bist_compare_a),
     .bist_compare_b       (bist_compare_b),
     .bist_clear           (bist_clear),
+    .reset_hold           (bist_reset_hold),
     .fail_in              (fail_in),
     .fail_map             (fail_map)
   );

@@ -55,6 +55,9 @@ module mpc_iq_port (
   logic       synced_next;
   logic [3:0] slot_next;
   logic       frame_begin;
+  logic       frame_full;     // slot 7 reached since the frame began, with no reset between
+  logic       frame_seen;     // a frame has begun since the pad reset
+  logic       frame_change;
   logic       toggle;
   logic       parity_next;
   logic       hold_iq;
@@ -63,7 +66,8 @@ module mpc_iq_port (
   assign synced_next = running & (synced | frame_fall);
   assign slot_next = frame_fall ? 4'd0 : slot + 4'd1;
   assign frame_begin = synced_next & (slot_next == 4'd0);
-  assign parity_next = toggle ^ frame_begin;
+  assign frame_change = frame_begin & (frame_full | ~frame_seen);
+  assign parity_next = toggle ^ frame_change;
   assign write_next = synced_next & valid_fall & ~slot_next[3] & ~hold_iq;
 
   always_ff @(posedge iq_clk or negedge iq_rst_n) begin
@@ -78,15 +82,31 @@ module mpc_iq_port (
     end
   end
 
+  always_ff @(posedge iq_clk or negedge iq_rst_n) begin
+    if (!iq_rst_n) begin
+      frame_full <= 1'b0;
+    end else if (frame_begin) begin
+      frame_full <= 1'b0;
+    end else if (synced_next && slot_next == 4'd7) begin
+      frame_full <= 1'b1;
+    end
+  end
+
   // FRAME TOGGLE
   // Only the pad reset clears the toggle, so that a soft reset on either side
   // never shows the core a false frame edge. During an IQ soft reset the toggle
   // holds its value, and the core sees the frames stop.
+  // A marker that ends a frame short of slot 7, or the first marker after an
+  // IQ soft reset, leaves the toggle as it is, so the new frame overwrites the
+  // half of the cut one and the core sees a missing frame start. The first
+  // marker after the pad reset changes it, since the core is reset with it.
   always_ff @(posedge iq_clk or negedge pad_rst_n) begin
     if (!pad_rst_n) begin
       toggle <= 1'b0;
+      frame_seen <= 1'b0;
     end else begin
       toggle <= parity_next;
+      frame_seen <= frame_seen | frame_begin;
     end
   end
 
@@ -118,17 +138,19 @@ module mpc_iq_port (
   // HOLD FOR BIST
   // The acknowledge rises one iq_clk edge after the last write enable has left
   // the macro pins, so the macro has seen MEN low at least once before BIST_EN.
+  // Only the pad reset clears the hold and the acknowledge, so that an IQ soft
+  // reset inside a run never lets a write reach the macro while BIST_EN is high.
   logic ack_iq;
 
   mpc_sync u_hold_sync (
     .clk(iq_clk),
-    .rst_n(iq_rst_n),
+    .rst_n(pad_rst_n),
     .d(hold_req),
     .q(hold_iq)
   );
 
-  always_ff @(posedge iq_clk or negedge iq_rst_n) begin
-    if (!iq_rst_n) begin
+  always_ff @(posedge iq_clk or negedge pad_rst_n) begin
+    if (!pad_rst_n) begin
       ack_iq <= 1'b0;
     end else begin
       ack_iq <= hold_iq & ~write_en;

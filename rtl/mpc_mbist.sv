@@ -24,6 +24,7 @@ module mpc_mbist #(
   output logic        bist_compare_a,
   output logic        bist_compare_b,
   output logic        bist_clear,
+  output logic        reset_hold,       // prolongs the datapath reset after a reset cuts a run short
 
   input  logic [13:0] fail_in,
   output logic [13:0] fail_map
@@ -194,14 +195,14 @@ module mpc_mbist #(
   // MACRO CONTROLS
   logic run_read;
   logic run_write;
+  logic run_enable;
 
   assign run_read = state == RUN && element_reads && !access_write;
   assign run_write = state == RUN && access_write;
+  assign run_enable = state != IDLE && state != LEAVE;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      bist_en <= 1'b0;
-      bist_en_input_buffer <= 1'b0;
       bist_a_men <= 1'b0;
       bist_a_wen <= 1'b0;
       bist_a_ren <= 1'b0;
@@ -212,8 +213,6 @@ module mpc_mbist #(
       bist_compare_b <= 1'b0;
       bist_clear <= 1'b1;
     end else begin
-      bist_en <= state != IDLE && state != LEAVE;
-      bist_en_input_buffer <= include_latched && state != IDLE && state != LEAVE;
       bist_a_men <= (run_read && !pass) || (run_write && pass);
       bist_a_wen <= run_write && pass;
       bist_a_ren <= run_read && !pass;
@@ -224,6 +223,36 @@ module mpc_mbist #(
       bist_compare_b <= run_read && pass;
       bist_clear <= state == IDLE || state == ENTER;
     end
+  end
+
+  // MACRO ENABLES
+  // A reset clears every BIST MEN at once, so BIST_EN has no reset and falls only after QUIET_CYCLES edges with
+  // both BIST MEN low, as at the end of a run. A reset that finds BIST_EN high or just fallen raises reset_hold,
+  // which keeps the datapath in reset until BIST_EN has been low for QUIET_CYCLES edges, so that no functional
+  // MEN rises next to the change. The hold is part of this controller's own reset and keeps out_of_reset low.
+  logic [QUIET_CYCLES-1:0] men_history;
+  logic [QUIET_CYCLES-1:0] enable_history;
+  logic                    men_quiet;
+  logic                    enable_recent;
+  logic                    out_of_reset;
+
+  assign men_quiet = men_history == '0;
+  assign enable_recent = bist_en || enable_history != '0;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      out_of_reset <= 1'b0;
+    end else begin
+      out_of_reset <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    men_history <= {men_history[QUIET_CYCLES-2:0], bist_a_men || bist_b_men};
+    enable_history <= {enable_history[QUIET_CYCLES-2:0], bist_en};
+    bist_en <= run_enable || (bist_en && !men_quiet);
+    bist_en_input_buffer <= (run_enable && include_latched) || (bist_en_input_buffer && !men_quiet);
+    reset_hold <= enable_recent && !out_of_reset;
   end
 
   // Address and data carry no reset, since every macro ignores them while its MEN is low.

@@ -82,10 +82,12 @@ module mpc_sequencer
   // FRAME TOGGLE
   logic       toggle_q;
   logic       toggle_prev;
+  logic       toggle_edge;     // one cycle ahead of toggle_change
   logic       toggle_change;
   logic [1:0] steady;
   logic       steady_full;
 
+  assign toggle_edge = frame_toggle_sync ^ toggle_q;
   assign toggle_change = toggle_q ^ toggle_prev;
   assign steady_full = steady == 2'(LOCK_STEADY_CYCLES);
 
@@ -126,6 +128,7 @@ module mpc_sequencer
   logic       slip_alarm;
   logic       miss_alarm;
   logic       frame_missing;
+  logic       window_hit;
   logic       lock_now;
   logic       in_hand_over;
   logic       locked;
@@ -159,9 +162,9 @@ module mpc_sequencer
         if (wrap) begin
           if (bist_pending) begin
             state_next = HOLD;
-          end else if (relock_pending) begin
+          end else if (relock_pending || miss_alarm) begin
             state_next = SEARCH;
-          end else if (frame_missing) begin
+          end else if (frame_missing || !window_hit) begin
             state_next = SKIP;
           end else begin
             state_next = RUN;
@@ -247,25 +250,24 @@ module mpc_sequencer
   end
 
   // FRAME CHECK
-  // A toggle seen in lead cycles 238, 239 or 0 is on time (239 exactly when the lock offset holds). A period
-  // whose window has no toggle does no work, and neither does the next one. The frame the toggle still marks
-  // may have been cut short by an IQ soft reset or a stopped iq_clk, and the next frame was not begun in time.
+  // The check takes toggle_edge, one cycle ahead of toggle_change, so that a toggle in lead cycles 237, 238 or
+  // 239 is on time (238 exactly when the lock offset holds) and the window closes at the wrap, where the state of
+  // the next period is decided. A period whose window has no toggle does no work, and neither does the next one.
+  // The frame the toggle still marks may have been cut short by an IQ soft reset or a stopped iq_clk, and the
+  // next frame was not begun in time.
   logic in_window;
-  logic window_closed;
   logic toggle_seen;
-  logic toggle_missed;
   logic toggle_outside;
   logic locked_once;
 
-  assign in_window = cycle >= 8'(LAST_CYCLE - 1) || cycle == 8'd0;
-  assign window_closed = cycle == 8'd1;
-  assign slip_alarm = locked && toggle_change && !in_window && toggle_outside;
-  assign miss_alarm = locked && window_closed && !toggle_seen && toggle_missed;
+  assign in_window = cycle >= 8'(LAST_CYCLE - 2);
+  assign window_hit = toggle_seen || toggle_edge;
+  assign slip_alarm = locked && toggle_edge && !in_window && toggle_outside;
+  assign miss_alarm = locked && wrap && !window_hit && frame_missing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
-      toggle_missed <= 1'b0;
       toggle_outside <= 1'b0;
       relock_pending <= 1'b0;
       frame_missing <= 1'b0;
@@ -274,8 +276,7 @@ module mpc_sequencer
       relock_count <= '0;
     end else begin
       if (lock_now) begin
-        toggle_seen <= 1'b1;
-        toggle_missed <= 1'b0;
+        toggle_seen <= 1'b0;
         toggle_outside <= 1'b0;
         relock_pending <= 1'b0;
         frame_missing <= 1'b0;
@@ -284,21 +285,14 @@ module mpc_sequencer
           relock_count <= relock_count + 16'd1;
         end
       end else if (locked) begin
-        if (toggle_change) begin
+        if (toggle_edge) begin
           toggle_outside <= !in_window;
         end
-        if (toggle_change && in_window) begin
-          toggle_seen <= 1'b1;
-        end else if (window_closed) begin
+        if (wrap) begin
           toggle_seen <= 1'b0;
-        end
-        if (window_closed) begin
-          toggle_missed <= !toggle_seen;
-        end
-        if (window_closed && !toggle_seen) begin
-          frame_missing <= 1'b1;
-        end else if (wrap) begin
-          frame_missing <= 1'b0;
+          frame_missing <= !window_hit;
+        end else if (toggle_edge && in_window) begin
+          toggle_seen <= 1'b1;
         end
         if (slip_alarm || miss_alarm) begin
           relock_pending <= 1'b1;
@@ -316,14 +310,15 @@ module mpc_sequencer
   end
 
   // PERIOD FLAGS
-  // work_start is decided in lead cycle 0, the last cycle of the window, and working holds it for the period.
+  // The state already holds the window's decision, and working holds it for the period. A period that follows
+  // a missed window still outputs the results of the period before it.
   logic input_parity;
   logic read_half;
   logic ran_before;
   logic work_start;
   logic working;
 
-  assign work_start = state == RUN && (toggle_seen || toggle_change);
+  assign work_start = state == RUN;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -342,7 +337,7 @@ module mpc_sequencer
         period_parity <= !period_parity;
         ran_before <= work_start;
         working <= work_start;
-        frame_valid <= ran_before && state == RUN;
+        frame_valid <= ran_before && locked;
       end
     end
   end

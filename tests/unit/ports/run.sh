@@ -42,6 +42,30 @@ expect tb_iq_port +mode=1 late pass
 expect tb_iq_port +mode=2 window pass
 expect tb_iq_port +mode=3 outside fail
 
+# A port that changes the toggle at every frame start, one that keeps it at the first marker after the pad
+# reset, and one whose hold the IQ reset clears must each fail.
+mutant() {
+  sed "$2" "$rtl/mpc_iq_port.sv" > "$build/mpc_iq_port_$1.sv"
+  if cmp -s "$rtl/mpc_iq_port.sv" "$build/mpc_iq_port_$1.sv"; then
+    echo "mutant $1 not made"
+    status=1
+    return
+  fi
+  if ! iverilog -g2012 -DFUNCTIONAL -o "$build/tb_iq_port_$1.vvp" -s tb_iq_port $rtl/mpc_pkg.sv $rtl/mpc_sync.sv \
+      $rtl/mpc_sram_2p.sv $sram "$build/mpc_iq_port_$1.sv" "$here/tb_iq_port.sv" \
+      > "$build/tb_iq_port_$1.compile.log" 2>&1; then
+    cat "$build/tb_iq_port_$1.compile.log"
+    status=1
+    return
+  fi
+  expect "tb_iq_port_$1" +mode=0 mutant fail
+}
+
+rule='assign frame_change = frame_begin & (frame_full | ~frame_seen);'
+mutant every_marker "s/$rule/assign frame_change = frame_begin;/"
+mutant full_only "s/$rule/assign frame_change = frame_begin \\& frame_full;/"
+mutant hold_reset 's/\.rst_n(pad_rst_n)/.rst_n(iq_rst_n)/'
+
 # OUTPUT FRAME AND OUT_CLK ALIGNMENT
 compile tb_out_port "$rtl/mpc_out_port.sv"
 expect tb_out_port +force_short=0 normal pass

@@ -65,9 +65,8 @@ module tb_iq_port;
   int          errors = 0;
   logic [31:0] sent [0:1][0:7];     // words of the last frame of each parity
   logic        send_frame = 1'b1;   // drive iq_frame in slot 0
+  int          cut_after = -1;      // begin the next frame after this slot
   int          slot = 0;
-  logic        parity = 1'b0;       // parity the port gives the frame being sent
-  logic        synced = 1'b0;
 
   task automatic drive_half(input logic [15:0] value, input logic frame, input logic valid, input bit first_half);
     int early;
@@ -92,6 +91,46 @@ module tb_iq_port;
     end
   endtask
 
+  // REFERENCE MODEL
+  // At each rising edge the port takes the slot launched at the edge before.
+  // A frame begins at a marker, or 16 slots after the last one once the port
+  // has found the frames. Its start changes the parity only if the frame it
+  // ends reached slot 7 with no IQ reset since its own start, or if it is the
+  // first frame since the pad reset.
+  logic        parity = 1'b0;       // frame toggle, the parity of the frame being stored
+  logic        synced = 1'b0;
+  logic        frame_full = 1'b0;
+  logic        frame_seen = 1'b0;
+  int          last_slot = 15;
+  logic        last_marker = 1'b0;
+  logic [31:0] last_word;
+
+  task automatic take_slot();
+    if (!pad_rst_n) begin
+      parity = 1'b0;
+      frame_seen = 1'b0;
+    end
+    if (!iq_rst_n) begin
+      synced = 1'b0;
+      frame_full = 1'b0;
+    end else begin
+      if (last_slot == 0 && (last_marker || synced)) begin
+        if (frame_full || !frame_seen) begin
+          parity = ~parity;
+        end
+        synced = 1'b1;
+        frame_full = 1'b0;
+        frame_seen = 1'b1;
+      end else if (synced && last_slot == 7) begin
+        frame_full = 1'b1;
+      end
+      if (synced && last_slot < 8) begin
+        sent[parity][last_slot] = last_word;
+      end
+    end
+  endtask
+
+  // TUNER
   // The forked drivers take their arguments only when they start, after the
   // slot count has moved on, so the slot's values are kept in variables.
   logic [15:0] word_i;
@@ -100,18 +139,17 @@ module tb_iq_port;
   logic        slot_valid;
 
   always @(posedge iq_clk) begin
+    take_slot();
     word_i = $urandom;
     word_q = $urandom;
-    if (!iq_rst_n) begin
-      synced = 1'b0;
-    end else if (slot == 0 && (send_frame || synced)) begin
-      synced = 1'b1;
-      parity = ~parity;
+    if (cut_after >= 0 && slot == cut_after + 1) begin
+      slot = 0;
+      cut_after = -1;
     end
-    if (slot < 8) begin
-      sent[parity][slot] = {word_i, word_q};
-    end
+    last_slot = slot;
+    last_word = {word_i, word_q};
     slot_frame = send_frame && slot == 0;
+    last_marker = slot_frame;
     slot_valid = slot < 8;
     fork
       drive_half(word_i, slot_frame, slot_valid, 1'b1);
@@ -137,10 +175,14 @@ module tb_iq_port;
     data = rd_data;
   endtask
 
-  task automatic check_frame(input int parity, input string label);
+  task automatic check_frame(input string label);
     logic [31:0] data;
+    if (frame_toggle_sync !== parity) begin
+      $display("FAIL %s: frame toggle %b, expected %b", label, frame_toggle_sync, parity);
+      errors++;
+    end
     for (int s = 0; s < 8; s++) begin
-      read_word({4'b0, parity[0], s[2:0]}, data);
+      read_word({4'b0, parity, s[2:0]}, data);
       if (data !== sent[parity][s]) begin
         $display("FAIL %s parity %0d slot %0d: read %h expected %h", label, parity, s, data, sent[parity][s]);
         errors++;
@@ -150,6 +192,7 @@ module tb_iq_port;
 
   // FRAME TOGGLE MONITOR
   int   toggle_changes = 0;
+  int   toggles_before = 0;
   logic toggle_last = 1'b0;
 
   always @(posedge core_clk) begin
@@ -159,6 +202,14 @@ module tb_iq_port;
     toggle_last <= frame_toggle_sync;
   end
 
+  task automatic check_toggles(input int expected, input string label);
+    if (toggle_changes != expected) begin
+      $display("FAIL %s: frame toggle changed %0d times, expected %0d", label, toggle_changes - toggles_before,
+               expected - toggles_before);
+      errors++;
+    end
+  endtask
+
   // MEN MONITOR
   // No write may reach the macro while the acknowledge is up or the port is in
   // reset.
@@ -167,6 +218,32 @@ module tb_iq_port;
   always @(posedge iq_clk) begin
     if (dut.u_buffer.a_men && (hold_ack || !iq_rst_n)) begin
       quiet_writes++;
+    end
+  end
+
+  // From the acknowledge to the end of the request, the acknowledge stays up and
+  // nothing is written, whatever reset the port sees.
+  logic held = 1'b0;
+  int   held_writes = 0;
+  int   acknowledge_drops = 0;
+
+  always @(posedge hold_ack) begin
+    held = 1'b1;
+  end
+
+  always @(negedge hold_req) begin
+    held = 1'b0;
+  end
+
+  always @(negedge hold_ack) begin
+    if (hold_req) begin
+      acknowledge_drops++;
+    end
+  end
+
+  always @(posedge iq_clk) begin
+    if (held && dut.u_buffer.a_men) begin
+      held_writes++;
     end
   end
 
@@ -195,8 +272,6 @@ module tb_iq_port;
     end while (slot != target);
   endtask
 
-  int toggles_before;
-
   initial begin
     void'($value$plusargs("mode=%d", mode));
     $display("pad mode %0d", mode);
@@ -218,7 +293,7 @@ module tb_iq_port;
     wait_slot(15);
     for (int frame = 0; frame < 4; frame++) begin
       wait_slot(10);
-      check_frame(parity, "normal");
+      check_frame("normal");
     end
     if (toggle_changes < 3) begin
       $display("FAIL frame toggle changed %0d times in four frames", toggle_changes);
@@ -229,10 +304,29 @@ module tb_iq_port;
     wait_slot(1);
     send_frame = 1'b0;
     wait_slot(10);
-    check_frame(parity, "no marker");
+    check_frame("no marker");
     send_frame = 1'b1;
     wait_slot(10);
-    check_frame(parity, "marker back");
+    check_frame("marker back");
+
+    // marker after slot 6: the new frame takes the half of the cut one
+    wait_slot(3);
+    toggles_before = toggle_changes;
+    cut_after = 6;
+    wait_slot(10);
+    check_toggles(toggles_before, "marker after slot 6");
+    check_frame("frame after a cut after slot 6");
+    wait_slot(10);
+    check_toggles(toggles_before + 1, "marker after a frame cut after slot 6");
+    check_frame("second frame after a cut after slot 6");
+
+    // marker after slot 7: the frame is complete
+    wait_slot(3);
+    toggles_before = toggle_changes;
+    cut_after = 7;
+    wait_slot(10);
+    check_toggles(toggles_before + 1, "marker after slot 7");
+    check_frame("frame after a cut after slot 7");
 
     // hold for BIST: writes stop while acknowledged, resume after release
     wait_slot(3);
@@ -245,25 +339,48 @@ module tb_iq_port;
     wait (hold_ack === 1'b0);
     wait_slot(15);
     wait_slot(10);
-    check_frame(parity, "after hold");
+    check_frame("after hold");
 
-    // IQ soft reset in mid-frame: nothing stored, toggle frozen
+    // IQ reset during a hold, released in the slot before a marker: the port
+    // stays held through two markers
+    wait_slot(3);
+    @(posedge core_clk);
+    hold_req = 1'b1;
+    wait (hold_ack === 1'b1);
     wait_slot(4);
     #(3000);
     iq_rst_n = 1'b0;
-    toggles_before = toggle_changes;
-    repeat (40) @(posedge iq_clk);
-    if (toggle_changes != toggles_before) begin
-      $display("FAIL frame toggle moved during the IQ reset");
-      errors++;
-    end
+    repeat (28) @(posedge iq_clk);
     #(5000);
     iq_rst_n = 1'b1;
     wait_slot(15);
     wait_slot(10);
     wait_slot(15);
     wait_slot(10);
-    check_frame(parity, "after IQ reset");
+    @(posedge core_clk);
+    hold_req = 1'b0;
+    wait (hold_ack === 1'b0);
+    wait_slot(15);
+    wait_slot(10);
+    check_frame("after an IQ reset during a hold");
+
+    // IQ soft reset in mid-frame: nothing stored, toggle frozen, and the first
+    // marker after it leaves the toggle as it is
+    wait_slot(4);
+    #(3000);
+    iq_rst_n = 1'b0;
+    toggles_before = toggle_changes;
+    repeat (40) @(posedge iq_clk);
+    check_toggles(toggles_before, "during the IQ reset");
+    #(5000);
+    iq_rst_n = 1'b1;
+    wait_slot(15);
+    wait_slot(10);
+    check_toggles(toggles_before, "first marker after the IQ reset");
+    check_frame("after IQ reset");
+    wait_slot(10);
+    check_toggles(toggles_before + 1, "second marker after the IQ reset");
+    check_frame("second frame after IQ reset");
 
     // core reset leaves the toggle flop alone
     @(posedge core_clk);
@@ -271,14 +388,43 @@ module tb_iq_port;
     repeat (5) @(posedge core_clk);
     core_rst_n = 1'b1;
     wait_slot(10);
-    check_frame(parity, "after core reset");
+    check_frame("after core reset");
 
-    if (acknowledges != 1) begin
+    // pad reset in mid-frame: the first marker after it changes the toggle
+    wait_slot(4);
+    #(3000);
+    pad_rst_n = 1'b0;
+    iq_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (20) @(posedge iq_clk);
+    #(5000);
+    pad_rst_n = 1'b1;
+    iq_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (3) @(posedge core_clk);
+    if (frame_toggle_sync !== 1'b0) begin
+      $display("FAIL frame toggle %b after the pad reset", frame_toggle_sync);
+      errors++;
+    end
+    wait_slot(15);
+    wait_slot(10);
+    if (frame_toggle_sync !== 1'b1) begin
+      $display("FAIL first marker after the pad reset left the frame toggle at %b", frame_toggle_sync);
+      errors++;
+    end
+    check_frame("after pad reset");
+
+    if (acknowledges != 2) begin
       $display("FAIL %0d hold acknowledges", acknowledges);
       errors++;
     end
-    if (quiet_writes != 0) begin
-      $display("FAIL %0d writes while held or in reset", quiet_writes);
+    if (quiet_writes != 0 || held_writes != 0) begin
+      $display("FAIL %0d writes while acknowledged or in reset, %0d between acknowledge and release", quiet_writes,
+               held_writes);
+      errors++;
+    end
+    if (acknowledge_drops != 0) begin
+      $display("FAIL hold acknowledge fell %0d times while requested", acknowledge_drops);
       errors++;
     end
 

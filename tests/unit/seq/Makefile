@@ -7,7 +7,8 @@ SRAM_MODEL := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 SRAM_CORE := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 LIBERTY := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 CORE_FILES := $(RTL)/mpc_pkg.sv $(filter-out $(RTL)/mpc_pkg.sv $(RTL)/mpc_chip.sv $(RTL)/mpc_test_ctrl.sv,$(wildcard $(RTL)/*.sv))
-SIM := verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style
+JOBS ?= 8
+SIM := verilator --binary --timing --assert -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style
 LANES_SET := 2 3 4
 
 # expect_pass LOG: the run printed PASS and no error
@@ -42,6 +43,7 @@ slang:
 
 # SEQUENCER
 $(BUILD)/seq%/Vtb_sequencer: tb_sequencer.sv $(RTL)/mpc_sequencer.sv $(RTL)/mpc_sync.sv $(RTL)/mpc_pkg.sv
+	mkdir -p $(BUILD)
 	$(SIM) -GLANES=$* --top-module tb_sequencer -Mdir $(BUILD)/seq$* $(RTL)/mpc_pkg.sv $(RTL)/mpc_sync.sv \
 	  $(RTL)/mpc_sequencer.sv tb_sequencer.sv > $(BUILD)/seq$*.build.log
 
@@ -78,6 +80,7 @@ disc: $(BUILD)/disc/obj/Vtb_cm_disc $(BUILD)/disc/disc_vectors.hex
 
 # CORE
 $(BUILD)/core%/Vtb_core: tb_core.sv $(CORE_FILES)
+	mkdir -p $(BUILD)
 	$(SIM) -GLANES=$* --top-module tb_core -Mdir $(BUILD)/core$* $(SRAM_MODEL) $(SRAM_CORE) $(CORE_FILES) \
 	  tb_core.sv > $(BUILD)/core$*.build.log
 
@@ -102,7 +105,8 @@ selftest: $(BUILD)/disc/obj/Vtb_cm_disc $(BUILD)/disc/disc_vectors.hex
 	$(BUILD)/disc/obj/Vtb_cm_disc +vectors=$(BUILD)/disc/broken.hex > $(BUILD)/disc_broken.log
 	$(call expect_fail,$(BUILD)/disc_broken.log)
 	mkdir -p $(BUILD)/broken
-	sed 's/ || cycle == 8.d0;/;/' $(RTL)/mpc_sequencer.sv > $(BUILD)/broken/mpc_sequencer.sv
+	sed 's/assign window_hit = toggle_seen || toggle_edge;/assign window_hit = toggle_seen;/' $(RTL)/mpc_sequencer.sv \
+	  > $(BUILD)/broken/mpc_sequencer.sv
 	! cmp -s $(RTL)/mpc_sequencer.sv $(BUILD)/broken/mpc_sequencer.sv
 	$(SIM) --top-module tb_sequencer -Mdir $(BUILD)/broken/obj $(RTL)/mpc_pkg.sv $(RTL)/mpc_sync.sv \
 	  $(BUILD)/broken/mpc_sequencer.sv tb_sequencer.sv > $(BUILD)/broken.build.log

@@ -65,15 +65,15 @@ module tb_sequencer;
   bit toggle_running = 1'b0;
   bit jitter_always = 1'b0;
   bit jitter = 1'b0;
-  bit drop_one = 1'b0;
+  int drops = 0;                 // changes still to leave out
   longint grid = 0;
   longint next_change = 0;
   longint last_change = -1000;
 
   always @(posedge clk) begin
     if (toggle_running && now == next_change) begin
-      if (drop_one) begin
-        drop_one = 1'b0;
+      if (drops > 0) begin
+        drops = drops - 1;
       end else begin
         frame_toggle_sync <= ~frame_toggle_sync;
         last_change <= now + 1;
@@ -110,6 +110,18 @@ module tb_sequencer;
 
   // PERIOD TRACKING FROM THE DUT
   int pc = -1;
+  int starts_since_change = 0;
+  logic toggle_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (frame_toggle_sync != toggle_before) begin
+      starts_since_change <= 0;
+    end else if (frame_start) begin
+      starts_since_change <= starts_since_change + 1;
+    end
+    toggle_before <= frame_toggle_sync;
+  end
+
   int periods_seen = 0;
   longint frame_start_at = 0;
   int fetch_count [LANES];
@@ -287,8 +299,8 @@ module tb_sequencer;
     // one missing toggle: its own period and the next do no work, no alarm
     begin
       int runs_before;
-      drop_one = 1'b1;
-      do @(negedge clk); while (drop_one);
+      drops = 1;
+      do @(negedge clk); while (drops != 0);
       runs_before = run_periods;
       wait_cycles(4 * PERIOD_CYCLES);
       if (run_periods != runs_before + 2) fail($sformatf("%0d working periods in the four after a missing toggle", run_periods - runs_before));
@@ -355,6 +367,52 @@ module tb_sequencer;
     if (!stat_lock) fail("no relock after BIST");
     if (relock_count != relocks + 1) fail("relock after BIST not counted");
 
+    // two missing changes: the alarm rises in the last cycle of the second empty window's period, together with
+    // the lock loss, and the next change is the lock
+    begin
+      longint change_at;
+      logic old;
+      relocks = relock_count;
+      drops = 2;
+      do @(negedge clk); while (!stat_alarm);
+      if (starts_since_change != 2 || current_cycle() != PERIOD_CYCLES - 1)
+        fail($sformatf("alarm in cycle %0d of period %0d after the last change", current_cycle(), starts_since_change));
+      if (stat_lock) fail("lock kept at the alarm");
+      old = frame_toggle_sync;
+      do @(negedge clk); while (frame_toggle_sync == old);
+      change_at = now;
+      do @(negedge clk); while (!(frame_start && stat_lock));
+      if (now - change_at != LOCK_OFFSET)
+        fail($sformatf("first frame start %0d cycles after the change that followed the alarm", now - change_at));
+      if (relock_count != relocks + 1) fail($sformatf("relock count %0d after two missing changes", relock_count));
+      pulse(alarm_clear_pulse);
+      wait_cycles(3 * PERIOD_CYCLES);
+      if (stat_alarm || !stat_lock) fail("alarm or lock lost after the relock");
+    end
+
+    // BIST take on the wrap that closes the second empty window: the alarm rises all the same
+    drops = 2;
+    do @(negedge clk); while (!(drops == 1 && current_cycle() == 100));
+    pulse(bist_start_pulse);
+    do @(negedge clk); while (!(stat_alarm || hold_req));
+    if (!stat_alarm || hold_req || starts_since_change != 2 || current_cycle() != PERIOD_CYCLES - 1)
+      fail($sformatf("alarm %0d, hold request %0d in cycle %0d of period %0d after the last change", stat_alarm,
+                     hold_req, current_cycle(), starts_since_change));
+    @(negedge clk);
+    if (!hold_req) fail("BIST request not taken at the wrap of the alarm");
+    wait_cycles(20);
+    hold_ack = 1'b1;
+    fork
+      run_mbist(300);
+    join_none
+    do @(negedge clk); while (!(clear_start));
+    hold_ack = 1'b0;
+    wait_cycles(3 * PERIOD_CYCLES);
+    if (!stat_lock) fail("no relock after the BIST run taken at the alarm");
+    pulse(alarm_clear_pulse);
+    @(negedge clk);
+    if (stat_alarm) fail("alarm not cleared");
+
     // stopped frame toggle: alarm after two missing periods, lock lost
     toggle_running = 1'b0;
     wait_cycles(3 * PERIOD_CYCLES + 10);
@@ -380,7 +438,7 @@ module tb_sequencer;
     start_toggle(now + 50);
     wait_cycles(4 * PERIOD_CYCLES);
     if (!stat_lock) fail("no lock after the toggle restarted");
-    if (bist_runs != 2) fail($sformatf("%0d BIST runs, expected 2", bist_runs));
+    if (bist_runs != 3) fail($sformatf("%0d BIST runs, expected 3", bist_runs));
 
     if (errors == 0) $display("PASS tb_sequencer LANES=%0d%s", LANES, note);
     else $display("FAIL tb_sequencer LANES=%0d errors=%0d", LANES, errors);

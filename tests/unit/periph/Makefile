@@ -7,6 +7,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODEL := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 SRAM_CORE := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 IVERILOG := iverilog -g2012 -DFUNCTIONAL
+JOBS ?= 8
 OWN := mpc_sync mpc_clk_mux mpc_scan_mux mpc_clk_delay mpc_sram_2p mpc_mbist mpc_test_ctrl
 CHIP_FILES := $(RTL)/mpc_pkg.sv $(filter-out $(RTL)/mpc_pkg.sv,$(wildcard $(RTL)/*.sv))
 LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -27,13 +28,14 @@ $(BUILD)/stubs/.done: kit_stubs.py
 	touch $@
 
 # LINT
+# The chip takes the core's waivers, since it holds the core.
 lint: $(BUILD)/stubs/.done
 	for top in $(OWN); do \
 	  verilator --lint-only -Wall -y $(BUILD)/stubs -y $(RTL) +libext+.v+.sv $(RTL)/$$top.sv \
 	    --top-module $$top || exit 1; \
 	done
-	verilator --lint-only -Wall -y $(BUILD)/stubs -y $(RTL) +libext+.v+.sv $(RTL)/mpc_pkg.sv \
-	  $(RTL)/mpc_chip.sv --top-module mpc_chip
+	verilator --lint-only -Wall -y $(BUILD)/stubs -y $(RTL) +libext+.v+.sv $(ROOT)/tests/unit/seq/lint.vlt \
+	  $(RTL)/mpc_pkg.sv $(RTL)/mpc_chip.sv --top-module mpc_chip
 
 # READ_SLANG
 slang:
@@ -94,7 +96,7 @@ test-mbist:
 	  vvp -n $(BUILD)/tb_mbist_$$name.vvp $$plusargs > $(BUILD)/tb_mbist_$$name.log; \
 	  grep -q '^PASS' $(BUILD)/tb_mbist_$$name.log && ! grep -qi 'error\|^FAIL' $(BUILD)/tb_mbist_$$name.log \
 	    || { cat $(BUILD)/tb_mbist_$$name.log; echo "FAILED: $$name"; exit 1; }; \
-	  echo "$$name: $$(grep 'BIST took' $(BUILD)/tb_mbist_$$name.log)"; \
+	  echo "$$name: $$(grep 'BIST took' $(BUILD)/tb_mbist_$$name.log | tr '\n' ' ')"; \
 	done
 	# The same fault without its expected map must fail the run
 	$(IVERILOG) -DFAULT_MACRO=4 -DFAULT_ADDRESS=55 -DFAULT_BIT=13 -DFAULT_VALUE=1 \
@@ -102,6 +104,20 @@ test-mbist:
 	  $(SRAM_MODEL) $(BUILD)/sram_core_faulty.v
 	vvp -n $(BUILD)/tb_mbist_missed.vvp > $(BUILD)/tb_mbist_missed.log
 	$(call expect_error,$(BUILD)/tb_mbist_missed.log,^FAIL map 0010)
+	# A controller whose BIST_EN falls one edge after a reset, and one without the reset hold, must fail
+	mkdir -p $(BUILD)/mutants
+	sed "s/assign men_quiet = men_history == '0;/assign men_quiet = 1'b1;/" $(RTL)/mpc_mbist.sv \
+	  > $(BUILD)/mutants/mpc_mbist_quiet.sv
+	sed "s/reset_hold <= enable_recent \&\& !out_of_reset;/reset_hold <= 1'b0;/" $(RTL)/mpc_mbist.sv \
+	  > $(BUILD)/mutants/mpc_mbist_hold.sv
+	for mutant in quiet hold; do \
+	  ! cmp -s $(RTL)/mpc_mbist.sv $(BUILD)/mutants/mpc_mbist_$$mutant.sv || exit 1; \
+	  $(IVERILOG) -o $(BUILD)/tb_mbist_$$mutant.vvp tb_mbist.sv $(BUILD)/mutants/mpc_mbist_$$mutant.sv \
+	    $(RTL)/mpc_sram_2p.sv $(SRAM_MODEL) $(BUILD)/sram_core_faulty.v || exit 1; \
+	  vvp -n $(BUILD)/tb_mbist_$$mutant.vvp > $(BUILD)/tb_mbist_$$mutant.log; \
+	done
+	$(call expect_error,$(BUILD)/tb_mbist_quiet.log,^FAIL .*BIST_EN changed with BIST MEN)
+	$(call expect_error,$(BUILD)/tb_mbist_hold.log,^FAIL .*datapath reset released with BIST_EN)
 
 test-test-ctrl:
 	mkdir -p $(BUILD)
@@ -116,7 +132,7 @@ test-test-ctrl:
 # ASSIGNIN is waived.
 test-chip:
 	mkdir -p $(BUILD)/chip_obj
-	verilator --binary --timing -j 8 --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	verilator --binary --timing -j $(JOBS) --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  -Wno-TIMESCALEMOD -Wno-ASSIGNIN --top-module tb_chip_bist -Mdir $(BUILD)/chip_obj tb_chip_bist.sv \
 	  $(CHIP_FILES) timed_cells.v $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(SRAM_MODEL) $(SRAM_CORE) \
 	  > $(BUILD)/tb_chip_bist_build.log
@@ -126,4 +142,4 @@ test-chip:
 	$(call expect_error,$(BUILD)/tb_chip_bist_breach.log,MEN active within two cycles)
 
 clean:
-	rm -rf $(BUILD)/stubs $(BUILD)/*.vvp $(BUILD)/*.log
+	rm -rf $(BUILD)/stubs $(BUILD)/mutants $(BUILD)/*.vvp $(BUILD)/*.log

@@ -1,6 +1,6 @@
+// Kit two-port SRAM model that checks MEN at its pins around BIST_EN changes and on functional ports during BIST.
 `timescale 1ns / 1ps
 
-// The kit's two-port SRAM model with the datasheet's rule for BIST_EN changes reported at its pins.
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -66,6 +66,14 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     .clk(B_BIST_CLK), .men(B_BIST_MEN), .bist_en({A_BIST_EN, B_BIST_EN})
   );
 
+  // BIST MEN QUIET FOR THREE CYCLES
+  sram_bist_men_quiet #(.PORT("A_BIST_CLK")) u_bist_quiet_a (
+    .clk(A_BIST_CLK), .men(A_BIST_MEN), .bist_en({A_BIST_EN, B_BIST_EN})
+  );
+  sram_bist_men_quiet #(.PORT("B_BIST_CLK")) u_bist_quiet_b (
+    .clk(B_BIST_CLK), .men(B_BIST_MEN), .bist_en({A_BIST_EN, B_BIST_EN})
+  );
+
 endmodule
 
 // A port's MEN must be low at the last edge of its clock before a BIST_EN change and at the first edge after it,
@@ -114,6 +122,50 @@ module sram_men_quiet #(
       last_period = now - last_edge;
     last_edge = now;
     men_last = men;
+    bist_en_last = bist_en;
+  end
+
+endmodule
+
+// The specification asks more than the datasheet of the BIST ports: MEN low at the last three edges of the BIST
+// clock before a BIST_EN change and at the first three after it.
+module sram_bist_men_quiet #(
+  parameter PORT = "A_BIST_CLK"
+) (
+  input       clk,
+  input       men,
+  input [1:0] bist_en
+);
+
+  localparam EDGES = 3;
+  localparam real SETTLE_NS = 1000.0;
+
+  reg [EDGES-1:0] men_before;            // MEN at the last edges, newest in bit 0
+  reg [1:0]       bist_en_last;
+  integer         edges_after;
+  real            now;
+
+  initial begin
+    men_before = {EDGES{1'b0}};
+    edges_after = 0;
+  end
+
+  always @(posedge clk) begin
+    now = $realtime;
+    if (now > SETTLE_NS && bist_en !== bist_en_last) begin
+      if (men_before !== {EDGES{1'b0}})
+        $error("BENCH FAIL t=%0.3f ns %m: BIST MEN %b at the last three %0s edges before a BIST_EN change", now,
+               men_before, PORT);
+      edges_after = EDGES;
+    end
+    if (edges_after > 0) begin
+      if (men !== 1'b0)
+        $error("BENCH FAIL t=%0.3f ns %m: BIST MEN %b at %0s edge %0d after a BIST_EN change", now, men, PORT,
+               EDGES + 1 - edges_after);
+      edges_after = edges_after - 1;
+    end
+
+    men_before = {men_before[EDGES-2:0], men};
     bist_en_last = bist_en;
   end
 

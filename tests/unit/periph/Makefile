@@ -60,7 +60,8 @@ test-sram:
 	vvp -n $(BUILD)/tb_sram_2p.vvp +breach_after > $(BUILD)/tb_sram_2p_after.log
 	$(call expect_error,$(BUILD)/tb_sram_2p_after.log,MEN active within two cycles after)
 
-# The same runs on the benches' SRAM model, whose pin checks must report both breaches too
+# The same runs on the benches' SRAM model, whose pin checks must report both breaches too, and the BIST MEN
+# three edges from a BIST_EN change that only the model's check of the specification's rule reports
 BENCH_SRAM_MODEL := $(ROOT)/tb/sram_2p_checked.v
 
 test-sram-model:
@@ -72,6 +73,10 @@ test-sram-model:
 	$(call expect_error,$(BUILD)/tb_sram_model_before.log,BENCH FAIL.*u_quiet_a: MEN 1 at the first A_CLK edge after)
 	vvp -n $(BUILD)/tb_sram_model.vvp +breach_after > $(BUILD)/tb_sram_model_after.log
 	$(call expect_error,$(BUILD)/tb_sram_model_after.log,BENCH FAIL.*u_quiet_a: MEN 1 at an edge of A_CLK while)
+	vvp -n $(BUILD)/tb_sram_model.vvp +breach_bist_before > $(BUILD)/tb_sram_model_bist_before.log
+	$(call expect_error,$(BUILD)/tb_sram_model_bist_before.log,BENCH FAIL.*u_bist_quiet_a: BIST MEN 100 at the last three)
+	vvp -n $(BUILD)/tb_sram_model.vvp +breach_bist_after > $(BUILD)/tb_sram_model_bist_after.log
+	$(call expect_error,$(BUILD)/tb_sram_model_bist_after.log,BENCH FAIL.*u_bist_quiet_b: BIST MEN 1 at B_BIST_CLK edge 3 after)
 
 # Each run: name, macro, address, bit, stuck value, plusargs
 MBIST_RUNS := \

@@ -220,6 +220,25 @@ module tb_sram_2p;
       quiet(3);
     end
 
+    // BIST MEN three edges before and three edges after a BIST_EN change, which the datasheet and the wrapper's
+    // assertions allow and the specification does not
+    if ($test$plusargs("breach_bist_before")) begin
+      quiet(100);
+      bist_a_men = 1'b1;
+      step();
+      quiet(2);
+      bist_en = !bist_en;
+      quiet(4);
+    end
+    if ($test$plusargs("breach_bist_after")) begin
+      quiet(100);
+      bist_en = !bist_en;
+      quiet(2);
+      bist_b_men = 1'b1;
+      step();
+      quiet(3);
+    end
+
     if (errors == 0) begin
       $display("PASS tb_sram_2p");
     end else begin

@@ -10,7 +10,8 @@ SOURCES := $(RTL)/mpc_pkg.sv $(addprefix $(RTL)/,$(addsuffix .sv,$(OWN))) $(RTL)
 LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 LANE_COUNTS := 2 3 4
-VERILATOR := verilator --binary --timing --assert -j 8 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+JOBS ?= 8
+VERILATOR := verilator --binary --timing --assert -j $(JOBS) -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	--top-module lane_tb
 
 .PHONY: all lint slang test clean

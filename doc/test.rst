@@ -150,8 +150,9 @@ Every MEN, functional and BIST, is low for at least three ``core_clk`` cycles on
 where the macro asks for one cycle. The sequencer keeps the functional MEN pins low for 16 cycles before
 ``start``, which also covers more than one ``iq_clk`` cycle for the input buffer's write port. Each wrapper checks
 the rule with assertions on ``bist_clk``: every MEN is low in the two cycles before and the two cycles after any
-``BIST_EN`` change. The benches' SRAM model checks the macro's own rule at its pins, on every port clock, and
-also that the functional MEN pins stay low while ``BIST_EN`` is high. Sign-off's mutants run leaves the wrapper's
+``BIST_EN`` change. The benches' SRAM model checks the macro's own rule at its pins, on every port clock, the
+three quiet cycles of both BIST MEN on their BIST clock around every ``BIST_EN`` change, and that the functional
+MEN pins stay low while ``BIST_EN`` is high. Sign-off's mutants run leaves the wrapper's
 assertions out but keeps the model. ``BIST_EN`` has no timing arc in the macro's Liberty, so this order is
 checked in simulation, not by timing.
 

@@ -70,7 +70,8 @@ Checks
        afterwards
    * - SRAM enables
      - at every macro, each MEN low at the last edge of its clock before a ``BIST_EN`` change and at the first
-       edge after it, and the functional MEN pins low at every edge while ``BIST_EN`` is high; checked by the
+       edge after it, both BIST MEN low at the last three and the first three edges of their BIST clock, and the
+       functional MEN pins low at every edge while ``BIST_EN`` is high; checked by the
        bench's SRAM model at the macro pins (``tb/sram_2p_checked.v``), which the bench cannot see otherwise
 
 No output is judged before the first reset has acted, since gate-level runs start from random flops and memories.
@@ -419,9 +420,10 @@ line, a segment off the grid, and a folder without a current file.
 Not covered
 -----------
 
-- The SRAM model checks MEN at one port clock edge on each side of a ``BIST_EN`` change, as the macro asks. The
-  sequencer's 16 quiet cycles before the run and after it are not checked at the pins, only the assertions in
-  ``mpc_sram_2p`` check two cycles on each side, and sign-off's mutants run leaves those assertions out.
+- The SRAM model checks the functional MEN at one port clock edge on each side of a ``BIST_EN`` change, as the
+  macro asks, and the BIST MEN at three. The sequencer's 16 quiet cycles before the run and after it are not
+  checked at the pins, only the assertions in ``mpc_sram_2p`` check two cycles on each side, and sign-off's
+  mutants run leaves those assertions out.
 - The SRAM model reads the macro's pins alone. It cannot tell a functional read that the specification schedules
   from one it does not, so an extra port A read in mid-traffic (outside BIST) is caught only where its data reach
   a result.

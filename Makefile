@@ -178,6 +178,8 @@ test-handoff-readback:
 # SIGN-OFF AND THE PROJECT'S OWN CHECKS
 FINAL_ODB = $(CHECK_RESULTS)/6_final.odb
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and --release applies the release bars.
+# Sign-off refuses the two together, because a release compares its figures with the record: a layout whose
+# figures move is recorded in one run, and the record is committed before the release run.
 SIGNOFF_FLAGS ?=
 
 signoff: gds

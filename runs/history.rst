@@ -162,3 +162,19 @@ the release bars and ``signoff/pending`` empty. Release 1.1 is declared on that 
 on release 1.0's database found 16 of the 18 clock trunks that the ECO's route remakes among 21 nets that it
 judges too close to the supply rails under the non-default rule's doubled Metal1 spacing, which the kit's deck
 does not ask.
+
+Release 1.2 (run 19)
+--------------------
+
+Release 1.1 showed four faults at its pads on input that the documents allow: a frame cut short by a stopped
+``iq_clk`` was processed when the next marker fell on the old frame grid, the relock after two missing frame
+starts skipped the next marker, a reset during a BIST run dropped ``BIST_EN`` together with the BIST MEN, and an
+IQ soft reset inside a run released the IQ port's hold. The bench runs ``test=iqgap`` and ``test=bistreset`` fail
+on release 1.1's RTL (commit af694b3) and pass on the repaired RTL (commit 4e01850). The repairs add state to the
+IQ port, the sequencer and the BIST controller, so release 1.2 is a new layout from the RTL with release 1.0's
+flow, and release 1.1's patch and metal ECO leave the build.
+
+Run 19 is its first build, one ``make signoff`` from an empty build folder on commit 918954f (record *Run 19*).
+It routed clean, and sign-off's tables on the ECO round's database read setup +0.469 ns at the slow corner and
+one capture hold miss of 4.6 ps, which the stage from sign-off's tables mended with one buffer. The run was
+stopped before its sign-off ended, so release 1.2 waits for the next build.

@@ -83,3 +83,5 @@ eco-bist-reset-run17,2026-12-26,976f360,2,release 1.1 metal-only ECO with the no
 signoff-run17,2026-12-26,976f360,2,release 1.1 sign-off with the release bars of run 17's database (mpc-bist-reset; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275
 eco-bist-reset-run18,2026-12-26,9cfee50,2,release 1.1 build: one make signoff from an empty build folder (variant bistreset; release 1.0's database rebuilt equal to run 14's; 0 cells added; 2 nets rerouted),,,,,0,,
 signoff-run18,2026-12-26,9cfee50,2,release 1.1 release sign-off of run 18's database (mpc-bist-reset; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275
+route-run19,2026-12-27,918954f,2,release 1.2 first build: routed database of the repaired RTL (base; detailed route 0 violations),,,,,0,,
+signoff-eco-run19,2026-12-27,918954f,2,release 1.2 sign-off's tables on the ECO round's database (func setup slow; worst hold fast; one capture hold miss mended by the next stage),0.469,,-0.005,,,,

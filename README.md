@@ -15,25 +15,45 @@ and the signal wiring on Metal2 to Metal5, with the top-metal supplies dimmed an
 
 ## Status
 
-**Release 1.1** is built from commit 9cfee50 by run 18 (`runs/run18.rst`): one `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--release` from a clean checkout and an empty build folder, which rebuilt release 1.0's database,
-made release 1.1 from it, and ran sign-off with the release bars, the shift configuration, every own check and
-the four-state BIST cases, in 5 h 54 min with exit status 0. Sign-off gave **`SIGNOFF PASS mpc-bist-reset: 31
-passed`** with `signoff/pending` empty, and release 1.1 is signed off. The table below gives release 1.1. The
-commits after 9cfee50 change the run records, the README and the CI script's defaults only.
+**Release 1.1** is the signed-off chip. It is built from commit 9cfee50 by run 18 (`runs/run18.rst`): one `make
+signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` from a clean checkout and an empty build folder, which rebuilt
+release 1.0's database, made release 1.1 from it, and ran sign-off with the release bars, the shift
+configuration, every own check and the four-state BIST cases, in 5 h 54 min with exit status 0. Sign-off gave
+**`SIGNOFF PASS mpc-bist-reset: 31 passed`** with `signoff/pending` empty. The table below gives release 1.1,
+except the rows marked RTL.
 
-Release 1.1 resets the BIST controller's expected word, so that the first memory BIST after reset reads known fail
-flags in a four-state simulation. It is a metal-only ECO on release 1.0's final database: one reset pin moves from
-its tie cell to a leaf of the reset tree, no cell is added, moved or resized, and only that leaf's net and the tie
-cell's net change their wiring. The four-state BIST cases fail on release 1.0 and pass on release 1.1, and setup
-and hold equal release 1.0's to the picosecond.
+**Release 1.2 is in progress and not signed off.** The RTL at this commit repairs four faults that release 1.1
+shows at its pads, each on input that the documents allow:
 
-Release 1.0 is built from commit 1353ce6 by run 14 (`runs/run14.rst`) and signed off at `mpc` (`SIGNOFF PASS mpc:
-30 passed` with the release bars). `make` still rebuilds it: run 18's release 1.0 database equals run 14's byte
-for byte, and `make signoff-1.0` judges it. The history of the runs is in `runs/history.rst`.
+- a frame cut short by a stopped `iq_clk` or an IQ soft reset was processed and output as valid when the next
+  marker fell on the old frame grid; a frame start that ends an incomplete frame now changes no frame toggle;
+- after an alarm for two missing frame starts the relock skipped the next marker, and a BIST request taken at that
+  boundary hid the alarm; the frame window now closes at its period's wrap;
+- a reset during a BIST run dropped `BIST_EN` together with the BIST MEN; `BIST_EN` now outlives every MEN by three
+  quiet cycles under every reset;
+- an IQ soft reset inside a BIST run released the IQ port's hold, so that the port wrote the input buffer while
+  `BIST_EN` was high; the hold is now cleared by the pad reset only.
+
+The bench runs `test=iqgap` and `test=bistreset` fail on release 1.1's RTL (commit af694b3) and pass on the
+repaired RTL. Release 1.2 is a new layout from the repaired RTL with release 1.0's flow, since the repairs add
+state to the IQ port, the sequencer and the BIST controller. `make signoff` now builds it (section Test command). Its first build, run 19 from commit
+918954f, routed clean and read setup +0.469 ns at the slow corner in sign-off's tables of the ECO round's
+database, and the own checks that ended on its final database passed. Its sign-off stage stopped at once, since sign-off
+takes `--release` and `--record` only in separate runs, and a recording run on the final database was stopped
+unfinished (`runs/run19.rst`), so release 1.2 has no sign-off yet.
+
+Release 1.0 is built from commit 1353ce6 by run 14 (`runs/run14.rst`) and signed off at `mpc`. Releases 1.0 and
+1.1 are rebuilt at commit 9cfee50, where `make signoff` makes both and `make signoff-1.0` judges release 1.0.
+Release 1.1's patch (`eco/bist_reset.patch`), its metal ECO (`flow/eco_bist_reset.tcl`) and its sign-off
+configurations (`signoff/mpc-bist-reset.toml`, `signoff/mpc-bist-reset-shift.toml`) stay in the tree outside the
+build and CI, since the repaired RTL holds the reset of the BIST expected word. The history of the runs is in
+`runs/history.rst`.
 
 Open:
 
+- release 1.2: one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder with the record committed,
+  then the release run against it, the hand-off views, and this README's table and the integration notes'
+  figures on its results
 - review finding R14, for want of the receiver's input levels and the package inductance
 - the clock-tree settings of `runs/clock-skew.rst` are not in the flow
 - the ECO's own hold view differs from sign-off's extraction by up to 0.17 ns, which the stage from sign-off's
@@ -46,8 +66,9 @@ Open:
 Each row is one target of the specification, or one bar of sign-off where the specification leaves it to the
 tools. Run 18 is release 1.1's build, whose final database (variant `bistreset`, scripts of commit 9cfee50) was
 measured by sign-off's release run of `signoff/mpc-bist-reset.toml` and by the project's own checks, all within
-its one `make signoff`. Rows marked RTL were measured on the frozen RTL of commit 7816ce8 with the bench of the
-commit given; release 1.1's patch changes none of the units that they measure.
+its one `make signoff`. Rows marked RTL were measured on the RTL and bench of the commit given: the lane and the
+stagger logic, which no release since 1.0 changes, and release 1.2's repairs, whose bench rows come from a run of
+`.ci/run` on a clean checkout of commit 918954f with an emptied environment.
 
 | Target | Limit | Measured | Measured by | Run | Commit |
 |---|---|---|---|---|---|
@@ -105,6 +126,9 @@ commit given; release 1.1's patch changes none of the units that they measure.
 | bench on RTL and netlists | every run passes | every run on the RTL and on the synthesized and final netlists, the stagger bench included (gatesim 20 of 20) | sign-off bench, gatesim | run 18 | 9cfee50 |
 | bench coverage | 90% of lines and branches | lines 99.41%, branches 98.48% by the design's own bench alone, which binds at a release (run 13's full run, with the extra benches: 99.61% and 98.73%) | sign-off coverage | run 18 | 9cfee50 |
 | mutants | 85% of the drawn mutants and 70% of the control mutants caught | all drawn and all control mutants with the stagger bench; 93.3% and 100% by the chip bench alone | sign-off mutants | run 18 | 9cfee50 |
+| release 1.2: frame cut short, relock after two missing frame starts | a frame cut short is never processed, also with the next marker on the old grid; the relock takes the first frame start after the alarm, and the alarm rises when a BIST request is taken at that wrap | `test=iqgap` passes; it fails on release 1.1's RTL (commit af694b3) with a valid output for the cut frame and the lock one sample period late | sign-off bench | RTL | 918954f |
+| release 1.2: BIST under resets | every MEN low for three cycles on each side of a `BIST_EN` change under `rst_n` and the core soft reset; no write to the input buffer while `BIST_EN` is high through an IQ soft reset | `test=bistreset` passes, with the wrapper assertions and the SRAM model, which checks three BIST clock edges; it fails on release 1.1's RTL (commit af694b3) in all eight macros | sign-off bench | RTL | 918954f |
+| release 1.2: bench, coverage and mutants | every run passes; 90% of lines and branches; 85% and 70% of the mutants | 12 runs and the stagger bench pass; lines 99.4%, branches 98.5% by the chip bench alone (99.6% and 98.7% with the stagger bench); mutants 30 of 30 and 20 of 20 with the stagger bench, 93.3% and 100% by the chip bench alone | sign-off bench, coverage, mutants | RTL | 918954f |
 
 The specification sets no limit on power. The figures are sign-off's at the typical corner, with the activity of
 the bench's workload and of the shift runs, and the breakdown is in the specification, section Power and IR.
@@ -123,14 +147,15 @@ each one back in the tool that consumes it (`runs/handoff-readback.rst`).
 
 | View | File | Made by |
 |---|---|---|
-| GDS | `mpc_chip.gds` | `make gds-finish` (in `make bist-reset-gds`): seal ring, fill and pad labels on the flow's GDS |
+| GDS | `mpc_chip.gds` | `make gds-finish` (in `make gds`): seal ring, fill and pad labels on the flow's GDS |
 | abstract LEF | `mpc_chip.lef` | ORFS `do-generate_abstract` |
 | Liberty | `mpc_chip_slow.lib`, `mpc_chip_typ.lib`, `mpc_chip_fast.lib` | ORFS `do-generate_abstract`, one session per corner |
 | netlist | `mpc_chip.v` | `write_verilog` on the database, antenna diodes and bond pads included |
 | SPEF | `mpc_chip_slow.spef`, `mpc_chip_typ.spef`, `mpc_chip_fast.spef` | sign-off's extraction of the same database |
 | SDC | `mpc_chip_func.sdc`, `mpc_chip_bist.sdc`, `mpc_chip_shift.sdc`, `mpc_chip_capture.sdc` | `constraints/MODE.sdc` with the files that it sources written in place |
 
-`make handoff` takes release 1.1's database and sign-off's extraction of it. Run 18's views read back with
+`make handoff` takes the final database of the build (variant `eco`) and sign-off's extraction of it. Release
+1.2's views are not yet made. Run 18's views of release 1.1, made at commit 9cfee50, read back with
 sign-off's slacks in every mode and corner: func +0.112 ns setup and +0.056 ns hold at the slow corner, +4.388 ns
 and +0.031 ns at the fast corner, and shift and capture hold +0.022 ns at the fast corner. The four spoiled cases
 of `make test-handoff-readback` are rejected (`runs/run18.rst`). Release 1.0's views of run 14 read back alike
@@ -152,17 +177,15 @@ bash .ci/run
 ```
 
 It runs `make ci`: the model's self-test and a check that the committed vectors match the model, then
-`signoff run signoff/mpc.toml --only lock,design,bench,coverage,mutants`, the patched sources of release 1.1
-with `signoff run signoff/mpc-bist-reset.toml --only lock,design,bench`, synthesis through global placement of
+`signoff run signoff/mpc.toml --only lock,design,bench,coverage,mutants`, synthesis through global placement of
 the whole chip with scan (`make ci-place`), the floorplan and scan checks, `signoff run --early` on the placed
 database, and the failing cases of both checks.
 
-`make signoff` builds and judges release 1.1. It rebuilds release 1.0's database (synthesis, the flow and its
-ECOs) while the patched sources of `eco/` are synthesized beside it, makes release 1.1 from that database with
-`flow/eco_bist_reset.tcl` and the finished GDS, and runs `signoff/mpc-bist-reset.toml` and its shift
-configuration's power and IR, with the project's own checks and the four-state BIST cases beside them. Each stage
-prints its start and end time. `make signoff-1.0` judges release 1.0's database with `signoff/mpc.toml` and its
-own checks. `make ir-maps` draws the drop maps from sign-off's output.
+`make signoff` builds and judges the chip of this commit, release 1.2: synthesis and the flow from the RTL, the
+routed-database ECO rounds and the stage from sign-off's tables, the finished GDS, then `signoff/mpc.toml` and
+its shift configuration's power and IR, with the project's own checks beside them. Each stage prints its start
+and end time. `make ir-maps` draws the drop maps from sign-off's output. The unit tests of the lane, sequencer,
+ports and test units run from their folders under `tests/unit` and are not part of CI.
 
 ## Layout of the repository
 
@@ -177,7 +200,7 @@ own checks. `make ir-maps` draws the drop maps from sign-off's output.
 | `tests/` (other folders) | failing cases of the project's own checks: floorplan, scan, routing layers, GDS, antenna, current density, pinout, hand-off |
 | `constraints/` | SDC by clock and interface, one entry file per mode |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks: pad ring, floorplan, power grid, scan, SRAM clocks, tree balance, wire RC by layer, decaps, routed-database ECO, supply ECO |
-| `eco/` | patches of release 1.1, applied to a copy of the sources under `build/eco` |
+| `eco/` | release 1.1's patch of the release 1.0 sources, which `make` applies at commit 9cfee50 and no longer uses |
 | `scripts/` | floorplan, scan, routing layer and pinout checks, utilization, pinout generator, clock report, scan flush, four-state check, memory BIST run, current density, drop maps, strict antenna deck, hand-off readback, wire capacitance and layer RC fits, RC correlation, GDS finishing, layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, pinout, integration notes, constraints note, design review, verification and test notes, model notes |

@@ -36,11 +36,11 @@ shows at its pads, each on input that the documents allow:
 
 The bench runs `test=iqgap` and `test=bistreset` fail on release 1.1's RTL (commit af694b3) and pass on the
 repaired RTL. Release 1.2 is a new layout from the repaired RTL with release 1.0's flow, since the repairs add
-state to the IQ port, the sequencer and the BIST controller. `make signoff` now builds it (section Test command). Its first build, run 19 from commit
-918954f, routed clean and read setup +0.469 ns at the slow corner in sign-off's tables of the ECO round's
-database, and the own checks that ended on its final database passed. Its sign-off stage stopped at once, since sign-off
-takes `--release` and `--record` only in separate runs, and a recording run on the final database was stopped
-unfinished (`runs/run19.rst`), so release 1.2 has no sign-off yet.
+state to the IQ port, the sequencer and the BIST controller. `make signoff` now builds it (section Test command).
+Its first build, run 19 from commit 918954f, routed clean and read setup +0.469 ns at the slow corner in sign-off's
+tables of the ECO round's database, and the own checks that ended on its final database passed. Its sign-off stage
+stopped at once, since sign-off takes `--release` and `--record` only in separate runs, and a recording run on the
+final database was stopped unfinished (`runs/run19.rst`), so release 1.2 has no sign-off yet.
 
 Release 1.0 is built from commit 1353ce6 by run 14 (`runs/run14.rst`) and signed off at `mpc`. Releases 1.0 and
 1.1 are rebuilt at commit 9cfee50, where `make signoff` makes both and `make signoff-1.0` judges release 1.0.

@@ -1,20 +1,20 @@
 name,figure,value
 mpc,bench_frame_cycles,232
 mpc,bench_latency_cycles,513
-mpc,cell_area_um2,1.54639e+06
-mpc,core_area_um2,4.43258e+06
+mpc,cell_area_um2,1.54482e+06
+mpc,core_area_um2,4.43157e+06
 mpc,die_area_um2,8.21396e+06
-mpc,excepted_endpoints,22743
+mpc,excepted_endpoints,22761
 mpc,exceptions,44
-mpc,hold_slack_ns,0.021858
+mpc,hold_slack_ns,0.014001
 mpc,max_delays_ns,135.741
 mpc,multicycles,23
 mpc,period_ns,7.2338
-mpc,power_mw,200.508
-mpc,setup_slack_ns,0.111657
-mpc,synth_cells,156870
-mpc,timed_endpoints,75927
-mpc,wire_length_um,5.01937e+06
+mpc,power_mw,200.422
+mpc,setup_slack_ns,0.468787
+mpc,synth_cells,157158
+mpc,timed_endpoints,75997
+mpc,wire_length_um,4.91656e+06
 mpc-bist-reset,bench_frame_cycles,232
 mpc-bist-reset,bench_latency_cycles,513
 mpc-bist-reset,cell_area_um2,1.54639e+06

@@ -7,8 +7,8 @@ the status pads are on the north side, and test control is on the south side. Th
 system designer needs. The pads, frames and registers are specified in the interface note, and the pinout lists
 every pad with its bond pad position, as generated from the routed database.
 
-Slack figures come from the sign-off of run 13 on its final database (scripts of commit f24bb75, RTL at
-7816ce8), which gave SIGNOFF PASS at ``mpc``; figures still marked "run 12" were not measured again.
+The figures in these notes come from run 19, the build of release 1.2, and from sign-off's release run on its
+final database, which gave SIGNOFF PASS at ``mpc``, unless a figure names another run.
 
 Supplies and power-up
 ---------------------
@@ -36,7 +36,7 @@ up, and its minimum low time of 500 ns (interface note, section Resets) counts f
 range. The clocks need not run during the reset. A domain whose clock is not running stays in reset after
 ``rst_n`` rises and leaves it two edges after its clock starts (the specification, section Test control).
 
-Run 10 gives 201.6 mW for the functional workload at the typical corner and 62.9 mW for a random-fill scan shift
+Run 19 gives 200.4 mW for the functional workload at the typical corner and 62.7 mW for a random-fill scan shift
 at 25 MHz. The specification's first estimate was 40 to 60 mW, so a board sized from that estimate is short of
 supply current.
 
@@ -117,7 +117,7 @@ Resets
 #. the first valid output frame carries the lock frame. The ``out_clk`` edge that ends its slot 0 comes 512 + φ
    core cycles after the ``iq_clk`` edge that launched the lock frame's slot 0, where φ (0 to 1 cycle) is the
    phase of ``iq_clk`` to ``clk``. A lock at which the synchronizer takes the frame toggle one edge late adds one
-   cycle (the specification, section Sequencer, Latency). Run 10's gate-level runs read 513.
+   cycle (the specification, section Sequencer, Latency). Run 19's bench runs on the RTL read 513.
 
 The soft resets can be used alone, in any order, in mid-traffic and during a BIST run. A core soft reset completes
 the output slot on the pads, keeps ``out_clk`` running and runs a clear pass when it ends, so the chip relocks. An
@@ -132,7 +132,7 @@ Board timing
 
 Every budget counts at the chip's pins from the clock edge at its own pin (the specification, section Timing
 constraints). The constraints assume a board drive with a 1 ns transition on every input and a 10 pF load on every
-output. The last column gives run 13's worst functional-mode slack at the pins over the three corners, beyond the
+output. The last column gives run 19's worst functional-mode slack at the pins over the three corners, beyond the
 budget, as ``scripts/port_slack.py`` reads it from sign-off's tables.
 
 .. list-table::
@@ -148,7 +148,7 @@ budget, as ``scripts/port_slack.py`` reads it from sign-off's tables.
      - ``iq_clk`` rising and falling
      - 2 to 24 ns
      - I changes 2 to 24 ns after the rising edge and Q 2 to 24 ns after the falling edge
-     - 22.47 / 0.06
+     - 22.73 / 0.014
    * - ``iq_frame``, ``iq_valid``
      - ``iq_clk`` rising
      - 2 to 24 ns
@@ -158,37 +158,37 @@ budget, as ``scripts/port_slack.py`` reads it from sign-off's tables.
      - ``out_clk`` rising
      - valid 26 ns before the edge
      - the DSP captures on the rising edge of ``out_clk``, into 10 pF
-     - 6.77 / 6.44
+     - 6.56 / 6.15
    * - ``ring_sel``, ``ring_di``
      - ``ring_clk`` rising
      - 0 to 45 ns
      - change at most 45 ns after a rising edge, held through it
-     - 46.94 / 0.93
+     - 46.58 / 0.92
    * - ``ring_do``
      - ``ring_clk`` rising
      - 45 ns
      - valid 45 ns before the rising edge on which the board samples it
-     - 44.45 / 2.43
+     - 44.56 / 2.42
    * - ``rst_n``, ``test_mbist``
      - none
      - asynchronous
      - synchronized inside; ``test_mbist`` acts on its rising edge
-     - 1.38 against a 7.23 ns bound
+     - 1.25 against a 7.23 ns bound
    * - ``stat_lock``, ``stat_alarm``, ``test_done``, ``test_fail``
      - none
      - levels
      - read at leisure
-     - 10.60 against a 20 ns bound
+     - 9.52 against a 20 ns bound
    * - every pad but ``clk`` and ``test_mode``
      - ``test_clk`` rising
      - 0 to 16 ns
      - scan modes only: inputs change at most 16 ns after the edge, outputs are valid 16 ns before the next
      - not listed here
 
-The IQ hold slack is small (56 ps at ``iq_d[0]``, slow corner, run 13), so the 2 ns minimum delay of the tuner's data after each ``iq_clk`` edge is a real
+The IQ hold slack is small (14 ps at ``iq_d[2]``, slow corner, run 19), so the 2 ns minimum delay of the tuner's data after each ``iq_clk`` edge is a real
 requirement. The output bits change in three groups, one, two and three core cycles after the core edge that
 raises ``out_clk``: ``out_frame``, ``out_valid`` and ``out_d[3:0]``, then ``out_d[9:4]``, then ``out_d[15:10]``.
-The output hold check is timed to 0 ns at the pins. Run 13 shows at least 6.44 ns of hold there (``out_valid``,
+The output hold check is timed to 0 ns at the pins. Run 19 shows at least 6.15 ns of hold there (``out_valid``,
 slow corner), so a DSP whose hold time is below that needs nothing from the board's routing.
 
 Test modes
@@ -224,9 +224,9 @@ test mode, ``test_mode`` and ``test_se`` are taken low and ``rst_n`` is pulsed f
 test leaves every flop, the reset synchronizers included, and every SRAM word in an arbitrary state.
 
 
-In shift mode the four groups of four chains shift one after another. Run 10's shift-mode timing puts the group
-clocks about 2.7 to 3.0 ns apart at the slow corner and about 1.1 ns apart at the fast corner, so the scan outputs
-of group g change that much later, per group, than those of group 0.
+In shift mode the four groups of four chains shift one after another. Run 19's shift-mode timing puts the mean
+arrivals of the group clocks 2.4 to 3.2 ns apart at the slow corner and 1.0 to 1.3 ns apart at the fast corner, so
+the scan outputs of group g change that much later, per group, than those of group 0.
 
 Memory BIST from the ring
 -------------------------
@@ -276,8 +276,9 @@ start until results of the new lock frame are output, ``RELOCK_COUNT`` counts th
 stays high until the next run or a reset. If ``iq_clk`` is stopped, the input buffer cannot be handed over, the
 other memories are tested, and the run ends with ``test_fail`` high and ``STATUS`` bit 5 set.
 
-This sequence is the testbench run ``test=bist`` (ring and pad requests in mid-traffic). Run 10 passed it on the
-final netlist from four start states (three random seeds and all ones).
+This sequence is the testbench run ``test=bist`` (ring and pad requests in mid-traffic). Run 19's sign-off passed
+it on the RTL, and on the synthesized and the final netlist from four start states each (three random seeds and all
+ones).
 
 Simultaneous switching at the east pads
 ---------------------------------------
@@ -439,10 +440,11 @@ wire and ``ring_do`` switching, on a line that is not sampled at that time.
 Known limitations
 -----------------
 
-The design is signed off at ``mpc`` (run 13). These points stay open, with the figures of run 13.
+The design is signed off at ``mpc`` (release 1.2, run 19). These points stay open, with the figures of run 19.
 
-- Setup and hold are met in every mode and corner, with 22 ps of hold beyond the 50 ps uncertainty at the worst
-  endpoint (shift and capture, fast corner) and 31 ps in the functional mode.
+- Setup and hold are met in every mode and corner. The smallest hold margin is 14 ps beyond the 50 ps uncertainty,
+  at the IQ inputs in the functional mode (``iq_d[2]``, slow corner), and 38 ps at the same inputs in capture
+  (``iq_d[7]``, fast corner). Between registers it is 52 ps (shift, fast corner).
 - Simultaneous switching at the east pads is only estimated (above).
 - The order of every SRAM's enables around a BIST start is held by testbench assertions, not by timing, since the
   macro's Liberty has no arc on ``BIST_EN``.

@@ -308,7 +308,7 @@ must stay under 70% of the technology limit.
 Power and IR
 ~~~~~~~~~~~~
 
-Every figure in this section is from run 13, the sign-off of the ECO database of commit f24bb75 (variant ``ecob``). Power is computed
+Every figure in this section is from run 19, the sign-off of release 1.2's final database (variant ``eco``). Power is computed
 by sign-off at the typical corner (``typ_1p20V_25C``, 1.2 V, 25 C) on the extracted parasitics, with the activity
 of two bench runs: the functional workload (``test=workload``, 128.4 us at the functional clocks) and the
 random-fill scan shift at 25 MHz (``test=shift``, 102.4 us). The activity comes from runs without cell delays, so
@@ -322,23 +322,23 @@ glitch power is left out. The specification sets no power limit.
      - Functional (mW)
      - Shift (mW)
    * - clock network
-     - 90.79
-     - 16.64
+     - 91.11
+     - 16.76
    * - sequential
-     - 61.02
-     - 19.21
+     - 61.13
+     - 19.16
    * - combinational
-     - 31.07
-     - 10.35
+     - 30.56
+     - 10.17
    * - SRAM macros
      - 11.07
-     - 0.94
+     - 0.93
    * - pads
      - 6.56
-     - 15.76
+     - 15.65
    * - total
-     - 200.51
-     - 62.91
+     - 200.42
+     - 62.67
    * - leakage, included above
      - 0.111
      - 0.111
@@ -349,7 +349,7 @@ pads take a quarter, because the 16 scan outputs drive random data into 10 pF ea
 Static IR drop is analysed by sign-off for each rail with the instance powers above, fed only at the five supply
 pads of the rail, whose own current is left out. The drop scales with the load, so ``scripts/ir_map.py`` gives the
 drop at 1.25 times each load as well. The functional workload is the heavier, and at 1.25 times its load the drop
-is 1.853% on VDD and 1.725% on VSS, against the limit of 2%.
+is 1.887% on VDD and 1.739% on VSS, against the limit of 2%.
 
 .. list-table::
    :header-rows: 1
@@ -363,32 +363,32 @@ is 1.853% on VDD and 1.725% on VSS, against the limit of 2%.
      - Worst location (um)
    * - functional
      - VDD
-     - 17.8 mV, 1.483%
+     - 18.1 mV, 1.510%
      - 15.4 mV
-     - 1.853%
-     - (1488.2, 1905.1)
+     - 1.887%
+     - (1182.0, 1859.8)
    * - functional
      - VSS
-     - 16.6 mV, 1.380%
+     - 16.7 mV, 1.391%
      - 13.7 mV
-     - 1.725%
-     - (1359.4, 1946.7)
+     - 1.739%
+     - (1430.4, 1999.6)
    * - shift
      - VDD
-     - 4.29 mV, 0.357%
-     - 3.73 mV
-     - 0.447%
-     - (1628.2, 1058.4)
+     - 4.32 mV, 0.360%
+     - 3.72 mV
+     - 0.450%
+     - (1182.0, 1859.8)
    * - shift
      - VSS
-     - 3.94 mV, 0.329%
+     - 3.97 mV, 0.331%
      - 3.32 mV
-     - 0.411%
-     - (1359.4, 1946.7)
+     - 0.413%
+     - (1421.3, 1969.4)
 
 The worst points lie in the middle of the core's logic bands, about 1 mm from the nearest supply pads. Run 10
 read 1.291% on VDD, when the Metal1 rails still drew current from the core ring at their ends. With the rails fed
-from the straps alone, the worst drop is 2.4 mV higher and still within the limit. The
+from the straps alone, the worst drop is 2.6 mV higher in run 19 and still within the limit. The
 maps (``make ir-maps``) show the worst drop in each pixel, scaled to the worst drop of the map. Grey areas hold no
 supply terminal, and the SRAMs are among them.
 

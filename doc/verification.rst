@@ -263,9 +263,8 @@ flops. Test patterns must count its depth so.
 Reset check
 ~~~~~~~~~~~
 
-``scripts/xcheck.py`` is a four-state Icarus run of the netlist with the same cell models. Release 1.1 takes
-it from its patch (``eco/bist_reset.patch``), which extends the run past a first memory BIST run, and that form is
-described here. Release 1.0's form stops after the first 1,500 cycles and requests no BIST run. ``clk`` runs at
+``scripts/xcheck.py`` is a four-state Icarus run of the netlist with the same cell models. It runs past a first
+memory BIST run; release 1.0's form (commit 1353ce6) stops after the first 1,500 cycles and requests no BIST run. ``clk`` runs at
 7.2338 ns, ``iq_clk`` at fifteen core cycles with random input frames, and ``ring_clk`` at 100 ns with
 ``ring_sel`` low until the ring reads start. The test pads are low apart from the BIST request. ``rst_n`` is held
 low for the minimum length in the reset table of the interface note, which the script reads from that table,

@@ -176,5 +176,9 @@ flow, and release 1.1's patch and metal ECO leave the build.
 
 Run 19 is its first build, one ``make signoff`` from an empty build folder on commit 918954f (record *Run 19*).
 It routed clean, and sign-off's tables on the ECO round's database read setup +0.469 ns at the slow corner and
-one capture hold miss of 4.6 ps, which the stage from sign-off's tables mended with one buffer. The run was
-stopped before its sign-off ended, so release 1.2 waits for the next build.
+one capture hold miss of 4.6 ps, which the stage from sign-off's tables mended with one buffer. Its sign-off stage
+stopped at once, since sign-off takes ``--record`` and ``--release`` only in separate runs. The final database was
+then signed off in two runs of its own: a record run (SIGNOFF PASS, figures committed as 20b42a7) and the release
+run at 20b42a7 (SIGNOFF PASS mpc, 30 passed, with the release bars). Against release 1.1, functional setup is +0.469 ns against +0.112 ns, the worst
+hold +0.014 ns (IQ input, slow corner) against +0.022 ns, power 200.4 mW against 200.5 mW, and IR drop on VDD
+1.510% against 1.483%.

@@ -8,7 +8,8 @@ builds the chip from it with release 1.0's flow scripts (the routed-database ECO
 sign-off's tables included). The run started at 00:39:31 UTC and reached the finished GDS at 04:41 UTC.
 Its sign-off stage then stopped at once, because sign-off refuses ``--release`` together with ``--record`` (below).
 A sign-off run with ``--record`` alone was started on the final database at 04:43 and stopped unfinished when the
-day's work landed, so release 1.2 has no sign-off from run 19.
+day's work landed. On the next working day the same database was signed off in two runs of its own, a record run
+and the release run (section Sign-off of the final database), and the own checks that had not ended were run on it.
 Two earlier starts of the same command, on commits without the final tests (00:08 and 00:10 UTC), were stopped
 in the floorplan and in detailed routing and are not counted.
 
@@ -116,12 +117,72 @@ The own checks, which ``make`` runs beside the sign-off, ended as follows on the
 - The memory BIST over the ring on the netlist (``make bist-netlist``, four-state case included) and the strict
   antenna deck had not ended.
 
+Sign-off of the final database
+------------------------------
+
+Both runs read run 19's final database (``build`` of the clean clone, variant ``eco``) at 12 threads, from a clean
+checkout whose RTL, constraints, flow scripts and benches equal those of 918954f.
+
+- ``signoff run signoff/mpc.toml -D flow=build/flow -D variant=eco -j 12 --record --out build/signoff/mpc-record``,
+  at commit 38d450a, from 05:25 to 06:12 UTC: ``SIGNOFF PASS mpc: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record``. It wrote the 16 figures of ``runs/signoff.csv``, committed as 20b42a7.
+- ``signoff run signoff/mpc.toml -D flow=build/flow -D variant=eco -j 12 --release --out build/signoff/mpc``, at
+  commit 20b42a7, from 06:12 to 06:59 UTC: ``SIGNOFF PASS mpc: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults``, with ``record`` 18 of 18 against the committed figures, report.json release = true and
+  ``signoff/pending`` empty. Its figures equal the record run's.
+- ``signoff run signoff/mpc-shift.toml -D flow=build/flow -D variant=eco --only power,ir -j 2 --out
+  build/signoff/mpc-shift``, from 05:25 to 05:44 UTC: power and IR pass, ``SIGNOFF PARTIAL`` as ``--only`` gives.
+
+The record run's figures (the release run's are compared with them)::
+
+  setup_slack_ns 0.468787      hold_slack_ns 0.014001      period_ns 7.2338
+  power_mw 200.422             synth_cells 157158          cell_area_um2 1.54482e+06
+  core_area_um2 4.43157e+06    die_area_um2 8.21396e+06    wire_length_um 4.91656e+06
+  timed_endpoints 75997        excepted_endpoints 22761    exceptions 44, multicycles 23
+  bench_frame_cycles 232       bench_latency_cycles 513    max_delays_ns 135.741
+
+Slack of the final database by mode and corner (ns), from the record run's slack check::
+
+  mode      setup slow   setup typ   setup fast   hold slow   hold typ   hold fast
+  func        +0.469      +2.886      +4.308       +0.014     +0.154     +0.067
+  bist        +0.469      +2.886      +4.308       +0.014     +0.154     +0.067
+  shift       +3.564      +3.363      +3.206       +0.289     +0.137     +0.052
+  capture     +3.866      +3.500      +3.208       +0.289     +0.137     +0.038
+
+The functional hold at the slow corner is the input hold of ``iq_d[2]`` into the falling-edge IQ register
+``i_fall[2]``, 14 ps beyond the 50 ps uncertainty. The one capture miss of the ECO round's tables (``iq_d[7]``,
+-4.6 ps) reads +0.038 ns after the stage from sign-off's tables. Recovery is +2.472 ns (slow) and removal +0.199 ns
+(fast) in func and bist.
+
+Power 200.4 mW in the functional workload at the typical corner (clock network 91.11, sequential 61.13,
+combinational 30.56, SRAM macros 11.07, pads 6.56 mW) and 62.7 mW in the shift workload. Static IR drop
+functional: VDD 1.510% (18.1 mV), VSS 1.391% (16.7 mV), 1.887% and 1.739% at 1.25 times the load
+(``make ir-maps``); shift: VDD 0.360%, VSS 0.331%. Clock pin slew 135.1 ps at the typical corner. Port skew
+func: ``core_clk`` 0.258 ns, ``iq_clk`` 0.649 ns, ``ring_clk`` 0.029 ns; capture 0.970 ns of 1.2 ns. DRC 0
+violations, LVS 24 of 24, equivalence 6 of 6 to the synthesized netlist and 6 of 6 to the RTL, gatesim 24 of 24
+(each of the 12 runs on the synthesized and final netlists from four start states).
+
+Own checks on the final database after run 19
+---------------------------------------------
+
+- ``make bist-netlist``: BIST RUN PASS, every case as required; four-state: 0x00 passing and 0x10 with lane 1 E
+  stuck, every flag known (netlist build 780 s).
+- ``make own-checks-antenna``: ANTENNA STRICT PASS, 0 items on the finished GDS (KLayout 2,423 s at one thread),
+  and ANTENNA TEST PASS (eight spoiled reports rejected).
+- ``scripts/current_density.py``: functional 64.8% of the technology limit on a VDD Metal1 rail at
+  (527.6, 1436.4) um; shift 14.8%; both CURRENT DENSITY PASS.
+- ``scripts/port_slack.py --signoff build/signoff/mpc-record`` for func, shift and capture: the pin slack table of
+  the README and of the integration notes.
+- ``make routed-image``: ``runs/img/routed.png``.
+- ``make handoff SIGNOFF_OUT=build/signoff/mpc-record NUM_CORES=2``, ``make handoff-readback`` and ``make
+  test-handoff-readback``: the views read back with the record run's slacks in all 12 modes and corners (func
+  setup +0.469 ns and hold +0.014 ns slow, +4.308 and +0.067 ns fast; capture hold +0.038 ns fast), the abstract
+  with 51 signal pins on a 2866 um square at each corner, and the four spoiled cases are rejected.
+
 What is open
 ------------
 
-- Release 1.2 has no sign-off. It needs one ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder,
-  started first in a working day, with its record committed, and then a release run against that record, on the
-  same database or on a rebuild at the same thread count, which repeats the figures. Run 19's stages up to the
-  finished GDS took four hours, and run 18's sign-off, shift configuration and own checks took about one more.
-- The timing figures above come from the ECO round's database before the stage from sign-off's tables, and from
-  that stage's own log. No timing, power or IR figure of the final database is measured yet.
+- The two sign-off runs and the own checks above ran by hand on run 19's database; one ``make signoff
+  SIGNOFF_FLAGS=--release`` from an empty build folder at the release commit has not been run. Run 19 reached the
+  finished GDS in 4 h 02 min, the record run took 47 min and the shift configuration 19 min beside it, so such a
+  run is estimated at about 5 h, inside the 6.5 h bound.

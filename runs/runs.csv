@@ -85,3 +85,5 @@ eco-bist-reset-run18,2026-12-26,9cfee50,2,release 1.1 build: one make signoff fr
 signoff-run18,2026-12-26,9cfee50,2,release 1.1 release sign-off of run 18's database (mpc-bist-reset; func setup slow; worst hold fast),0.112,0.0,0.022,,0,1546388,105275
 route-run19,2026-12-27,918954f,2,release 1.2 first build: routed database of the repaired RTL (base; detailed route 0 violations),,,,,0,,
 signoff-eco-run19,2026-12-27,918954f,2,release 1.2 sign-off's tables on the ECO round's database (func setup slow; worst hold fast; one capture hold miss mended by the next stage),0.469,,-0.005,,,,
+signoff-record-run19,2026-12-27,38d450a,2,release 1.2 sign-off of run 19's final database with --record (func setup slow; worst hold: IQ input func slow),0.469,0.0,0.014,,0,1544824,105256
+signoff-run19,2026-12-27,20b42a7,2,release 1.2 release sign-off of run 19's final database (func setup slow; worst hold: IQ input func slow),0.469,0.0,0.014,,0,1544824,105256

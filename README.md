@@ -8,22 +8,21 @@ two-port 256x32 SRAMs and 65 pads.
 
 ![routed layout](runs/img/routed.png)
 
-The picture is the routed chip of release 1.1, drawn by `make routed-image` from run 17's database, which run
-18's equals byte for byte (`runs/run18.rst`): the pad ring, the eight SRAMs in their four tiers, the standard cells
-and the signal wiring on Metal2 to Metal5, with the top-metal supplies dimmed and filler cells hidden. Release
-1.0's picture differs from it in the wiring of two nets.
+The picture is the routed chip of release 1.2, drawn by `make routed-image` from run 19's final database: the pad
+ring, the eight SRAMs in their four tiers, the standard cells and the signal wiring on Metal2 to Metal5, with the
+top-metal supplies dimmed and filler cells hidden.
 
 ## Status
 
-**Release 1.1** is the signed-off chip. It is built from commit 9cfee50 by run 18 (`runs/run18.rst`): one `make
-signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` from a clean checkout and an empty build folder, which rebuilt
-release 1.0's database, made release 1.1 from it, and ran sign-off with the release bars, the shift
-configuration, every own check and the four-state BIST cases, in 5 h 54 min with exit status 0. Sign-off gave
-**`SIGNOFF PASS mpc-bist-reset: 31 passed`** with `signoff/pending` empty. The table below gives release 1.1,
-except the rows marked RTL.
+**Release 1.2** is the signed-off chip. Its database is built from commit 918954f by run 19 (`runs/run19.rst`): one
+`make signoff NUM_CORES=12` from a clean checkout and an empty build folder, through synthesis, the flow, the
+routed-database ECO rounds, the stage from sign-off's tables and the finished GDS. Sign-off judged that database at
+commit 20b42a7, whose RTL, constraints, flow scripts and benches equal those of 918954f, in two runs of
+`signoff/mpc.toml` at 12 threads: a run with `--record`, which gave SIGNOFF PASS mpc and wrote `runs/signoff.csv`,
+and the release run, which gave **`SIGNOFF PASS mpc: 30 passed`** (not applicable: frozen, rebuilt, levels, faults)
+with the release bars, its record check 18 of 18 and `signoff/pending` empty. The table below gives release 1.2.
 
-**Release 1.2 is in progress and not signed off.** The RTL at this commit repairs four faults that release 1.1
-shows at its pads, each on input that the documents allow:
+Release 1.2 repairs four faults that release 1.1 shows at its pads, each on input that the documents allow:
 
 - a frame cut short by a stopped `iq_clk` or an IQ soft reset was processed and output as valid when the next
   marker fell on the old frame grid; a frame start that ends an incomplete frame now changes no frame toggle;
@@ -34,101 +33,101 @@ shows at its pads, each on input that the documents allow:
 - an IQ soft reset inside a BIST run released the IQ port's hold, so that the port wrote the input buffer while
   `BIST_EN` was high; the hold is now cleared by the pad reset only.
 
-The bench runs `test=iqgap` and `test=bistreset` fail on release 1.1's RTL (commit af694b3) and pass on the
-repaired RTL. Release 1.2 is a new layout from the repaired RTL with release 1.0's flow, since the repairs add
-state to the IQ port, the sequencer and the BIST controller. `make signoff` now builds it (section Test command).
-Its first build, run 19 from commit 918954f, routed clean and read setup +0.469 ns at the slow corner in sign-off's
-tables of the ECO round's database, and the own checks that ended on its final database passed. Its sign-off stage
-stopped at once, since sign-off takes `--release` and `--record` only in separate runs, and a recording run on the
-final database was stopped unfinished (`runs/run19.rst`), so release 1.2 has no sign-off yet.
+The bench runs `test=iqgap` and `test=bistreset` fail on release 1.1's RTL (commit af694b3) and pass on release
+1.2's. Release 1.2 is a new layout from the repaired RTL with release 1.0's flow, since the repairs add state to the
+IQ port, the sequencer and the BIST controller; it has no `[frozen]` table, since no part of release 1.1's layout is
+kept.
 
-Release 1.0 is built from commit 1353ce6 by run 14 (`runs/run14.rst`) and signed off at `mpc`. Releases 1.0 and
-1.1 are rebuilt at commit 9cfee50, where `make signoff` makes both and `make signoff-1.0` judges release 1.0.
-Release 1.1's patch (`eco/bist_reset.patch`), its metal ECO (`flow/eco_bist_reset.tcl`) and its sign-off
-configurations (`signoff/mpc-bist-reset.toml`, `signoff/mpc-bist-reset-shift.toml`) stay in the tree outside the
-build and CI, since the repaired RTL holds the reset of the BIST expected word. The history of the runs is in
-`runs/history.rst`.
+Release 1.1 is built from commit 9cfee50 by run 18 (`runs/run18.rst`) and signed off at `mpc-bist-reset`; release
+1.0 is built from commit 1353ce6 by run 14 (`runs/run14.rst`) and signed off at `mpc`. Both are rebuilt at commit
+9cfee50, where `make signoff` makes both and `make signoff-1.0` judges release 1.0. Release 1.1's patch
+(`eco/bist_reset.patch`), its metal ECO (`flow/eco_bist_reset.tcl`) and its sign-off configurations
+(`signoff/mpc-bist-reset.toml`, `signoff/mpc-bist-reset-shift.toml`) stay in the tree outside the build and CI, since
+the repaired RTL holds the reset of the BIST expected word. The history of the runs is in `runs/history.rst`.
 
 Open:
 
-- release 1.2: one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder with the record committed,
-  then the release run against it, the hand-off views, and this README's table and the integration notes'
-  figures on its results
+- the two sign-off runs of release 1.2 read the database of one `make signoff`, and were started by hand after it;
+  a single `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, which should repeat run 19's
+  database at 12 threads, has not been run at this commit
 - review finding R14, for want of the receiver's input levels and the package inductance
 - the clock-tree settings of `runs/clock-skew.rst` are not in the flow
 - the ECO's own hold view differs from sign-off's extraction by up to 0.17 ns, which the stage from sign-off's
   tables absorbs
 - the detailed router sees 47 Metal1 spacing violations on release 1.0's clock trunks under their non-default
-  rule, which the kit's deck passes, so that every routed ECO must hold those nets' wiring (`runs/run18.rst`)
+  rule, which the kit's deck passes (`runs/run18.rst`); it is not known whether release 1.2's trunks have the same
+- the functional hold margin at the IQ inputs is 14 ps beyond the 50 ps uncertainty (`iq_d[2]`, slow corner), and
+  current density on the busiest Metal1 rail is 64.8% of the technology limit against the bar of 70%
 
 ## Targets and results
 
 Each row is one target of the specification, or one bar of sign-off where the specification leaves it to the
-tools. Run 18 is release 1.1's build, whose final database (variant `bistreset`, scripts of commit 9cfee50) was
-measured by sign-off's release run of `signoff/mpc-bist-reset.toml` and by the project's own checks, all within
-its one `make signoff`. Rows marked RTL were measured on the RTL and bench of the commit given: the lane and the
-stagger logic, which no release since 1.0 changes, and release 1.2's repairs, whose bench rows come from a run of
-`.ci/run` on a clean checkout of commit 918954f with an emptied environment.
+tools. Run 19 is release 1.2's build from commit 918954f. Its final database was measured by sign-off's release run
+of `signoff/mpc.toml` at commit 20b42a7, by the power and IR checks of `signoff/mpc-shift.toml`, and by the
+project's own checks: those that `make signoff` runs beside sign-off ended within run 19 at 918954f, and the memory
+BIST over the ring, the strict antenna deck, the shift configuration, the current density and the pin slack table
+ran on the same database at 38d450a or 20b42a7, as the Commit column gives. The commits from 918954f to 20b42a7
+change documents, run records, the record and one Makefile comment only. Rows marked RTL were measured on the RTL
+and bench of the commit given: the lane and the stagger logic, which no release since 1.0 changes.
 
 | Target | Limit | Measured | Measured by | Run | Commit |
 |---|---|---|---|---|---|
-| core clock | 138.24 MHz (7.2338 ns) from the `clk` pad, slow corner, 3% setup uncertainty | constrained at 7.2338 ns in func and bist; setup met at every corner: +0.112 ns slow, +2.923 ns typical, +4.388 ns fast | sign-off sdc, slack | run 18 | 9cfee50 |
-| setup, func | WNS >= 0 at the slow corner, 5% OCV | +0.112 ns, met; the ECO's setup pass read +0.176 ns | sign-off slack | run 18 | 9cfee50 |
-| setup, bist | WNS >= 0 at the slow corner | +0.112 ns, met | sign-off slack | run 18 | 9cfee50 |
-| setup, shift at 25 MHz | WNS >= 0 at the slow corner | +3.869 ns slow, +3.330 ns at the fast corner, met | sign-off slack | run 18 | 9cfee50 |
-| setup, capture | WNS >= 0 at the slow corner | +3.789 ns slow, +3.299 ns fast, met | sign-off slack | run 18 | 9cfee50 |
-| hold, func | >= 0 at every corner, 50 ps uncertainty | +0.031 ns (fast), met | sign-off slack | run 18 | 9cfee50 |
-| hold, bist | >= 0 at every corner | +0.031 ns (fast), met | sign-off slack | run 18 | 9cfee50 |
-| hold, shift | >= 0 at every corner | +0.022 ns (fast), met | sign-off slack | run 18 | 9cfee50 |
-| hold, capture | >= 0 at every corner | +0.022 ns (fast), met | sign-off slack | run 18 | 9cfee50 |
-| slew and capacitance, func | Liberty's limits at every corner | none over (the 24 output pads into the board's 10 pF are judged against their delay tables) | sign-off electrical | run 18 | 9cfee50 |
-| slew and capacitance, bist | Liberty's limits at every corner | none over | sign-off electrical | run 18 | 9cfee50 |
-| slew and capacitance, shift | Liberty's limits at every corner | none over | sign-off electrical | run 18 | 9cfee50 |
-| slew and capacitance, capture | Liberty's limits at every corner | none over | sign-off electrical | run 18 | 9cfee50 |
-| clock pin slew | <= 150 ps at the typical corner | 115.9 ps in every mode | sign-off clocks | run 18 | 9cfee50 |
-| port skew, func | port registers within 3% of the period or 500 ps of the mean arrival, the larger | `core_clk` 0.215 ns of 0.5 ns, `iq_clk` 0.682 of 3.255 ns, `ring_clk` 0.022 of 3.0 ns | sign-off clocks | run 18 | 9cfee50 |
-| port skew, bist | as func | as func | sign-off clocks | run 18 | 9cfee50 |
-| port skew, shift | as func, 1.2 ns for every group clock | 0.042 to 0.169 ns on the four group clocks, 0.778 ns on the IQ registers' clock | sign-off clocks | run 18 | 9cfee50 |
-| port skew, capture | 1.2 ns | 1.008 ns, at the falling-edge IQ registers | sign-off clocks | run 18 | 9cfee50 |
-| IQ input, west | 16-bit DDR, 2 to 24 ns after each `iq_clk` edge (`constraints/iq.sdc`) | setup +22.472 ns, hold +0.056 ns beyond the budget (`iq_d[0]`, slow corner), worst of three corners | sign-off slack, `scripts/port_slack.py` | run 18 | 9cfee50 |
-| output, east | valid 26 ns before the `out_clk` rising edge into 10 pF (`constraints/out.sdc`) | setup +6.773 ns, hold +6.437 ns | sign-off slack, `scripts/port_slack.py` | run 18 | 9cfee50 |
-| register ring, north | 45 ns input and output delay on `ring_clk` (`constraints/ring.sdc`) | inputs +46.943 / +0.926 ns, `ring_do` +44.448 / +2.427 ns (setup / hold) | sign-off slack, `scripts/port_slack.py` | run 18 | 9cfee50 |
-| test ports in shift and capture | 16 ns in the 40 ns tester cycle (`constraints/tester.sdc`) | shift: inputs +3.330 / +0.068 ns, outputs +4.562 / +3.093 ns; capture: inputs +3.299 / +0.054 ns, outputs +12.849 / +3.093 ns (setup / hold, worst corner) | sign-off slack, `scripts/port_slack.py` | run 18 | 9cfee50 |
-| busiest sample period | <= 240 cycles | 232 cycles | sign-off bench (`FIGURE frame_cycles`) | run 18 | 9cfee50 |
-| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles, 512 at some `iq_clk` phases (below) | sign-off bench (`FIGURE latency_cycles`) | run 18 | 9cfee50 |
+| core clock | 138.24 MHz (7.2338 ns) from the `clk` pad, slow corner, 3% setup uncertainty | constrained at 7.2338 ns in func and bist; setup met at every corner: +0.469 ns slow, +2.886 ns typical, +4.308 ns fast | sign-off sdc, slack | run 19 | 20b42a7 |
+| setup, func | WNS >= 0 at the slow corner, 5% OCV | +0.469 ns, met (`u_cm_disc.mpx_floor[0]` to `out_wr_data[20]`) | sign-off slack | run 19 | 20b42a7 |
+| setup, bist | WNS >= 0 at the slow corner | +0.469 ns, met | sign-off slack | run 19 | 20b42a7 |
+| setup, shift at 25 MHz | WNS >= 0 at the slow corner | +3.564 ns slow, +3.206 ns at the fast corner, met | sign-off slack | run 19 | 20b42a7 |
+| setup, capture | WNS >= 0 at the slow corner | +3.866 ns slow, +3.208 ns fast, met | sign-off slack | run 19 | 20b42a7 |
+| hold, func | >= 0 at every corner, 50 ps uncertainty | +0.014 ns (slow, `iq_d[2]` into the falling-edge IQ register), +0.067 ns fast, met | sign-off slack | run 19 | 20b42a7 |
+| hold, bist | >= 0 at every corner | +0.014 ns (slow), met | sign-off slack | run 19 | 20b42a7 |
+| hold, shift | >= 0 at every corner | +0.052 ns (fast), met | sign-off slack | run 19 | 20b42a7 |
+| hold, capture | >= 0 at every corner | +0.038 ns (fast, `iq_d[7]`), met | sign-off slack | run 19 | 20b42a7 |
+| recovery and removal of the core resets | met in every mode and corner that times them | recovery +2.472 ns (slow), removal +0.199 ns (fast), in func and bist; no reset arc in shift and capture, where test_mode holds every core reset | sign-off slack | run 19 | 20b42a7 |
+| slew and capacitance, func | Liberty's limits at every corner | none over (the 24 output pads into the board's 10 pF are judged against their delay tables) | sign-off electrical | run 19 | 20b42a7 |
+| slew and capacitance, bist | Liberty's limits at every corner | none over | sign-off electrical | run 19 | 20b42a7 |
+| slew and capacitance, shift | Liberty's limits at every corner | none over | sign-off electrical | run 19 | 20b42a7 |
+| slew and capacitance, capture | Liberty's limits at every corner | none over | sign-off electrical | run 19 | 20b42a7 |
+| clock pin slew | <= 150 ps at the typical corner | 135.1 ps in every mode | sign-off clocks | run 19 | 20b42a7 |
+| port skew, func | port registers within 3% of the period or 500 ps of the mean arrival, the larger | `core_clk` 0.258 ns of 0.5 ns, `iq_clk` 0.649 of 3.255 ns, `ring_clk` 0.029 of 3.0 ns | sign-off clocks | run 19 | 20b42a7 |
+| port skew, bist | as func | as func | sign-off clocks | run 19 | 20b42a7 |
+| port skew, shift | as func, 1.2 ns for every group clock | 0.030 to 0.249 ns on the four group clocks, 0.727 ns on the IQ registers' clock | sign-off clocks | run 19 | 20b42a7 |
+| port skew, capture | 1.2 ns | 0.970 ns, at the falling-edge IQ registers | sign-off clocks | run 19 | 20b42a7 |
+| IQ input, west | 16-bit DDR, 2 to 24 ns after each `iq_clk` edge (`constraints/iq.sdc`) | setup +22.726 ns, hold +0.014 ns beyond the budget (`iq_d[2]`, slow corner), worst of three corners | sign-off slack, `scripts/port_slack.py` | run 19 | 20b42a7 |
+| output, east | valid 26 ns before the `out_clk` rising edge into 10 pF (`constraints/out.sdc`) | setup +6.557 ns, hold +6.146 ns | sign-off slack, `scripts/port_slack.py` | run 19 | 20b42a7 |
+| register ring, north | 45 ns input and output delay on `ring_clk` (`constraints/ring.sdc`) | inputs +46.583 / +0.922 ns, `ring_do` +44.559 / +2.420 ns (setup / hold) | sign-off slack, `scripts/port_slack.py` | run 19 | 20b42a7 |
+| test ports in shift and capture | 16 ns in the 40 ns tester cycle (`constraints/tester.sdc`) | shift: inputs +3.206 / +0.094 ns, outputs +3.979 / +3.064 ns; capture: inputs +3.208 / +0.038 ns, outputs +12.320 / +3.063 ns (setup / hold, worst corner) | sign-off slack, `scripts/port_slack.py` | run 19 | 20b42a7 |
+| busiest sample period | <= 240 cycles | 232 cycles | sign-off bench (`FIGURE frame_cycles`) | run 19 | 20b42a7 |
+| latency, west pad to east pad | constant, <= 960 cycles | 513 cycles, 512 at some `iq_clk` phases (below) | sign-off bench (`FIGURE latency_cycles`) | run 19 | 20b42a7 |
 | lane recurrence | <= 14 cycles | 14 cycles, set by the conversion factor g (f 13, y 12, b 10), at two to four lanes | lane unit test (`tests/unit/lane`) | RTL | f714737 |
-| scan chains | 16 chains, <= 30% of the flops per shift edge, lengths within 5% | 16 chains of 564 to 581 flops (3.0%), 24.6 to 25.3% of the flops per group edge | `make check-scan` | run 18 | 9cfee50 |
-| scan flush | every chain shifts its full depth | all 16 chains; scan enable low at the four capture edges, including the S1 case; the three broken netlists fail | `scripts/scan_flush.py` on the final netlist | run 18 | 9cfee50 |
+| scan chains | 16 chains, <= 30% of the flops per shift edge, lengths within 5% | 16 chains of 566 to 581 flops (2.7%), 9,195 scan flops, 24.6 to 25.3% of the flops per group edge; the spoiled database fails | `make check-scan` | run 19 | 918954f |
+| scan flush | every chain shifts its full depth | all 16 chains; scan enable low at the four capture edges; the three broken netlists fail | `scripts/scan_flush.py` on the final netlist | run 19 | 918954f |
 | shift stagger | no group sees an extra edge in shift or capture | group multiplexer selects and edge times as expected in every state; catches mutants 15 and 17 | stagger bench (`tb/mpc_stagger_tb.sv`) in sign-off's bench | RTL | 8827b14 |
-| four-state reset | no unknown control output after reset | none in 9,108 cycles after the release, through a first memory BIST run requested at cycle 1,850 (21 STATUS reads over the ring, all known; BIST_MAP 0x0000 at the end); on release 1.0's netlist the same run fails on unknown fail flags, as required; the netlist without three resets fails | `scripts/xcheck.py` (patched) on the final netlist | run 18 | 9cfee50 |
-| memory BIST over the ring, final netlist | a run started and read from the ring | all eight macros pass from two random starts and all ones; a stuck bit in lane 1 E or the output buffer is named alone; wrong claims are rejected. In four-state simulation the first run after reset reads known flags (0x00 passing, 0x10 with lane 1 E stuck); release 1.0's netlist reads 0x00xx, and that case must fail (`runs/bist-netlist.rst`) | `scripts/bist_run.py` (patched) | run 18 | 9cfee50 |
-| core utilization at placement | 53% final; placement is reported | 47.85% (standard cells and macros over the core) | `scripts/utilization.tcl` | run 18 | 9cfee50 |
-| core utilization, final | 53% (the check allows 52 to 54%) | 52.26%, passes; fill and decap cells apart; the 60% case fails | `scripts/utilization.tcl` | run 18 | 9cfee50 |
-| core size | square, sized for 53% | 2105.28 x 2105.46 um (4.43 mm2), from a cell growth of 1.47 | `scripts/utilization.tcl`, sign-off layout | run 18 | 9cfee50 |
-| die size | set by the core unless the pad ring needs more; die area goal 8.30e6 um2 | 2866 x 2866 um, 8.21e6 um2, meets the goal | `scripts/utilization.tcl`, sign-off goals | run 18 | 9cfee50 |
-| standard cells | about 29,000 in the statement of work, an estimate until trial synthesis; sign-off ceiling 160,000 | 156,720 in the synthesized netlist (sign-off's count, synthesis buffers included); 105,275 in the final database | sign-off size | run 18 | 9cfee50 |
-| pads per side | west and east 19 signal pads, 1 VDD and 1 VSS each; ring, clock, reset and status on the north; test control on the south | west and east 21 each as specified; north 14 (8 signal, 2 VDD, 2 VSS, IOVDD, IOVSS); south 9 (5 signal, VDD, VSS, IOVDD, IOVSS); 65 pads (`doc/pinout.rst`) | `scripts/pinout.py --check` | run 18 | 9cfee50 |
-| core supply pads | 5 VDD and 5 VSS | 5 VDD and 5 VSS: one each on the west, south and east, two each on the north | `scripts/pinout.py --check` | run 18 | 9cfee50 |
-| signal layers | Metal1 to Metal5 | no signal or clock wiring, via or port pin above Metal5 apart from the pads' own bond pad pins; the lifted net fails | routing layer check (`scripts/check_route_layers.tcl`) | run 18 | 9cfee50 |
-| static IR drop, functional workload | 2% per rail at 1.25 times the heavier workload (1.6% at the simulated load) | VDD 1.483% (17.8 mV), VSS 1.380% (16.6 mV); at 1.25 times this load 1.853% and 1.725% | sign-off ir | run 18 | 9cfee50 |
-| static IR drop, shift workload | as functional | VDD 0.357% (4.29 mV), VSS 0.329% (3.94 mV) | `signoff/mpc-bist-reset-shift.toml` ir | run 18 | 9cfee50 |
-| current density, functional workload | < 70% of the technology limit on every grid segment | 62.0% on a VDD Metal1 rail at (527.6, 1436.4) um, every layer under the limit | `scripts/current_density.py` | run 18 | 9cfee50 |
-| current density, shift workload | < 70% of the technology limit | 14.6% (VSS Metal1) | `scripts/current_density.py` | run 18 | 9cfee50 |
-| power, functional workload | none in the specification | 200.5 mW at the typical corner | sign-off power | run 18 | 9cfee50 |
-| power, shift workload at 25 MHz | none in the specification | 62.9 mW at the typical corner | `signoff/mpc-bist-reset-shift.toml` power | run 18 | 9cfee50 |
-| antennas | ratio <= 200 | 0 nets over | sign-off antenna | run 18 | 9cfee50 |
-| antennas, strict deck | ratio <= 200, and the check fails above 220 | passes: 8 items, all at 200.1 on one clock balance buffer (`clock_balance_u_test_ctrl_gen_group2_u_stagger_mux_u_cell_0_0`); the SRAM pins carry diodes | `scripts/antenna_strict.py` on the finished GDS | run 18 | 9cfee50 |
-| ECO change against release 1.0 | goals of `signoff/mpc-bist-reset.toml`: 0 cells added, resized or moved, at most 1 removed, at most 2 nets rerouted; ports, pins, pin order, outline, clock tree, placement and base layers kept | 0, 0, 0 cells; 1 removed (the tie cell, in place without a net); 2 nets rerouted; every kept item 0 changes | sign-off frozen, goals | run 18 | 9cfee50 |
-| reset of the BIST expected word | recovery and removal met in every mode and corner that times it | func and bist: +4.682 / +1.870 ns slow, +5.591 / +1.119 ns typical, +6.115 / +0.688 ns fast; no reset arc in shift and capture, where test_mode holds every core reset | sign-off slack (run 17's database, which run 18's equals byte for byte) | run 17 | 976f360 |
-| DRC | clean on the final GDS, seal ring and fill | 0 violations; the seal ring, fill and labels pass `scripts/gds_finish.py` | sign-off drc | run 18 | 9cfee50 |
-| LVS | clean on the whole filled chip, every pad port labelled | pass (24 of 24 items) | sign-off lvs | run 18 | 9cfee50 |
-| equivalence, structure, crossings | clean | pass | sign-off | run 18 | 9cfee50 |
-| bench on RTL and netlists | every run passes | every run on the RTL and on the synthesized and final netlists, the stagger bench included (gatesim 20 of 20) | sign-off bench, gatesim | run 18 | 9cfee50 |
-| bench coverage | 90% of lines and branches | lines 99.41%, branches 98.48% by the design's own bench alone, which binds at a release (run 13's full run, with the extra benches: 99.61% and 98.73%) | sign-off coverage | run 18 | 9cfee50 |
-| mutants | 85% of the drawn mutants and 70% of the control mutants caught | all drawn and all control mutants with the stagger bench; 93.3% and 100% by the chip bench alone | sign-off mutants | run 18 | 9cfee50 |
-| release 1.2: frame cut short, relock after two missing frame starts | a frame cut short is never processed, also with the next marker on the old grid; the relock takes the first frame start after the alarm, and the alarm rises when a BIST request is taken at that wrap | `test=iqgap` passes; it fails on release 1.1's RTL (commit af694b3) with a valid output for the cut frame and the lock one sample period late | sign-off bench | RTL | 918954f |
-| release 1.2: BIST under resets | every MEN low for three cycles on each side of a `BIST_EN` change under `rst_n` and the core soft reset; no write to the input buffer while `BIST_EN` is high through an IQ soft reset | `test=bistreset` passes, with the wrapper assertions and the SRAM model, which checks three BIST clock edges; it fails on release 1.1's RTL (commit af694b3) in all eight macros | sign-off bench | RTL | 918954f |
-| release 1.2: bench, coverage and mutants | every run passes; 90% of lines and branches; 85% and 70% of the mutants | 12 runs and the stagger bench pass; lines 99.4%, branches 98.5% by the chip bench alone (99.6% and 98.7% with the stagger bench); mutants 30 of 30 and 20 of 20 with the stagger bench, 93.3% and 100% by the chip bench alone | sign-off bench, coverage, mutants | RTL | 918954f |
+| four-state reset | no unknown control output after reset | none in 9,108 cycles after the release, through a first memory BIST run requested at cycle 1,850 (21 STATUS reads over the ring, all known; BIST_MAP 0x0000 at the end); the netlist without three resets fails | `scripts/xcheck.py` on the final netlist | run 19 | 918954f |
+| memory BIST over the ring, final netlist | a run started and read from the ring | all eight macros pass from two random starts and all ones; a stuck bit in lane 1 E or the output buffer is named alone; wrong claims are rejected. In four-state simulation the first run after reset reads known flags (0x00 passing, 0x10 with lane 1 E stuck) | `make bist-netlist` (`scripts/bist_run.py`) | run 19 | 38d450a |
+| core utilization at placement | 53% final; placement is reported | 47.81% (standard cells and macros over the core) | `scripts/utilization.tcl` | run 19 | 918954f |
+| core utilization, final | 53% (the check allows 52 to 54%) | 52.24%, passes; fill and decap cells apart; the 60% case fails | `scripts/utilization.tcl` | run 19 | 918954f |
+| core size | square, sized for 53% | 2104.80 x 2105.46 um (4.43 mm2), from a cell growth of 1.47 | `scripts/utilization.tcl`, sign-off layout | run 19 | 918954f |
+| die size | set by the core unless the pad ring needs more; die area goal 8.30e6 um2 | 2866 x 2866 um, 8.21e6 um2, meets the goal | `scripts/utilization.tcl`, sign-off goals | run 19 | 20b42a7 |
+| standard cells | about 29,000 in the statement of work, an estimate until trial synthesis; sign-off ceiling 160,000 | 157,158 in the synthesized netlist (sign-off's count, synthesis buffers included; 79,540 buffers and ties aside); 105,256 in the final database | sign-off size, `scripts/utilization.tcl` | run 19 | 20b42a7 |
+| pads per side | west and east 19 signal pads, 1 VDD and 1 VSS each; ring, clock, reset and status on the north; test control on the south | west and east 21 each as specified; north 14 (8 signal, 2 VDD, 2 VSS, IOVDD, IOVSS); south 9 (5 signal, VDD, VSS, IOVDD, IOVSS); 65 pads (`doc/pinout.rst`) | `scripts/pinout.py --check` | run 19 | 918954f |
+| core supply pads | 5 VDD and 5 VSS | 5 VDD and 5 VSS: one each on the west, south and east, two each on the north | `scripts/pinout.py --check` | run 19 | 918954f |
+| signal layers | Metal1 to Metal5 | no signal or clock wiring, via or port pin above Metal5 apart from the pads' own bond pad pins; the lifted net fails | routing layer check (`scripts/check_route_layers.tcl`) | run 19 | 918954f |
+| static IR drop, functional workload | 2% per rail at 1.25 times the heavier workload (1.6% at the simulated load) | VDD 1.510% (18.1 mV), VSS 1.391% (16.7 mV); at 1.25 times this load 1.887% and 1.739% | sign-off ir, `scripts/ir_map.py` | run 19 | 20b42a7 |
+| static IR drop, shift workload | as functional | VDD 0.360% (4.32 mV), VSS 0.331% (3.97 mV) | `signoff/mpc-shift.toml` ir | run 19 | 38d450a |
+| current density, functional workload | < 70% of the technology limit on every grid segment | 64.8% on a VDD Metal1 rail at (527.6, 1436.4) um, every layer under the limit | `scripts/current_density.py` | run 19 | 20b42a7 |
+| current density, shift workload | < 70% of the technology limit | 14.8% (VDD Metal1) | `scripts/current_density.py` | run 19 | 38d450a |
+| power, functional workload | none in the specification | 200.4 mW at the typical corner | sign-off power | run 19 | 20b42a7 |
+| power, shift workload at 25 MHz | none in the specification | 62.7 mW at the typical corner | `signoff/mpc-shift.toml` power | run 19 | 38d450a |
+| antennas | ratio <= 200 | 0 nets over | sign-off antenna | run 19 | 20b42a7 |
+| antennas, strict deck | ratio <= 200, and the check fails above 220 | passes: 0 items on the finished GDS; the eight spoiled reports are rejected | `scripts/antenna_strict.py` on the finished GDS | run 19 | 38d450a |
+| closure on the routed database | every mode and corner met before the finished GDS | ECO hold pass: 749 cells added, 3 resized, 984 nets routed again, 0 violations; the stage from sign-off's tables: 1 hold buffer for the one capture miss of 4.6 ps, 2 nets routed again, 0 violations | flow logs (`runs/run19.rst`) | run 19 | 918954f |
+| DRC | clean on the final GDS, seal ring and fill | 0 violations; the seal ring, fill and labels pass `scripts/gds_finish.py` | sign-off drc | run 19 | 20b42a7 |
+| LVS | clean on the whole filled chip, every pad port labelled | pass (24 of 24 items) | sign-off lvs | run 19 | 20b42a7 |
+| equivalence, structure, crossings | clean | pass: equivalence 6 of 6 and rtl 6 of 6, structure 7 of 7, crossings 16 of 16 | sign-off | run 19 | 20b42a7 |
+| bench on RTL and netlists | every run passes | the 12 runs on the RTL (bench 17 of 17 items), and the same 12 on the synthesized and the final netlist from four start states each (gatesim 24 of 24) | sign-off bench, gatesim | run 19 | 20b42a7 |
+| bench coverage | 90% of lines and branches | lines 99.4%, branches 98.5% by the design's own bench alone, which binds at a release (99.61% and 98.74% with the extra benches) | sign-off coverage | run 19 | 20b42a7 |
+| mutants | 85% of the drawn mutants and 70% of the control mutants caught | all drawn and all control mutants with the stagger bench; 93.3% and 100% by the chip bench alone | sign-off mutants | run 19 | 20b42a7 |
+| frame cut short, relock after two missing frame starts | a frame cut short is never processed, also with the next marker on the old grid; the relock takes the first frame start after the alarm, and the alarm rises when a BIST request is taken at that wrap | `test=iqgap` passes on the RTL and the netlists; it fails on release 1.1's RTL (commit af694b3) with a valid output for the cut frame and the lock one sample period late | sign-off bench, gatesim | run 19 | 20b42a7 |
+| BIST under resets | every MEN low for three cycles on each side of a `BIST_EN` change under `rst_n` and the core soft reset; no write to the input buffer while `BIST_EN` is high through an IQ soft reset | `test=bistreset` passes on the RTL and the netlists, with the wrapper assertions and the SRAM model, which checks three BIST clock edges; it fails on release 1.1's RTL (commit af694b3) in all eight macros | sign-off bench, gatesim | run 19 | 20b42a7 |
 
 The specification sets no limit on power. The figures are sign-off's at the typical corner, with the activity of
 the bench's workload and of the shift runs, and the breakdown is in the specification, section Power and IR.
@@ -155,10 +154,11 @@ each one back in the tool that consumes it (`runs/handoff-readback.rst`).
 | SDC | `mpc_chip_func.sdc`, `mpc_chip_bist.sdc`, `mpc_chip_shift.sdc`, `mpc_chip_capture.sdc` | `constraints/MODE.sdc` with the files that it sources written in place |
 
 `make handoff` takes the final database of the build (variant `eco`) and sign-off's extraction of it. Release
-1.2's views are not yet made. Run 18's views of release 1.1, made at commit 9cfee50, read back with
-sign-off's slacks in every mode and corner: func +0.112 ns setup and +0.056 ns hold at the slow corner, +4.388 ns
-and +0.031 ns at the fast corner, and shift and capture hold +0.022 ns at the fast corner. The four spoiled cases
-of `make test-handoff-readback` are rejected (`runs/run18.rst`). Release 1.0's views of run 14 read back alike
+1.2's views, made from run 19's database and the record run's extraction (`SIGNOFF_OUT=build/signoff/mpc-record`),
+read back with sign-off's slacks in every mode and corner: func +0.469 ns setup and +0.014 ns hold at the slow
+corner, +4.308 ns and +0.067 ns at the fast corner, shift hold +0.052 ns and capture hold +0.038 ns at the fast
+corner; 0 of the 1,328 unannotated drivers reach a core cell or an SRAM. The four spoiled cases of `make
+test-handoff-readback` are rejected (`runs/run19.rst`). Release 1.0's views of run 14 read back alike
 (`runs/handoff-readback.rst`).
 
 ## Tools

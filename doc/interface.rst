@@ -142,10 +142,10 @@ start that ends an incomplete frame counts as missing, even when it is on time. 
 discards the frame before it and the frame after it, so only complete frames reach the adaptive state and the
 results. A frame cut short by a stopped ``iq_clk`` or an IQ soft reset is therefore never processed, even when the
 next marker falls on the old frame grid. A single missing frame start raises no alarm and leaves ``stat_lock``
-high. The output frame that follows it still carries the results of the frame before the missing start, the next
-two output frames have ``out_valid`` low, and results resume at the same latency. The chip keeps its adaptive
-state across a relock, but no result is marked valid until the results of the new lock frame are output, and the
-latency after a relock equals the latency before it.
+high. The output frame that follows it still carries the results of the last frame processed before it, two
+frames before the missing start, the next two output frames have ``out_valid`` low, and results resume at the same
+latency. The chip keeps its adaptive state across a relock, but no result is marked valid until the results of
+the new lock frame are output, and the latency after a relock equals the latency before it.
 
 Output frame
 ------------

@@ -13,6 +13,25 @@ and the release run (section Sign-off of the final database), and the own checks
 Two earlier starts of the same command, on commits without the final tests (00:08 and 00:10 UTC), were stopped
 in the floorplan and in detailed routing and are not counted.
 
+What release 1.2 repairs
+------------------------
+
+Release 1.1 shows four faults at its pads, each on input that the documents allow:
+
+- a frame cut short by a stopped ``iq_clk`` or an IQ soft reset was processed and output as valid when the next
+  marker fell on the old frame grid; a frame start that ends an incomplete frame now changes no frame toggle;
+- after an alarm for two missing frame starts the relock skipped the next marker, and a BIST request taken at that
+  boundary hid the alarm; the frame window now closes at its period's wrap;
+- a reset during a BIST run dropped ``BIST_EN`` together with the BIST MEN; ``BIST_EN`` now outlives every MEN by
+  three quiet cycles under every reset;
+- an IQ soft reset inside a BIST run released the IQ port's hold, so that the port wrote the input buffer while
+  ``BIST_EN`` was high; the hold is now cleared by the pad reset only.
+
+The bench runs ``test=iqgap`` and ``test=bistreset`` fail on release 1.1's RTL (commit af694b3) and pass on release
+1.2's: ``test=iqgap`` with a valid output for the cut frame and the lock one sample period late, ``test=bistreset``
+in all eight macros. The repairs add state to the IQ port, the sequencer and the BIST controller, so release 1.2 is
+a new layout from the repaired RTL with release 1.0's flow, and it keeps no part of release 1.1's layout.
+
 What ran
 --------
 

@@ -22,28 +22,15 @@ commit 20b42a7, whose RTL, constraints, flow scripts and benches equal those of 
 and the release run, which gave **`SIGNOFF PASS mpc: 30 passed`** (not applicable: frozen, rebuilt, levels, faults)
 with the release bars, its record check 18 of 18 and `signoff/pending` empty. The table below gives release 1.2.
 
-Release 1.2 repairs four faults that release 1.1 shows at its pads, each on input that the documents allow:
-
-- a frame cut short by a stopped `iq_clk` or an IQ soft reset was processed and output as valid when the next
-  marker fell on the old frame grid; a frame start that ends an incomplete frame now changes no frame toggle;
-- after an alarm for two missing frame starts the relock skipped the next marker, and a BIST request taken at that
-  boundary hid the alarm; the frame window now closes at its period's wrap;
-- a reset during a BIST run dropped `BIST_EN` together with the BIST MEN; `BIST_EN` now outlives every MEN by three
-  quiet cycles under every reset;
-- an IQ soft reset inside a BIST run released the IQ port's hold, so that the port wrote the input buffer while
-  `BIST_EN` was high; the hold is now cleared by the pad reset only.
-
-The bench runs `test=iqgap` and `test=bistreset` fail on release 1.1's RTL (commit af694b3) and pass on release
-1.2's. Release 1.2 is a new layout from the repaired RTL with release 1.0's flow, since the repairs add state to the
-IQ port, the sequencer and the BIST controller; it has no `[frozen]` table, since no part of release 1.1's layout is
-kept.
+Release 1.2 is a layout of its own RTL with release 1.0's flow scripts. It has no `[frozen]` table, since it keeps
+no part of release 1.1's layout.
 
 Release 1.1 is built from commit 9cfee50 by run 18 (`runs/run18.rst`) and signed off at `mpc-bist-reset`; release
 1.0 is built from commit 1353ce6 by run 14 (`runs/run14.rst`) and signed off at `mpc`. Both are rebuilt at commit
 9cfee50, where `make signoff` makes both and `make signoff-1.0` judges release 1.0. Release 1.1's patch
 (`eco/bist_reset.patch`), its metal ECO (`flow/eco_bist_reset.tcl`) and its sign-off configurations
 (`signoff/mpc-bist-reset.toml`, `signoff/mpc-bist-reset-shift.toml`) stay in the tree outside the build and CI, since
-the repaired RTL holds the reset of the BIST expected word. The history of the runs is in `runs/history.rst`.
+release 1.2's RTL holds the reset of the BIST expected word. The history of the runs is in `runs/history.rst`.
 
 Open:
 
@@ -126,8 +113,8 @@ and bench of the commit given: the lane and the stagger logic, which no release 
 | bench on RTL and netlists | every run passes | the 12 runs on the RTL (bench 17 of 17 items), and the same 12 on the synthesized and the final netlist from four start states each (gatesim 24 of 24) | sign-off bench, gatesim | run 19 | 20b42a7 |
 | bench coverage | 90% of lines and branches | lines 99.4%, branches 98.5% by the design's own bench alone, which binds at a release (99.61% and 98.74% with the extra benches) | sign-off coverage | run 19 | 20b42a7 |
 | mutants | 85% of the drawn mutants and 70% of the control mutants caught | all drawn and all control mutants with the stagger bench; 93.3% and 100% by the chip bench alone | sign-off mutants | run 19 | 20b42a7 |
-| frame cut short, relock after two missing frame starts | a frame cut short is never processed, also with the next marker on the old grid; the relock takes the first frame start after the alarm, and the alarm rises when a BIST request is taken at that wrap | `test=iqgap` passes on the RTL and the netlists; it fails on release 1.1's RTL (commit af694b3) with a valid output for the cut frame and the lock one sample period late | sign-off bench, gatesim | run 19 | 20b42a7 |
-| BIST under resets | every MEN low for three cycles on each side of a `BIST_EN` change under `rst_n` and the core soft reset; no write to the input buffer while `BIST_EN` is high through an IQ soft reset | `test=bistreset` passes on the RTL and the netlists, with the wrapper assertions and the SRAM model, which checks three BIST clock edges; it fails on release 1.1's RTL (commit af694b3) in all eight macros | sign-off bench, gatesim | run 19 | 20b42a7 |
+| frame cut short, relock after two missing frame starts | a frame cut short is never processed, also with the next marker on the old grid; the relock takes the first frame start after the alarm, and the alarm rises when a BIST request is taken at that wrap | `test=iqgap` passes on the RTL and the netlists | sign-off bench, gatesim | run 19 | 20b42a7 |
+| BIST under resets | every MEN low for three cycles on each side of a `BIST_EN` change under `rst_n` and the core soft reset; no write to the input buffer while `BIST_EN` is high through an IQ soft reset | `test=bistreset` passes on the RTL and the netlists, with the wrapper assertions and the SRAM model, which checks three BIST clock edges | sign-off bench, gatesim | run 19 | 20b42a7 |
 
 The specification sets no limit on power. The figures are sign-off's at the typical corner, with the activity of
 the bench's workload and of the shift runs, and the breakdown is in the specification, section Power and IR.

@@ -7,22 +7,27 @@ FLOW_BUILD = $(CURDIR)/build/flow
 RESULTS_ROOT = $(FLOW_BUILD)/results/ihp-sg13g2/mpc_chip
 FLOW_RESULTS = $(RESULTS_ROOT)/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/mpc_chip/base
-# The routed-database ECO's first round writes the variant from which the GDS and hand-off are made.
+# The routed-database ECO's first round writes release 1.2's final database.
 ECO_RESULTS = $(RESULTS_ROOT)/eco
+# Release 1.3's supply ECO on release 1.2's final database writes the variant of the chip that ships.
+RING_VARIANT = ringspace
+RING_RESULTS = $(RESULTS_ROOT)/$(RING_VARIANT)
 # The database that the finished GDS, the own checks and the hand-off views take, and the sign-off
-# configurations and output folders that go with it.
-CHECK_RESULTS ?= $(ECO_RESULTS)
-SIGNOFF_CONFIG ?= signoff/mpc.toml
-SIGNOFF_VARIANT ?= eco
-SHIFT_CONFIG ?= signoff/mpc-shift.toml
-SIGNOFF_OUT ?= build/signoff/mpc
-SHIFT_OUT ?= build/signoff/mpc-shift
+# configurations and output folders that go with it. Release 1.2's targets name their own.
+CHECK_RESULTS ?= $(RING_RESULTS)
+SIGNOFF_CONFIG ?= signoff/mpc-ring-space.toml
+SIGNOFF_VARIANT ?= $(RING_VARIANT)
+SHIFT_CONFIG ?= signoff/mpc-ring-space-shift.toml
+SIGNOFF_OUT ?= build/signoff/mpc-ring-space
+SHIFT_OUT ?= build/signoff/mpc-ring-space-shift
+RELEASE_1_2 = CHECK_RESULTS=$(ECO_RESULTS) SIGNOFF_CONFIG=signoff/mpc.toml SHIFT_CONFIG=signoff/mpc-shift.toml \
+  SIGNOFF_VARIANT=eco SIGNOFF_OUT=build/signoff/mpc SHIFT_OUT=build/signoff/mpc-shift
 STAMP = @echo "STAGE $@ $$(date -u +%Y-%m-%dT%H:%M:%SZ)"
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
   NUM_CORES=$(NUM_CORES) LANES=$(LANES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: ci place-repair synth floorplan place cts route final eco eco-signoff eco-signoff-stages signoff-run signoff-configs own-checks-db own-checks-antenna own-checks-ir eco2 gds gds-finish ci-place check-floorplan test-check-floorplan \
+.PHONY: signoff-1.2 ring-space-gds tm2-space test-tm2-space ci place-repair synth floorplan place cts route final eco eco-signoff eco-signoff-stages signoff-run signoff-configs own-checks-db own-checks-antenna own-checks-ir eco2 gds gds-finish ci-place check-floorplan test-check-floorplan \
   check-scan test-check-scan handoff signoff own-checks test-check-gds check-route-layers test-check-route-layers \
   utilization pinout check-pinout antenna-strict test-antenna-strict handoff-readback test-handoff-readback ir-maps bist-netlist \
   cell-counts placed-image routed-image clean-flow
@@ -93,12 +98,31 @@ eco-signoff-stages:
 eco2: eco
 	$(call eco_round,eco,eco2)
 
+# RELEASE 1.3: CORE RING SPACING ON TOPMETAL2
+# Release 1.2's RTL, flow scripts and database stay as they are. flow/eco_ring_space.tcl moves the outer edges of
+# the core ring on its final database, and the flow's final report and GDS steps continue in a variant of their
+# own. No signal net is routed, so the thread count does not change the result.
+ring-space-gds:
+	$(STAMP)
+	test -f $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(RING_RESULTS)
+	cd $(ECO_RESULTS) && cp 6_1_fill.sdc scan_chains.txt sram_clocks.txt $(RING_RESULTS)/
+	env ECO_IN_ODB=$(ECO_RESULTS)/6_final.odb \
+	  $(ORFS) FLOW_VARIANT=$(RING_VARIANT) CORNERS=fast run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_ring_space.tcl RUN_LOG_NAME_STEM=5_9_eco_ring_space
+	test -f $(RING_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(RING_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(RING_VARIANT) do-gds
+	env ECO_ODB=$(RING_RESULTS)/6_final.odb $(OPENROAD) $(CURDIR)/flow/eco_supplies.tcl
+	$(MAKE) gds-finish CHECK_RESULTS=$(RING_RESULTS)
+	$(STAMP)
+
 # FINISHED GDS
 # Seal ring, metal and front-end fill, and the pad port labels on the flow's GDS.
 CHIP_GDS = $(CHECK_RESULTS)/mpc_chip.gds
 KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 gds: eco-signoff
-	$(MAKE) gds-finish
+	$(MAKE) gds-finish $(RELEASE_1_2)
 
 gds-finish:
 	$(STAMP)
@@ -182,8 +206,15 @@ FINAL_ODB = $(CHECK_RESULTS)/6_final.odb
 # figures move is recorded in one run, and the record is committed before the release run.
 SIGNOFF_FLAGS ?=
 
+# Release 1.3 is the chip that ships: release 1.2's database is rebuilt, the ring ECO makes release 1.3 from it,
+# and release 1.3's sign-off and own checks follow, with the TopMetal2 check on release 1.2's GDS, which must fail.
 signoff: gds
-	$(MAKE) signoff-run
+	$(MAKE) ring-space-gds
+	$(MAKE) signoff-run SIDE_CHECKS=test-tm2-space
+
+# Release 1.2's own sign-off and checks, on its final database. Its GDS fails the TopMetal2 check.
+signoff-1.2: gds
+	$(MAKE) signoff-run $(RELEASE_1_2)
 
 # The sign-off of the chip and then the shift configuration's power and IR run at NUM_CORES threads; beside them
 # run the strict antenna deck (one klayout thread, 45 minutes in run 14) and the own checks that need no IR drop
@@ -192,9 +223,10 @@ signoff: gds
 # out-of-memory score, so that under memory pressure the kernel stops one of them, not the sign-off. Current
 # density reads both IR results and runs last.
 SIDE = choom -n 500 --
+SIDE_CHECKS ?=
 signoff-run:
 	$(STAMP)
-	$(MAKE) --output-sync=target -j 4 signoff-configs own-checks-antenna own-checks-db
+	$(MAKE) --output-sync=target -j 4 signoff-configs own-checks-antenna own-checks-db $(SIDE_CHECKS)
 	$(MAKE) own-checks-ir
 	$(STAMP)
 
@@ -233,6 +265,7 @@ own-checks-db:
 	    CHECK_SDC=$(CURDIR)/constraints/capture.sdc $(SIDE) $(OPENROAD) $(CURDIR)/scripts/clock_report.tcl || exit 1; \
 	done
 	$(SIDE) $(MAKE) bist-netlist
+	$(SIDE) $(MAKE) tm2-space
 	$(STAMP)
 
 own-checks-antenna:
@@ -303,6 +336,15 @@ antenna-strict:
 # another top cell, a truncated or missing file, and a klayout failure.
 test-antenna-strict:
 	env PYTHON_EXE=$(PYTHON_EXE) bash tests/antenna/run.sh $(ANTENNA_REPORT) $(ANTENNA_WORK)/cases
+
+# TOPMETAL2 BESIDE WIDE LINES
+# Sign-off's deck leaves out the kit's recommended rules, and the kit's own TM2.bR finds no pair on this layout
+# (scripts/tm2_space.py says why). The check runs the rule on the finished GDS, and must reject release 1.2's.
+tm2-space:
+	$(PYTHON_EXE) scripts/tm2_space.py --gds $(CHIP_GDS)
+
+test-tm2-space:
+	$(PYTHON_EXE) scripts/tm2_space.py --gds $(ECO_RESULTS)/mpc_chip.gds --expect-fail
 
 # SETUP REPAIR OF THE PLACED DESIGN, A MEASUREMENT STAGE
 place-repair:

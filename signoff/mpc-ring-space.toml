@@ -1,4 +1,5 @@
 include = "signoff/mpc.limits.toml"
+name = "mpc"
 design = "design.json"
 patience = 4
 
@@ -18,7 +19,8 @@ files = ["tb/mpc_stagger_tb.sv"]
 plusargs = ["+test=stagger"]
 
 # Release 1.3 is release 1.2's final database with the core ring's outer TopMetal2 edges moved by
-# flow/eco_ring_space.tcl. Everything else is as in the functional configuration.
+# flow/eco_ring_space.tcl. Everything else is as in the functional configuration. The level keeps its name, so
+# the record check holds release 1.3's figures to the record of release 1.2.
 [vars]
 variant = "ringspace"
 flow = "build/flow"
@@ -38,7 +40,8 @@ layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via
 reason = "release 1.3 changes the core ring on TopMetal1, TopVia2 and TopMetal2 of release 1.2's final database"
 
 # ECO TARGETS
-# The change adds, removes, resizes and moves no cell and routes no signal net again.
+# The change adds, removes, resizes and moves no cell and routes no signal net again. The one net whose wiring
+# changes is VDD, the outer ring's net.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -57,7 +60,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 1
 
 # CORNERS
 # The pad ring is timed with the kit's pad Liberty at the matching core supply.

@@ -296,7 +296,11 @@ Power grid
 ----------
 
 The core ring is on TopMetal1 and TopMetal2 and is joined to every core supply pad. TopMetal1 straps run vertically
-and TopMetal2 straps horizontally over the whole core, and Metal1 follows the standard-cell rows. Over each SRAM,
+and TopMetal2 straps horizontally over the whole core, and Metal1 follows the standard-cell rows. Each ring edge is
+10 um wide. The west and east edges lie on TopMetal1, 2 um apart. The north and south edges lie on TopMetal2, 5 um
+apart, which the kit's layout rules recommend beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+(TM2.bR). The flow draws every side 2 um apart, and the supply ECO of release 1.3 moves the outer (VDD) edges on
+TopMetal2 outward by 3 um, with the TopMetal1 ends and TopVia2 arrays that join them. Over each SRAM,
 Metal5 straps cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and are joined to TopMetal1. Signals use
 Metal1 to Metal5 only.
 

@@ -182,3 +182,17 @@ then signed off in two runs of its own: a record run (SIGNOFF PASS, figures comm
 run at 20b42a7 (SIGNOFF PASS mpc, 30 passed, with the release bars). Against release 1.1, functional setup is +0.469 ns against +0.112 ns, the worst
 hold +0.014 ns (IQ input, slow corner) against +0.022 ns, power 200.4 mW against 200.5 mW, and IR drop on VDD
 1.510% against 1.483%.
+
+Release 1.3 (run 20)
+--------------------
+
+Release 1.2's core ring puts its north and south edges on TopMetal2, 10 um wide and 2 um apart, which breaks the
+kit's recommended rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um) at two
+sites. Sign-off's deck leaves the recommended rules out, and the kit's own TM2.bR finds no pair on this layout.
+Release 1.3 moves the two outer ring edges outward by 3 um by ECO on release 1.2's final database
+(``flow/eco_ring_space.tcl``), and ``scripts/tm2_space.py`` checks the rule on the finished GDS.
+
+Run 20 rebuilt release 1.2 on a machine whose detailed route took twice as long as run 19's, and had not reached
+the final database when the day's work landed. The ECO stage ran on its routed database instead, whose ring
+equals the final one: the check found the two sites before the ECO and none after, and sign-off's frozen, DRC
+and LVS checks judged the result (record *Run 20*). Release 1.3 is not yet built or signed off.

@@ -22,6 +22,14 @@ commit 20b42a7, whose RTL, constraints, flow scripts and benches equal those of 
 and the release run, which gave **`SIGNOFF PASS mpc: 30 passed`** (not applicable: frozen, rebuilt, levels, faults)
 with the release bars, its record check 18 of 18 and `signoff/pending` empty. The table below gives release 1.2.
 
+Release 1.2 breaks one of the kit's recommended rules, which sign-off's deck leaves out (known issues, below).
+**Release 1.3** repairs it by a supply ECO on release 1.2's final database (`flow/eco_ring_space.tcl`), judged by
+`signoff/mpc-ring-space.toml` with a `[frozen]` table against that database. Release 1.3 is not yet built or
+signed off. Its ECO stage and finished GDS have run on the routed database of run 20 (`runs/run20.rst`), whose
+core ring equals release 1.2's, in place of release 1.2's final database, which run 20 had not reached. On that
+result sign-off's frozen check passed (18 of 18; no cell added, removed, resized or moved; VDD the one net
+rerouted), DRC passed with 0 violations and LVS 24 of 24, and the ECO added 0.0015 points of static drop on VDD.
+
 Release 1.2 is a layout of its own RTL with release 1.0's flow scripts. It has no `[frozen]` table, since it keeps
 no part of release 1.1's layout.
 
@@ -32,11 +40,24 @@ Release 1.1 is built from commit 9cfee50 by run 18 (`runs/run18.rst`) and signed
 (`signoff/mpc-bist-reset.toml`, `signoff/mpc-bist-reset-shift.toml`) stay in the tree outside the build and CI, since
 release 1.2's RTL holds the reset of the BIST expected word. The history of the runs is in `runs/history.rst`.
 
+Known issues:
+
+- `mpc:drc:rule/TM2.bR`, release 1.2: the core ring's north and south edges on TopMetal2 are 10 um wide and
+  2.0 um apart over 2,134 um, against the kit's recommended 5.0 um beside a line wider than 5.0 um over a run of
+  more than 50 um, at (1433.04, 366.28) and (1433.04, 2502.74). `scripts/tm2_space.py` finds these two sites on
+  the GDS of run 20's routed database, finished or not, and none after the ECO of release 1.3. The kit's own deck
+  finds no TM2.bR pair on this layout, since its separation check is shielded by edges that the wide parts share
+  with the drawn metal.
+
 Open:
 
-- the two sign-off runs of release 1.2 read the database of one `make signoff`, and were started by hand after it;
-  a single `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, which should repeat run 19's
-  database at 12 threads, has not been run at this commit
+- release 1.3: `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, which rebuilds release 1.2's
+  database, makes release 1.3 from it and signs it off, has not been run. On the machine of run 20 the flow took
+  2 h 25 min to the routed database's GDS against 1 h 26 min in run 19, so that run is estimated at about 8.5 h,
+  over the 6.5 h that one session allows
+- the two sign-off runs of release 1.2 read the database of one `make signoff`, and were started by hand after it
+- the hand-off readback's case of a foreign SPEF takes release 1.2's extraction, whose signal nets equal release
+  1.3's, so for release 1.3 it needs the SPEF of another database
 - review finding R14, for want of the receiver's input levels and the package inductance
 - the clock-tree settings of `runs/clock-skew.rst` are not in the flow
 - the ECO's own hold view differs from sign-off's extraction by up to 0.17 ns, which the stage from sign-off's
@@ -44,7 +65,9 @@ Open:
 - the detailed router sees 47 Metal1 spacing violations on release 1.0's clock trunks under their non-default
   rule, which the kit's deck passes (`runs/run18.rst`); it is not known whether release 1.2's trunks have the same
 - the functional hold margin at the IQ inputs is 14 ps beyond the 50 ps uncertainty (`iq_d[2]`, slow corner), and
-  current density on the busiest Metal1 rail is 64.8% of the technology limit against the bar of 70%
+  current density on the busiest Metal1 rail is 64.8% of the technology limit against the bar of 70%; on run 20's
+  routed database, which lacks the ECO rounds' cells, the worst rail reads 71.4% before the ring ECO and 71.5%
+  after it
 
 ## Targets and results
 
@@ -54,7 +77,9 @@ of `signoff/mpc.toml` at commit 20b42a7, by the power and IR checks of `signoff/
 project's own checks: those that `make signoff` runs beside sign-off ended within run 19 at 918954f, and the memory
 BIST over the ring, the strict antenna deck, the shift configuration, the current density and the pin slack table
 ran on the same database at 38d450a or 20b42a7, as the Commit column gives. The commits from 918954f to 20b42a7
-change documents, run records, the record and one Makefile comment only. Rows marked RTL were measured on the RTL
+change documents, run records, the record and one Makefile comment only. Run 20 is release 1.2's rebuild at commit
+36007e3; the TopMetal2 row was measured on its routed database and on that database after release 1.3's ECO, with
+the check of commit b017d79. Rows marked RTL were measured on the RTL
 and bench of the commit given: the lane and the stagger logic, which no release since 1.0 changes.
 
 | Target | Limit | Measured | Measured by | Run | Commit |
@@ -108,6 +133,7 @@ and bench of the commit given: the lane and the stagger logic, which no release 
 | antennas, strict deck | ratio <= 200, and the check fails above 220 | passes: 0 items on the finished GDS; the eight spoiled reports are rejected | `scripts/antenna_strict.py` on the finished GDS | run 19 | 38d450a |
 | closure on the routed database | every mode and corner met before the finished GDS | ECO hold pass: 749 cells added, 3 resized, 984 nets routed again, 0 violations; the stage from sign-off's tables: 1 hold buffer for the one capture miss of 4.6 ps, 2 nets routed again, 0 violations | flow logs (`runs/run19.rst`) | run 19 | 918954f |
 | DRC | clean on the final GDS, seal ring and fill | 0 violations; the seal ring, fill and labels pass `scripts/gds_finish.py` | sign-off drc | run 19 | 20b42a7 |
+| TopMetal2 beside wide lines (the kit's recommended rule TM2.bR) | 5.0 um beside a line wider than 5.0 um over a run of more than 50 um | release 1.2's ring: 2.0 um at 2 sites, missed (known issues); release 1.3's ECO on run 20's routed database: 0 sites | `scripts/tm2_space.py` on the finished GDS | run 20 | b017d79 |
 | LVS | clean on the whole filled chip, every pad port labelled | pass (24 of 24 items) | sign-off lvs | run 19 | 20b42a7 |
 | equivalence, structure, crossings | clean | pass: equivalence 6 of 6 and rtl 6 of 6, structure 7 of 7, crossings 16 of 16 | sign-off | run 19 | 20b42a7 |
 | bench on RTL and netlists | every run passes | the 12 runs on the RTL (bench 17 of 17 items), and the same 12 on the synthesized and the final netlist from four start states each (gatesim 24 of 24) | sign-off bench, gatesim | run 19 | 20b42a7 |
@@ -140,9 +166,10 @@ each one back in the tool that consumes it (`runs/handoff-readback.rst`).
 | SPEF | `mpc_chip_slow.spef`, `mpc_chip_typ.spef`, `mpc_chip_fast.spef` | sign-off's extraction of the same database |
 | SDC | `mpc_chip_func.sdc`, `mpc_chip_bist.sdc`, `mpc_chip_shift.sdc`, `mpc_chip_capture.sdc` | `constraints/MODE.sdc` with the files that it sources written in place |
 
-`make handoff` takes the final database of the build (variant `eco`) and sign-off's extraction of it. Release
-1.2's views, made from run 19's database and the record run's extraction (`SIGNOFF_OUT=build/signoff/mpc-record`),
-read back with sign-off's slacks in every mode and corner: func +0.469 ns setup and +0.014 ns hold at the slow
+`make handoff` takes the final database of release 1.3 (variant `ringspace`) and sign-off's extraction of it;
+release 1.3's views have not been made. Release 1.2's views, made from run 19's database (variant `eco`) and the
+record run's extraction (`SIGNOFF_OUT=build/signoff/mpc-record`), read back with sign-off's slacks in every mode
+and corner: func +0.469 ns setup and +0.014 ns hold at the slow
 corner, +4.308 ns and +0.067 ns at the fast corner, shift hold +0.052 ns and capture hold +0.038 ns at the fast
 corner; 0 of the 1,328 unannotated drivers reach a core cell or an SRAM. The four spoiled cases of `make
 test-handoff-readback` are rejected (`runs/run19.rst`). Release 1.0's views of run 14 read back alike
@@ -168,9 +195,11 @@ It runs `make ci`: the model's self-test and a check that the committed vectors 
 the whole chip with scan (`make ci-place`), the floorplan and scan checks, `signoff run --early` on the placed
 database, and the failing cases of both checks.
 
-`make signoff` builds and judges the chip of this commit, release 1.2: synthesis and the flow from the RTL, the
-routed-database ECO rounds and the stage from sign-off's tables, the finished GDS, then `signoff/mpc.toml` and
-its shift configuration's power and IR, with the project's own checks beside them. Each stage prints its start
+`make signoff` builds and judges the chip of this commit, release 1.3: synthesis and the flow from the RTL, the
+routed-database ECO rounds, the stage from sign-off's tables and the finished GDS of release 1.2, then the ring
+ECO of release 1.3 (`make ring-space-gds`) and its finished GDS, then `signoff/mpc-ring-space.toml` and its shift
+configuration's power and IR, with the project's own checks beside them and the TopMetal2 check on release 1.2's
+GDS, which must fail. `make signoff-1.2` judges release 1.2 with `signoff/mpc.toml`. Each stage prints its start
 and end time. `make ir-maps` draws the drop maps from sign-off's output. The unit tests of the lane, sequencer,
 ports and test units run from their folders under `tests/unit` and are not part of CI.
 
@@ -186,9 +215,9 @@ ports and test units run from their folders under `tests/unit` and are not part 
 | `tests/scan/` | benches and cell models of the scan flush and the four-state check |
 | `tests/` (other folders) | failing cases of the project's own checks: floorplan, scan, routing layers, GDS, antenna, current density, pinout, hand-off |
 | `constraints/` | SDC by clock and interface, one entry file per mode |
-| `flow/` | OpenROAD-flow-scripts configuration and hooks: pad ring, floorplan, power grid, scan, SRAM clocks, tree balance, wire RC by layer, decaps, routed-database ECO, supply ECO |
+| `flow/` | OpenROAD-flow-scripts configuration and hooks: pad ring, floorplan, power grid, scan, SRAM clocks, tree balance, wire RC by layer, decaps, routed-database ECO, supply ECO, release 1.3's ring ECO |
 | `eco/` | release 1.1's patch of the release 1.0 sources, which `make` applies at commit 9cfee50 and no longer uses |
-| `scripts/` | floorplan, scan, routing layer and pinout checks, utilization, pinout generator, clock report, scan flush, four-state check, memory BIST run, current density, drop maps, strict antenna deck, hand-off readback, wire capacitance and layer RC fits, RC correlation, GDS finishing, layout picture |
+| `scripts/` | floorplan, scan, routing layer and pinout checks, utilization, pinout generator, clock report, scan flush, four-state check, memory BIST run, current density, drop maps, strict antenna deck, TopMetal2 wide-line spacing, hand-off readback, wire capacitance and layer RC fits, RC correlation, GDS finishing, layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, pinout, integration notes, constraints note, design review, verification and test notes, model notes |
 | `runs/` | table of runs, records of the runs that decided something, the run history (`runs/history.rst`), pictures |

@@ -101,6 +101,10 @@ Sign-off's checks that need no bench or timing ran on the result, against ``base
      - 3,660 s
      - PASS, 24 of 24: 0 opens and 0 shorts over 424,800 instances, 103,023 nets and 55 ports
 
+A run of ``--only frozen,goals`` on the same pair passed the five ECO goals of the configuration (no cell added,
+removed, resized or moved; at most one net rerouted). Its other three goals, frame cycles, latency and die area,
+ended in errors there, since they read figures of the bench and the layout checks, which that run leaves out.
+
 Power and static IR drop ran on ``base`` and on the result (``--only power,ir``, 3 threads each), and
 ``scripts/current_density.py`` on both. The ring ECO leaves power alone and adds 0.0015 points of drop on VDD.
 The worst Metal1 rail of ``base`` already lies over the 70% bar, which release 1.2's final database meets at

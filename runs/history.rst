@@ -183,8 +183,8 @@ run at 20b42a7 (SIGNOFF PASS mpc, 30 passed, with the release bars). Against rel
 hold +0.014 ns (IQ input, slow corner) against +0.022 ns, power 200.4 mW against 200.5 mW, and IR drop on VDD
 1.510% against 1.483%.
 
-Release 1.3 (run 20)
---------------------
+Release 1.3 (runs 20 and 21)
+-----------------------------
 
 Release 1.2's core ring puts its north and south edges on TopMetal2, 10 um wide and 2 um apart, which breaks the
 kit's recommended rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um) at two
@@ -195,4 +195,12 @@ Release 1.3 moves the two outer ring edges outward by 3 um by ECO on release 1.2
 Run 20 rebuilt release 1.2 on a machine whose detailed route took twice as long as run 19's, and had not reached
 the final database when the day's work landed. The ECO stage ran on its routed database instead, whose ring
 equals the final one: the check found the two sites before the ECO and none after, and sign-off's frozen, DRC
-and LVS checks judged the result (record *Run 20*). Release 1.3 is not yet built or signed off.
+and LVS checks judged the result (record *Run 20*).
+
+Run 21 finished run 20's build from the ECO setup pass's database, in a clone of commit de300b2 whose release 1.2
+sources equal 36007e3's. Its release 1.2 stages printed run 19's counts and slacks: 749 hold cells, the capture
+hold miss of 4.6 ps at ``iq_d[7]`` in sign-off's tables, and the one buffer that mends it. ``make ring-space-gds``
+then made release 1.3 from release 1.2's final database, and the TopMetal2 check found release 1.2's two sites on
+its finished GDS and none on release 1.3's (record *Run 21*). Release 1.3's sign-off with the release bars was
+started and stopped unfinished when the day's work landed, after frozen, LVS and the
+bench checks had passed; release 1.3 is not yet signed off.

@@ -89,3 +89,6 @@ signoff-record-run19,2026-12-27,38d450a,2,release 1.2 sign-off of run 19's final
 signoff-run19,2026-12-27,20b42a7,2,release 1.2 release sign-off of run 19's final database (func setup slow; worst hold: IQ input func slow),0.469,0.0,0.014,,0,1544824,105256
 route-run20,2026-12-27,36007e3,2,release 1.2 rebuild: routed database (base; detailed route 0 violations; the flow's worst setup +0.54 ns as in run 19),0.54,,,,0,,
 ring-space-base-run20,2026-12-28,b017d79,2,release 1.3 ring ECO on run 20's routed database in place of release 1.2's final one (frozen 18 of 18; 1 net rerouted; drc and lvs pass; TM2.bR 0 sites),,,,,0,,
+eco-run21,2026-12-28,de300b2,2,release 1.2 rebuild continued from run 20's ECO setup pass: hold pass (749 cells added; 984 nets routed again; 0 violations),,,,,0,,
+signoff-eco-run21,2026-12-28,de300b2,2,release 1.2 sign-off's tables on the ECO round's database (func setup slow; worst hold: one capture miss at fast; as run 19),0.469,,-0.005,,,,
+ring-space-run21,2026-12-28,de300b2,2,release 1.3: ring ECO on release 1.2's final database (TM2.bR 2 sites on release 1.2's finished GDS and 0 on release 1.3's; the flow's worst setup +0.542 ns),0.542,,,,,,

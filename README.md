@@ -24,11 +24,14 @@ with the release bars, its record check 18 of 18 and `signoff/pending` empty. Th
 
 Release 1.2 breaks one of the kit's recommended rules, which sign-off's deck leaves out (known issues, below).
 **Release 1.3** repairs it by a supply ECO on release 1.2's final database (`flow/eco_ring_space.tcl`), judged by
-`signoff/mpc-ring-space.toml` with a `[frozen]` table against that database. Release 1.3 is not yet built or
-signed off. Its ECO stage and finished GDS have run on the routed database of run 20 (`runs/run20.rst`), whose
-core ring equals release 1.2's, in place of release 1.2's final database, which run 20 had not reached. On that
-result sign-off's frozen check passed (18 of 18; no cell added, removed, resized or moved; VDD the one net
-rerouted), DRC passed with 0 violations and LVS 24 of 24, and the ECO added 0.0015 points of static drop on VDD.
+`signoff/mpc-ring-space.toml` with a `[frozen]` table against that database. Release 1.3 is built but not yet
+signed off. Run 21 (`runs/run21.rst`) finished the rebuild of release 1.2 that run 20 began at commit 36007e3,
+in a clone of commit de300b2, and its release 1.2 stages print the same counts and slacks as run 19's. It then
+made release 1.3 with `make ring-space-gds` (`GDS CHECK PASS`) and started release 1.3's sign-off with the
+release bars. That run was stopped unfinished when the day's work landed; by then lock, design, bench, size,
+structure, coverage, mutants, frozen (18 of 18 against release 1.2's final database), gatesim, equivalence, rtl,
+placement, power, LVS and crossings had passed, and timing, DRC, IR, the goals and the record check had not ended. On release
+1.3's finished GDS `scripts/tm2_space.py` finds no TM2.bR site.
 
 Release 1.2 is a layout of its own RTL with release 1.0's flow scripts. It has no `[frozen]` table, since it keeps
 no part of release 1.1's layout.
@@ -45,19 +48,19 @@ Known issues:
 - `mpc:drc:rule/TM2.bR`, release 1.2: the core ring's north and south edges on TopMetal2 are 10 um wide and
   2.0 um apart over 2,134 um, against the kit's recommended 5.0 um beside a line wider than 5.0 um over a run of
   more than 50 um, at (1433.04, 366.28) and (1433.04, 2502.74). `scripts/tm2_space.py` finds these two sites on
-  the GDS of run 20's routed database, finished or not, and none after the ECO of release 1.3. The kit's own deck
+  release 1.2's finished GDS (run 21) and none on release 1.3's, which is not yet signed off. The kit's own deck
   finds no TM2.bR pair on this layout, since its separation check is shielded by edges that the wide parts share
   with the drawn metal.
 
 Open:
 
-- release 1.3: `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, which rebuilds release 1.2's
-  database, makes release 1.3 from it and signs it off, has not been run. On the machine of run 20 the flow took
-  2 h 25 min to the routed database's GDS against 1 h 26 min in run 19, so that run is estimated at about 8.5 h,
-  over the 6.5 h that one session allows
+- release 1.3's sign-off: `make signoff-run SIDE_CHECKS=test-tm2-space SIGNOFF_FLAGS=--release NUM_CORES=12`
+  on run 21's build folder, which holds release 1.3's final database, has not run to its end (run 21 stopped it
+  unfinished). Release 1.3's hand-off views have not been made
+- `make signoff` from an empty build folder takes longer on this machine than the 6.5 h that one session allows:
+  runs 20 and 21 took 8 h 22 min of stage time from synthesis to release 1.3's finished GDS, before its sign-off
+  (run 19's machine reached release 1.2's finished GDS in 4 h 02 min)
 - the two sign-off runs of release 1.2 read the database of one `make signoff`, and were started by hand after it
-- the hand-off readback's case of a foreign SPEF takes release 1.2's extraction, whose signal nets equal release
-  1.3's, so for release 1.3 it needs the SPEF of another database
 - review finding R14, for want of the receiver's input levels and the package inductance
 - the clock-tree settings of `runs/clock-skew.rst` are not in the flow
 - the ECO's own hold view differs from sign-off's extraction by up to 0.17 ns, which the stage from sign-off's
@@ -77,9 +80,9 @@ of `signoff/mpc.toml` at commit 20b42a7, by the power and IR checks of `signoff/
 project's own checks: those that `make signoff` runs beside sign-off ended within run 19 at 918954f, and the memory
 BIST over the ring, the strict antenna deck, the shift configuration, the current density and the pin slack table
 ran on the same database at 38d450a or 20b42a7, as the Commit column gives. The commits from 918954f to 20b42a7
-change documents, run records, the record and one Makefile comment only. Run 20 is release 1.2's rebuild at commit
-36007e3; the TopMetal2 row was measured on its routed database and on that database after release 1.3's ECO, with
-the check of commit b017d79. Rows marked RTL were measured on the RTL
+change documents, run records, the record and one Makefile comment only. Run 21 finished release 1.2's rebuild that run 20 began at
+commit 36007e3, and made release 1.3 from it at commit de300b2; the TopMetal2 row was measured on the finished GDS
+of both. Rows marked RTL were measured on the RTL
 and bench of the commit given: the lane and the stagger logic, which no release since 1.0 changes.
 
 | Target | Limit | Measured | Measured by | Run | Commit |
@@ -133,7 +136,7 @@ and bench of the commit given: the lane and the stagger logic, which no release 
 | antennas, strict deck | ratio <= 200, and the check fails above 220 | passes: 0 items on the finished GDS; the eight spoiled reports are rejected | `scripts/antenna_strict.py` on the finished GDS | run 19 | 38d450a |
 | closure on the routed database | every mode and corner met before the finished GDS | ECO hold pass: 749 cells added, 3 resized, 984 nets routed again, 0 violations; the stage from sign-off's tables: 1 hold buffer for the one capture miss of 4.6 ps, 2 nets routed again, 0 violations | flow logs (`runs/run19.rst`) | run 19 | 918954f |
 | DRC | clean on the final GDS, seal ring and fill | 0 violations; the seal ring, fill and labels pass `scripts/gds_finish.py` | sign-off drc | run 19 | 20b42a7 |
-| TopMetal2 beside wide lines (the kit's recommended rule TM2.bR) | 5.0 um beside a line wider than 5.0 um over a run of more than 50 um | release 1.2's ring: 2.0 um at 2 sites, missed (known issues); release 1.3's ECO on run 20's routed database: 0 sites | `scripts/tm2_space.py` on the finished GDS | run 20 | b017d79 |
+| TopMetal2 beside wide lines (the kit's recommended rule TM2.bR) | 5.0 um beside a line wider than 5.0 um over a run of more than 50 um | release 1.2: 2.0 um at 2 sites, missed (known issues); release 1.3: 0 sites, met | `scripts/tm2_space.py` on the finished GDS of each | run 21 | de300b2 |
 | LVS | clean on the whole filled chip, every pad port labelled | pass (24 of 24 items) | sign-off lvs | run 19 | 20b42a7 |
 | equivalence, structure, crossings | clean | pass: equivalence 6 of 6 and rtl 6 of 6, structure 7 of 7, crossings 16 of 16 | sign-off | run 19 | 20b42a7 |
 | bench on RTL and netlists | every run passes | the 12 runs on the RTL (bench 17 of 17 items), and the same 12 on the synthesized and the final netlist from four start states each (gatesim 24 of 24) | sign-off bench, gatesim | run 19 | 20b42a7 |
